@@ -65,5 +65,7 @@ export POST_CTS_TCL           = $(PROJECT_DIR)/flow/lugworm_clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/lugworm_global_route.tcl
+
 # Decap cells break the kit's Metal1 spacing rule M1.b next to some cells, so only plain fill is used.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -224,7 +224,10 @@ foreach net [$block getNets] {
 # delay with the macro branch up to the earlier of the two targets, and the branch that needs more gets the rest
 # on its own side of the root buffers.
 set insertion 3.0
-set macro_advance 0.4
+
+# The macros' clock-to-output is 6.8 ns at the slow corner and binds the bank's read path, while their inputs
+# have over 4 ns to spare, so the macro branch runs 1.0 ns ahead.
+set macro_advance 1.0
 set macro_target [expr {$insertion - $macro_advance}]
 
 set register_loads [get_pins [get_full_name $core_root]/A]

@@ -27,7 +27,14 @@ define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strap_width -spacing $strap_spacing \
   -pitch $strap_pitch -offset [expr {fmod($first_strap, $strap_pitch) - $core_left}] -extend_to_core_ring
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+
+# Metal4 and Metal5 straps carry the current between the TopMetal1 straps. With the Metal1 rails alone the static
+# drop reached 14% between taps.
+add_pdn_stripe -grid core_grid -layer Metal4 -width 2.0 -spacing 2.0 -pitch 38.4 -offset 20.0
+add_pdn_stripe -grid core_grid -layer Metal5 -width 10.0 -spacing 2.0 -pitch 48.0 -offset 20.0
+add_pdn_connect -grid core_grid -layers {Metal1 Metal4}
+add_pdn_connect -grid core_grid -layers {Metal4 Metal5}
+add_pdn_connect -grid core_grid -layers {Metal5 TopMetal1}
 
 # MACRO GRID
 # The banks' supply pins run upright on Metal4: VDD! along the bottom 38 um, VDDARRAY! above it and VSS! over the
