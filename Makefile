@@ -7,7 +7,7 @@ ORFS_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/lugworm/base
 ORFS         = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
                WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all model synth floorplan place cts route final bench early floorplan_check scan_placed scan_final placed_timing picture ir_drop clock_check ir_final ci signoff clean
+.PHONY: all model synth floorplan place cts route final bench early floorplan_check scan_placed scan_final reset_placed reset_final placed_timing picture ir_drop clock_check ir_final ci signoff clean
 
 all: final
 
@@ -17,8 +17,13 @@ model:
 
 # STAGE INPUTS
 # ORFS follows file dates and not every hook script, so a stage whose inputs' content changed is cleaned first.
-SYNTH_INPUTS = rtl/*.sv flow/config.mk constraints/*.sdc
-BACK_INPUTS  = flow/*.tcl flow/config.mk constraints/*.sdc
+SYNTH_INPUTS     = rtl/*.sv flow/config.mk constraints/*.sdc
+FLOORPLAN_INPUTS = flow/config.mk constraints/*.sdc flow/lugworm_keep.tcl flow/lugworm_pins.tcl \
+                   flow/lugworm_macros.tcl flow/lugworm_scan_replace.tcl flow/lugworm_grid.tcl flow/lugworm_tracks.tcl \
+                   flow/lugworm_route_layers.tcl flow/lugworm_supply.tcl flow/lugworm_scan_stitch.tcl
+CTS_INPUTS       = flow/lugworm_clock_macros.tcl flow/lugworm_clock.tcl
+ROUTE_INPUTS     = flow/lugworm_global_route.tcl
+ECO_RESULTS      = $(ORFS_WORK)/results/ihp-sg13g2/lugworm/eco
 
 define stage_guard
 	@mkdir -p $(BUILD)
@@ -38,7 +43,7 @@ synth:
 	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/synth.v
 
 floorplan: synth
-	$(call stage_guard,floorplan,$(BACK_INPUTS),clean_floorplan clean_place clean_cts clean_route clean_finish)
+	$(call stage_guard,floorplan,$(FLOORPLAN_INPUTS),clean_floorplan clean_place clean_cts clean_route clean_finish)
 	$(ORFS) floorplan
 	mv $(BUILD)/floorplan.digest.next $(BUILD)/floorplan.digest
 	cp $(ORFS_RESULTS)/2_floorplan.odb $(BUILD)/floorplan.odb
@@ -48,17 +53,32 @@ place: floorplan
 	cp $(ORFS_RESULTS)/3_place.odb $(BUILD)/placed.odb
 
 cts: place
+	$(call stage_guard,cts,$(CTS_INPUTS),clean_cts clean_route clean_finish)
 	$(ORFS) cts
+	mv $(BUILD)/cts.digest.next $(BUILD)/cts.digest
 	cp $(ORFS_RESULTS)/4_cts.odb $(BUILD)/cts.odb
 
 route: cts
+	$(call stage_guard,route,$(ROUTE_INPUTS),clean_route clean_finish)
 	$(ORFS) route
+	mv $(BUILD)/route.digest.next $(BUILD)/route.digest
 	cp $(ORFS_RESULTS)/5_route.odb $(BUILD)/routed.odb
 
+# ECO
+# The last setup and hold misses are repaired on the routed database with extracted parasitics, in a flow
+# variant of its own, which then writes the final database, netlist and GDS.
 final: route
-	$(ORFS) finish
-	cp $(ORFS_RESULTS)/6_final.odb $(BUILD)/final.odb
-	cp $(ORFS_RESULTS)/6_final.gds $(BUILD)/final.gds
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
+	cp $(ECO_RESULTS)/6_final.odb $(BUILD)/final.odb
+	cp $(ECO_RESULTS)/6_final.gds $(BUILD)/final.gds
+	cp $(ECO_RESULTS)/6_final.v $(BUILD)/final.v
+
+$(ECO_RESULTS)/6_final.gds: $(ORFS_RESULTS)/5_route.odb flow/lugworm_eco.tcl
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/5_route.sdc $(ECO_RESULTS)/
+	$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/lugworm_eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 placed_timing: place
 	ODB=$(BUILD)/placed.odb REPORT=$(BUILD)/placed_timing.txt FLOW_HOME=$(FLOW_HOME) \
@@ -83,8 +103,13 @@ scan_placed: place
 	openroad -exit -no_splash -threads 1 <(echo "read_db $(BUILD)/placed.odb; write_verilog $(BUILD)/placed.v")
 	scripts/scan_shift_sim.sh --netlist $(BUILD)/placed.v --map $(BUILD)/chain_map.tsv
 
+reset_placed: scan_placed
+	scripts/reset_xcheck.sh --netlist $(BUILD)/placed.v
+
+reset_final: final
+	scripts/reset_xcheck.sh --netlist $(BUILD)/final.v
+
 scan_final: final
-	cp $(ORFS_RESULTS)/6_final.v $(BUILD)/final.v
 	scripts/scan_shift_sim.sh --netlist $(BUILD)/final.v --map $(BUILD)/chain_map.tsv
 
 floorplan_check: place
@@ -94,15 +119,15 @@ floorplan_check: place
 ir_drop: place
 	python3 scripts/ir_drop.py --odb $(BUILD)/placed.odb
 
-clock_check: cts
-	ODB=$(BUILD)/cts.odb openroad -exit -no_splash scripts/clock_report.tcl
+clock_check: final
+	ODB=$(BUILD)/final.odb openroad -exit -no_splash scripts/clock_report.tcl
 
 ir_final: final
 	python3 scripts/ir_drop.py --odb $(BUILD)/final.odb
 
-ci: bench early floorplan_check scan_placed
+ci: bench early floorplan_check scan_placed reset_placed
 
-signoff: final clock_check scan_final ir_final
+signoff: final clock_check scan_final reset_final ir_final
 	$(SIGNOFF)
 
 clean:

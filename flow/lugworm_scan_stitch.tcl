@@ -43,6 +43,20 @@ proc scan_add_cell {block master name x y} {
   return $inst
 }
 
+# Tells whether a flop's D comes straight from a macro output.
+proc scan_macro_fed {flop} {
+  set net [[$flop findITerm D] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Orders one set of flops by a serpentine over bands along the long axis.
 proc scan_serpentine {flops location along across band} {
   set rows [dict create]
@@ -207,6 +221,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       }
     }
     lappend order {*}$group
+  }
+
+  # A bank register loads the macro output in every cycle and stays unknown until the macro is first read, so
+  # the nearest other flop ends the chain and scan_out is known after reset in mission mode.
+  set tail [expr {[llength $order] - 1}]
+  while {$tail >= 0 && [scan_macro_fed [lindex $order $tail]]} {
+    incr tail -1
+  }
+  if {$tail >= 0 && $tail < [llength $order] - 1} {
+    set order [concat [lreplace $order $tail $tail] [list [lindex $order $tail]]]
   }
   lappend chains $order
 }

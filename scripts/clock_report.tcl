@@ -10,9 +10,10 @@ set insertion [expr {[info exists ::env(CLOCK_INSERTION)] ? $::env(CLOCK_INSERTI
 set insertion_tolerance [expr {[info exists ::env(CLOCK_TOLERANCE)] ? $::env(CLOCK_TOLERANCE) : 0.05}]
 
 # Up to 100 ps between the means of core_clk and bus_clk, or of gated and free branches, is twice the hold
-# uncertainty and is left to hold repair. Sign-off allows a macro up to 500 ps from the registers' mean.
+# uncertainty and is left to hold repair. The macro branch runs 1.0 ns ahead by plan, and no macro pin may lead
+# by more than 1.5 ns, a third of the 4 ns that the macros' inputs have to spare.
 set balance_limit 0.1
-set macro_advance_limit 0.5
+set macro_advance_limit 1.5
 set hold_area_limit [expr {[info exists ::env(HOLD_AREA_LIMIT)] ? $::env(HOLD_AREA_LIMIT) : 0.08}]
 
 # ONE CORNER
@@ -28,9 +29,23 @@ if {[info exists ::env(CLOCK_CORNER)]} {
   set ::clock_tree_built 1
   read_sdc $root/constraints/lugworm_flow.sdc
   source $flow_home/platforms/ihp-sg13g2/setRC.tcl
-  estimate_parasitics -placement
-  set_propagated_clock [all_clocks]
   set block [ord::get_db_block]
+
+  # Extraction on a routed database
+  set routed 0
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
+  }
+  if {$routed} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $flow_home/platforms/ihp-sg13g2/rcx_patterns.rules
+  } else {
+    estimate_parasitics -placement
+  }
+  set_propagated_clock [all_clocks]
 
   # Registers behind each clock gate
   set gated [dict create]
