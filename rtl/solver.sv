@@ -64,6 +64,18 @@ module solver
     end
   endfunction
 
+  // The upper half is added for both carries and selected, so no carry chain spans more than 20 bits.
+  function automatic logic [39:0] split_add(input logic [39:0] left, input logic [39:0] right,
+                                            input logic carry_in);
+    logic [20:0] low;
+    logic [19:0] high_zero;
+    logic [19:0] high_one;
+    low = 21'(left[19:0]) + 21'(right[19:0]) + 21'(carry_in);
+    high_zero = left[39:20] + right[39:20];
+    high_one = left[39:20] + right[39:20] + 20'd1;
+    return {low[20] ? high_one : high_zero, low[19:0]};
+  endfunction
+
   function automatic logic signed [11:0] limit_shift(input logic signed [23:0] value);
     if (value > 24'sd1024) begin
       return 12'sd1024;
@@ -85,6 +97,7 @@ module solver
   logic        end_of_frame;
   logic        clamp_seen;
   logic [2:0]  back_step;
+  logic [2:0]  back_last;
   logic [2:0]  emit_index;
   logic [2:0]  emit_stop;
   logic        emit_close;
@@ -146,8 +159,11 @@ module solver
   logic [7:0]         build_weight [5];
   logic signed [11:0] build_offset [5];
   logic [10:0]        weight_sum;
+  logic [10:0]        weight_total;
   logic [7:0]         product_weight;
   logic signed [11:0] product_offset;
+  logic [7:0]         picked_weight;
+  logic signed [11:0] picked_offset;
   logic signed [19:0] build_product;
   logic signed [21:0] build_sum;
   logic [18:0]        diagonal_next;
@@ -165,7 +181,7 @@ module solver
   assign building = state == BUILD || state == FACTOR;
   assign build_index = state == BUILD ? 5'd0 : slot + 5'd1;
   assign slot_end = cycle == 5'd16;
-  assign build_transfer = (state == BUILD && cycle == 5'd6) || (state == FACTOR && cycle == 5'd15);
+  assign build_transfer = (state == BUILD && cycle == 5'd7) || (state == FACTOR && cycle == 5'd15);
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
@@ -202,6 +218,9 @@ module solver
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      picked_weight <= '0;
+      picked_offset <= '0;
+      weight_total <= '0;
       build_product <= '0;
       build_sum <= '0;
       diagonal_next <= '0;
@@ -209,21 +228,27 @@ module solver
       band2_next <= '0;
       right_next <= '0;
     end else if (building) begin
-      build_product <= $signed({1'b0, product_weight}) * product_offset;
+      // Each weight and offset is registered before its multiply, so the products follow a cycle later.
+      picked_weight <= product_weight;
+      picked_offset <= product_offset;
+      build_product <= $signed({1'b0, picked_weight}) * picked_offset;
 
       if (cycle == 5'd0) begin
-        diagonal_next <= 19'(lambda) + {weight_sum, 8'd0};
+        weight_total <= weight_sum;
         band1_next <= build_weight[1];
         band2_next <= build_weight[2];
+      end
+      if (cycle == 5'd1) begin
+        diagonal_next <= 19'(lambda) + {weight_total, 8'd0};
       end
 
       // right side from the five products
       case (cycle)
-        5'd1: build_sum <= -22'(build_product);
-        5'd2: build_sum <= build_sum - 22'(build_product);
+        5'd2: build_sum <= -22'(build_product);
         5'd3: build_sum <= build_sum - 22'(build_product);
-        5'd4: build_sum <= build_sum + 22'(build_product);
-        5'd5: right_next <= build_sum + 22'(build_product);
+        5'd4: build_sum <= build_sum - 22'(build_product);
+        5'd5: build_sum <= build_sum + 22'(build_product);
+        5'd6: right_next <= build_sum + 22'(build_product);
         default: ;
       endcase
     end
@@ -260,13 +285,14 @@ module solver
 
   logic [16:0]        quotient;
   logic [4:0]         size;
+  logic [4:0]         lower_shift;
+  logic [5:0]         scaled_shift;
   logic [17:0]        lower1 [7];
   logic [17:0]        lower2 [7];
   logic signed [24:0] eliminated;
   logic signed [35:0] forward;
   logic signed [35:0] forward_previous;
   logic [23:0]        scaled [8];
-  logic signed [23:0] shift_newer;
   logic signed [23:0] shift_newest;
   logic signed [17:0] lower_new;
 
@@ -329,11 +355,11 @@ module solver
       endcase
     end else if (state == BACK) begin
       if (cycle == 5'd1) begin
-        factor_a = 25'(shift_newer);
-        factor_b = 19'($signed(lower2[back_step - 3'd1]));
-      end else if (cycle == 5'd2) begin
         factor_a = 25'(shift_newest);
         factor_b = 19'($signed(lower1[back_step - 3'd1]));
+      end else if (cycle == 5'd5 && back_step != back_last) begin
+        factor_a = 25'(shift_newest);
+        factor_b = 19'($signed(lower2[back_step]));
       end
     end
   end
@@ -395,15 +421,42 @@ module solver
     .size     (size)
   );
 
+  // The shift amounts are registered copies of size, which changes at the end of cycle 8 and is read
+  // in cycles 3, 8 and 12. This keeps the reciprocal's size register off the product paths.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lower_shift <= 5'd31;
+      scaled_shift <= 6'd15;
+    end else begin
+      lower_shift <= size - 5'd1;
+      scaled_shift <= 6'(size) + 6'd15;
+    end
+  end
+
   // FACTORIZATION AND FORWARD SUBSTITUTION
   logic signed [30:0] scaled_upper;
   logic [23:0]        scaled_lower;
+  logic               scaled_carry;
+  logic [17:0]        scaled_low_sum;
   logic signed [54:0] scaled_full;
   logic signed [39:0] scaled_shifted;
   logic signed [39:0] forward_sum;
+  logic signed [39:0] forward_term;
+  logic               forward_raised;
 
-  assign lower_new = saturate18(product >>> (size - 5'd1));
+  assign lower_new = saturate18(product >>> lower_shift);
   assign scaled_full = {scaled_upper, scaled_lower};
+  assign scaled_low_sum = 18'(scaled_upper[16:0]) + 18'(product_late[40:24]);
+  assign forward_term = forward_raised ? late_raised : 40'(late_scaled);
+
+  // The select of the next forward term is registered, which keeps the cycle decode off the adder.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      forward_raised <= 1'b0;
+    end else begin
+      forward_raised <= cycle == 5'd9 || cycle == 5'd11;
+    end
+  end
 
   // HISTORIES FOR BACK SUBSTITUTION
   solver_history #(
@@ -437,7 +490,7 @@ module solver
     .clk         (clk),
     .rst_n       (rst_n),
     .test_enable (test_enable),
-    .push        (state == FACTOR && cycle == 5'd8),
+    .push        (state == FACTOR && cycle == 5'd9),
     .value       (saturate24(55'(scaled_shifted))),
     .history     (scaled)
   );
@@ -452,6 +505,7 @@ module solver
       forward_sum <= '0;
       scaled_upper <= '0;
       scaled_lower <= '0;
+      scaled_carry <= 1'b0;
       scaled_shifted <= '0;
     end else if (state == ALIGN) begin
       eliminated <= '0;
@@ -464,36 +518,30 @@ module solver
         5'd5: begin
           scaled_upper <= 31'(product_late);
         end
+        // y in two adds, the lower 17 bits first
         5'd6: begin
-          scaled_upper <= scaled_upper + $signed({14'd0, product_late[40:24]});
+          scaled_upper[16:0] <= scaled_low_sum[16:0];
+          scaled_carry <= scaled_low_sum[17];
           scaled_lower <= product_late[23:0];
         end
         5'd7: begin
-          scaled_shifted <= 40'(scaled_full >>> (6'(size) + 6'd15));
+          scaled_upper[30:17] <= scaled_upper[30:17] + 14'(scaled_carry);
         end
         5'd8: begin
+          scaled_shifted <= 40'(scaled_full >>> scaled_shift);
           eliminated <= band1 - 25'(late_scaled);
         end
         5'd9: begin
-          pivot_partial <= 28'(diagonal) - late_scaled;
+          pivot_partial <= 28'(split_add(40'(diagonal), ~40'(late_scaled), 1'b1));
           forward_sum <= 40'(right_previous) <<< 8;
         end
-        5'd10: begin
-          forward_sum <= forward_sum - late_raised;
-        end
-        5'd11: begin
-          forward_sum <= forward_sum - 40'(late_scaled);
-        end
-        5'd12: begin
-          forward_sum <= forward_sum - late_raised;
-        end
-        5'd14: begin
-          forward_sum <= forward_sum - 40'(late_scaled);
+        5'd10, 5'd11, 5'd12, 5'd14: begin
+          forward_sum <= split_add(forward_sum, ~forward_term, 1'b1);
         end
         5'd15: begin
           forward <= saturate36(forward_sum);
           forward_previous <= forward;
-          pivot_raw <= pivot_partial - product_scaled;
+          pivot_raw <= 28'(split_add(40'(pivot_partial), ~40'(product_scaled), 1'b1));
         end
         default: ;
       endcase
@@ -502,30 +550,34 @@ module solver
 
   // BACK SUBSTITUTION
   logic signed [11:0] shift_store [8];
+  logic signed [23:0] scaled_pick;
   logic signed [26:0] back_sum;
-  logic signed [23:0] back_new;
-  logic [2:0]         back_last;
+  logic signed [26:0] back_difference;
 
-  assign back_new = saturate24(55'(back_sum - 27'(product_scaled)));
   assign back_last = count >= 5'd8 ? 3'd7 : 3'(count - 5'd1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      scaled_pick <= '0;
       back_sum <= '0;
+      back_difference <= '0;
       shift_newest <= '0;
-      shift_newer <= '0;
       for (int i = 0; i < 8; i++) begin
         shift_store[i] <= '0;
       end
     end else if (state == BACK) begin
+      // The l2 product of a step is issued in cycle 5 of the step before, or is zero for the first
+      // step, so it is ready in cycle 3 and the l1 product gets cycle 4 to itself.
       if (cycle == 5'd0) begin
         shift_newest <= scaled[0];
-        shift_newer <= '0;
+        end else if (cycle == 5'd1) begin
+        scaled_pick <= scaled[back_step];
+      end else if (cycle == 5'd3) begin
+        back_sum <= 27'(split_add(40'(scaled_pick), ~40'(product_scaled), 1'b1));
       end else if (cycle == 5'd4) begin
-        back_sum <= 27'($signed(scaled[back_step])) - 27'(product_scaled);
+        back_difference <= 27'(split_add(40'(back_sum), ~40'(product_scaled), 1'b1));
       end else if (cycle == 5'd5) begin
-        shift_newest <= back_new;
-        shift_newer <= shift_newest;
+        shift_newest <= saturate24(55'(back_difference));
       end
 
       // Each shift is stored a cycle after it is made, which keeps the limit off the product path.
@@ -614,7 +666,7 @@ module solver
         end
 
         BUILD: begin
-          if (cycle == 5'd6) begin
+          if (cycle == 5'd7) begin
             cycle <= '0;
             slot <= '0;
             state <= FACTOR;
@@ -627,7 +679,7 @@ module solver
           if (cycle == 5'd0 && active_pivot && pivot_low_held) begin
             clamp_seen <= 1'b1;
           end
-          if (slot == count + 5'd1 && cycle == 5'd8) begin
+          if (slot == count + 5'd1 && cycle == 5'd9) begin
             cycle <= '0;
             back_step <= 3'd1;
             state <= BACK;
