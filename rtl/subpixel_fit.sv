@@ -34,7 +34,8 @@ module subpixel_fit
   logic [2:0]          pair_valid;
   logic [3:0]          lag;            // scan lag, then divide step
   logic [SAD_BITS-1:0] selected;
-  logic [SAD_BITS-1:0] previous;       // sum of the lag before
+  logic [SAD_BITS-1:0] sample;         // sum of the lag before, compared in this cycle
+  logic [SAD_BITS-1:0] previous;       // sum of the lag before the sample
   logic                right_due;      // minimum moved in the cycle before
   logic [SAD_BITS:0]   above_minimum;  // selected minus minimum, bit 19 is the borrow
   logic [SAD_BITS-1:0] minimum;
@@ -44,18 +45,15 @@ module subpixel_fit
   logic [19:0]         curvature;
   logic [20:0]         remainder;
   logic [20:0]         candidate;
-  logic                divide_first;   // first divide step
   logic [21:0]         trial;
+  logic                right_zero;     // first quotient bit
   logic [8:0]          quotient;
   logic                at_limit;
   logic                round_up;
-  logic signed [9:0]   fraction;
   logic [7:0]          whole;          // integer lag of the minimum
   logic [15:0]         offset;
   logic [19:0]         scaled;
   logic [7:0]          weight;
-  logic [15:0]         store_offset;
-  logic [7:0]          store_weight;
   logic                tag_enable;
   logic                scan_enable;
   logic                minimum_enable;
@@ -69,7 +67,8 @@ module subpixel_fit
 
   // CURVE SELECT
   // The scan keeps the sums on either side of the running minimum in remainder and curvature. Selecting them
-  // again by minimum_lag after the scan would put that select and the subtract in one cycle.
+  // again by minimum_lag after the scan would put that select and the subtract in one cycle. The selected
+  // sum is registered as sample and compared in the next cycle, so the scan runs one lag behind the select.
   always_comb begin
     selected = '0;
     for (int c = 0; c < CURVES; c++) begin
@@ -81,7 +80,7 @@ module subpixel_fit
     end
   end
 
-  assign above_minimum = {1'b0, selected} - {1'b0, minimum};
+  assign above_minimum = {1'b0, sample} - {1'b0, minimum};
 
   // NEIGHBOUR DIFFERENCES
   assign left_difference = remainder[SAD_BITS-1:0] - minimum;
@@ -89,33 +88,23 @@ module subpixel_fit
 
   // DIVIDER STEP
   // The divider forms floor(256 * dm / c) with dm = S(k-1) - S(k) and c = dm + dp. Since n = 2 * dm - c,
-  // floor(128 * |n| / c) follows from this quotient and its remainder without negating n.
-  assign candidate = divide_first ? remainder : {remainder[19:0], 1'b0};
+  // floor(128 * |n| / c) follows from this quotient and its remainder without negating n. The first step
+  // compares dm with c, which only asks whether dp is 0, so it is taken in SUM from the register holding
+  // dp. The eight steps left all shift the remainder.
+  assign candidate = {remainder[19:0], 1'b0};
   assign trial = {1'b0, candidate} - {2'b0, curvature};
+  assign right_zero = curvature == '0;
 
   // RESULT OF ONE CURVE
   // Curvature is at least 1 for a minimum inside the lag range, because ties go to the lower lag and so
   // S(k-1) > S(k). No zero check is needed.
+  // The offset is 256 k* - 128 + quotient + round_up, and the constant part depends on k* alone.
   assign at_limit = minimum_lag == 4'd0 || minimum_lag == 4'd8;
   assign round_up = !quotient[8] && !quotient[7] && remainder != '0;
-  assign fraction = $signed({1'b0, quotient}) + $signed({9'b0, round_up}) - 10'sd128;
   assign whole = {4'b0, minimum_lag} - 8'd4;
-  assign offset = {whole, 8'b0} + 16'($signed(fraction));
+  assign offset = {whole - 8'd1, 8'h80} + 16'(quotient) + 16'(round_up);
   assign scaled = curvature >> measure_tag.weight_shift;
   assign weight = (scaled[19:8] != '0) ? 8'hff : scaled[7:0];
-
-  always_comb begin
-    if (!pair_valid[curve]) begin
-      store_offset = '0;
-      store_weight = '0;
-    end else if (at_limit) begin
-      store_offset = {whole, 8'b0};
-      store_weight = '0;
-    end else begin
-      store_offset = offset;
-      store_weight = weight;
-    end
-  end
 
   // SEQUENCE
   assign start = (sums_valid || pending) && phase == IDLE && !measure_valid;
@@ -124,8 +113,6 @@ module subpixel_fit
     if (!rst_n) begin
       phase <= IDLE;
       pending <= 1'b0;
-      curve <= '0;
-      lag <= '0;
       measure_valid <= 1'b0;
     end else if (flush) begin
       phase <= IDLE;
@@ -145,21 +132,17 @@ module subpixel_fit
       case (phase)
         IDLE: begin
           if (start) begin
-            curve <= '0;
-            lag <= '0;
             phase <= sums_pair_valid[0] ? SCAN : STORE;
           end
         end
 
         SCAN: begin
-          lag <= lag + 4'd1;
-          if (lag == 4'd8) begin
+          if (lag == 4'd9) begin
             phase <= LEFT;
           end
         end
 
         LEFT: begin
-          lag <= '0;
           phase <= at_limit ? STORE : RIGHT;
         end
 
@@ -172,19 +155,16 @@ module subpixel_fit
         end
 
         DIVIDE: begin
-          lag <= lag + 4'd1;
-          if (lag == 4'd8) begin
+          if (lag == 4'd7) begin
             phase <= STORE;
           end
         end
 
         STORE: begin
-          lag <= '0;
           if (curve == 2'd2) begin
             measure_valid <= 1'b1;
             phase <= IDLE;
           end else begin
-            curve <= curve + 2'd1;
             phase <= pair_valid[curve + 2'd1] ? SCAN : STORE;
           end
         end
@@ -196,21 +176,37 @@ module subpixel_fit
     end
   end
 
+  // The counters stay out of the flush branch, because flush returns the phase to IDLE, which clears them.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      curve <= '0;
+      lag <= '0;
+    end else if (phase == IDLE) begin
+      curve <= '0;
+      lag <= '0;
+    end else if (phase == STORE) begin
+      curve <= curve + 2'd1;
+      lag <= '0;
+    end else if (phase == LEFT) begin
+      lag <= '0;
+    end else if (phase == SCAN || phase == DIVIDE) begin
+      lag <= lag + 4'd1;
+    end
+  end
+
   // DATA REGISTERS
   // Each group loads in only a few cycles per line, so a clock gate replaces the load mux on every bit.
   assign tag_enable = start;
   assign scan_enable = phase == SCAN;
-  assign minimum_enable = phase == SCAN && (lag == 4'd0 || above_minimum[SAD_BITS]);
-  assign divide_enable = minimum_enable || phase == LEFT || phase == DIVIDE;
+  assign minimum_enable = phase == SCAN && (lag == 4'd1 || (lag != 4'd0 && above_minimum[SAD_BITS]));
+  assign divide_enable = minimum_enable || phase == LEFT || phase == SUM || phase == DIVIDE;
   assign curvature_enable = (phase == SCAN && right_due) || phase == RIGHT || phase == SUM;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       right_due <= 1'b0;
-      divide_first <= 1'b0;
     end else begin
       right_due <= minimum_enable;
-      divide_first <= phase == SUM;
     end
   end
 
@@ -261,9 +257,11 @@ module subpixel_fit
 
   always_ff @(posedge scan_clk or negedge rst_n) begin
     if (!rst_n) begin
+      sample <= '0;
       previous <= '0;
     end else begin
-      previous <= selected;
+      sample <= selected;
+      previous <= sample;
     end
   end
 
@@ -272,13 +270,13 @@ module subpixel_fit
       minimum <= '0;
       minimum_lag <= '0;
     end else begin
-      minimum <= selected;
-      minimum_lag <= lag;
+      minimum <= sample;
+      minimum_lag <= lag - 4'd1;
     end
   end
 
   // The remainder holds the left neighbour of the minimum during the scan. The quotient also shifts in the
-  // scan and in LEFT, and the nine divide steps push those bits out.
+  // scan, in LEFT and in SUM, and the first step in SUM and the eight divide steps push those bits out.
   always_ff @(posedge divide_clk or negedge rst_n) begin
     if (!rst_n) begin
       remainder <= '0;
@@ -288,12 +286,19 @@ module subpixel_fit
         remainder <= {2'b0, previous};
       end else if (phase == LEFT) begin
         remainder <= {2'b0, left_difference};
+      end else if (phase == SUM) begin
+        remainder <= right_zero ? '0 : remainder;
       end else if (!trial[21]) begin
         remainder <= trial[20:0];
       end else begin
         remainder <= candidate;
       end
-      quotient <= {quotient[7:0], !trial[21]};
+
+      if (phase == SUM) begin
+        quotient <= {quotient[7:0], right_zero};
+      end else begin
+        quotient <= {quotient[7:0], !trial[21]};
+      end
     end
   end
 
@@ -302,7 +307,7 @@ module subpixel_fit
     if (!rst_n) begin
       curvature <= '0;
     end else if (phase == SCAN) begin
-      curvature <= {1'b0, selected};
+      curvature <= {1'b0, sample};
     end else if (phase == RIGHT) begin
       curvature <= {1'b0, right_difference};
     end else begin
@@ -323,13 +328,20 @@ module subpixel_fit
       .gated_clk   (result_clk)
     );
 
+    // Each result reads its own pair_valid bit, which keeps curve off the data path.
     always_ff @(posedge result_clk or negedge rst_n) begin
       if (!rst_n) begin
         result_offset <= '0;
         result_weight <= '0;
+      end else if (!pair_valid[c]) begin
+        result_offset <= '0;
+        result_weight <= '0;
+      end else if (at_limit) begin
+        result_offset <= {whole, 8'b0};
+        result_weight <= '0;
       end else begin
-        result_offset <= store_offset;
-        result_weight <= store_weight;
+        result_offset <= offset;
+        result_weight <= weight;
       end
     end
 
