@@ -23,7 +23,7 @@ def smooth(values, sigma, axis):
     return np.fft.irfft(spectrum * gain.reshape(shape), n=values.shape[axis], axis=axis)
 
 
-def texture(rng, rows):
+def texture(rng, rows, spread=36.0):
     columns = (model.LINE_PIXELS + 2 * MARGIN) * OVERSAMPLE
     field = rng.standard_normal((rows, columns))
     field = smooth(field, 1.2 * OVERSAMPLE, 1)
@@ -37,7 +37,7 @@ def texture(rng, rows):
         height = rng.choice([-1.0, 1.0]) * rng.uniform(1.0, 2.0)
         field += height * 0.5 * (1.0 + np.tanh((position - column) / 0.6))[None, :]
 
-    return 128.0 + 36.0 * (field - field.mean())
+    return 128.0 + spread * (field - field.mean())
 
 
 def sample(row, offset):
@@ -88,8 +88,8 @@ def frame_lines(image, jitter, rng, flat_reference=None, noise=1.5, **config):
     return lines
 
 
-def textured_frame(rng, count, limit, jitter=None, **config):
-    image = texture(rng, count)
+def textured_frame(rng, count, limit, jitter=None, spread=36.0, **config):
+    image = texture(rng, count, spread)
     if jitter is None:
         jitter = random_walk(rng, count, limit)
     return frame_lines(image, jitter, rng, **config)
@@ -156,11 +156,20 @@ def case_limits():
     return lines
 
 
+def case_pivots():
+    # A 24-level texture puts the pair curvature around 2^14, so WEIGHT_SHIFT 14 gives pair
+    # weights of 0 and 1. With the flat reference and LAMBDA 64, the last line of each run of
+    # unit pair weights then has a pivot of about 116, where the scaled product keeps its low bits.
+    rng = np.random.default_rng(1005)
+    return textured_frame(rng, 40, 3.0, spread=24.0, flat_reference=128, lam=model.LAMBDA_MIN, weight_shift=14)
+
+
 CASES = {
     "smoke": case_smoke,
     "workload": case_workload,
     "frames": case_frames,
     "limits": case_limits,
+    "pivots": case_pivots,
 }
 
 
