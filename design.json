@@ -76,6 +76,7 @@
       "+test=stalls +case=workload +seed=2",
       "+test=frames +case=frames",
       "+test=limits +case=limits",
+      "+test=pivots +case=pivots",
       "+test=registers",
       "+test=resets +seed=1",
       "+test=resets +seed=2",

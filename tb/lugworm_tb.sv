@@ -1709,7 +1709,7 @@ module lugworm_tb;
         load_case(case_wanted, main_case);
         test_frames(main_case);
       end
-      "limits": begin
+      "limits", "pivots": begin
         load_case(case_wanted, main_case);
         test_case_traffic(main_case, 0);
       end
