@@ -11,7 +11,13 @@ if {[info exists ::env(SDC_FILE)]} {
 source $constraints/lugworm_clocks.sdc
 
 # MODE
-# Placement and repair see every mode at once: test_mode and scan_en are left free, so shift paths get hold repair
-# and the scan enable is timed at the functional rate.
+# Placement and repair see every mode at once: test_mode and scan_en are left free, so shift paths get hold repair.
 
 source $constraints/lugworm_ports.sdc
+
+# SCAN ENABLE
+# Sign-off times scan_en only in the shift mode, at the tester's 40 ns, and the other modes hold it. The flow
+# gives its paths four core periods to match, because at one period the enable's tree across the block set
+# the worst slack (-4.85 ns on clock gates' SCE after the clock tree) and held up repair for every other path.
+set_multicycle_path 4 -setup -from [get_ports scan_en]
+set_multicycle_path 3 -hold -from [get_ports scan_en]
