@@ -33,7 +33,7 @@ module resampler
 );
 
   localparam int QUEUE_DEPTH = 10;
-  localparam int BUFFER_DEPTH = 5;
+  localparam int BUFFER_DEPTH = 6;
   localparam int WINDOW_WORDS = 5;
 
   // QUEUE
@@ -156,19 +156,22 @@ module resampler
   // + h2 (P3 - P1) + 512) >> 10, which is exact and removes h0 and its multipliers.
   // With g = 256 - f and u = f g, the weights are -hm1 = (256 u - u f + 2^14 - 1) >> 15,
   // h2 = (2^14 - u f) >> 15 and h1 + h2 = ((4 f + h2) 2^15 + 2^14 + 3 u f - 256 u) >> 15,
-  // so one 8x15 multiplier forms u and then u f in two cycles.
+  // so one 8x15 multiplier forms u and then u f. Its two halves, f times factor bits
+  // 7:0 and 14:8, are registered and added in the next cycle, so each product takes
+  // two cycles.
   // The unit works on the queue head ahead of its line start, so that lines follow
   // each other without a gap.
   logic        coefficient_busy;
   logic        coefficient_held;
   logic        coefficient_started;
   logic        coefficient_begin;
-  logic [1:0]  coefficient_step;
+  logic [2:0]  coefficient_step;
   logic [7:0]  fraction;
   logic [7:0]  head_fraction;
-  logic [14:0] factor;
+  logic [14:0] factor;              // 256 - f, then u
+  logic [15:0] product_low;
+  logic [14:0] product_high;
   logic [22:0] product;
-  logic [14:0] product_u;
   logic [21:0] product_uf;
   logic [23:0] after_sum;
   logic [23:0] before_sum;
@@ -183,15 +186,13 @@ module resampler
   assign head_fraction = queue_shift[queue_read][7:0];
   assign coefficient_begin = !coefficient_busy && queue_count != 4'd0;
 
-  // multiplier
-  assign factor = (coefficient_step == 2'd1) ? 15'(9'd256 - {1'b0, fraction}) : product_u;
-  assign product = 23'(fraction) * 23'(factor);
+  assign product = {product_high, 8'd0} + 23'(product_low);
 
   // weights
   assign after_sum = 24'd16384 - 24'(product_uf);
-  assign before_sum = {1'b0, product_u, 8'd0} - 24'(product_uf) + 24'd16383;
+  assign before_sum = {1'b0, factor, 8'd0} - 24'(product_uf) + 24'd16383;
   assign center_base = {fraction, 2'b00} + 10'(signed'(after_sum[22:15]));
-  assign center_sum = {center_base, 1'b1, 14'd0} + 25'(product_uf) + {2'b00, product_uf, 1'b0} - {2'b00, product_u, 8'd0};
+  assign center_sum = {center_base, 1'b1, 14'd0} + 25'(product_uf) + {2'b00, product_uf, 1'b0} - {2'b00, factor, 8'd0};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -199,13 +200,6 @@ module resampler
       coefficient_held <= 1'b0;
       coefficient_started <= 1'b0;
       coefficient_step <= '0;
-      fraction <= '0;
-      product_u <= '0;
-      product_uf <= '0;
-      weight_before <= '0;
-      weight_after <= '0;
-      weight_center <= '0;
-      upper_base <= 1'b0;
     end else if (flush) begin
       coefficient_busy <= 1'b0;
       coefficient_held <= 1'b0;
@@ -218,25 +212,50 @@ module resampler
 
       if (coefficient_begin) begin
         coefficient_busy <= 1'b1;
-        coefficient_step <= 2'd1;
-        fraction <= head_fraction;
-      end else if (coefficient_step == 2'd1) begin
-        coefficient_step <= 2'd2;
-        product_u <= product[14:0];
-      end else if (coefficient_step == 2'd2) begin
-        coefficient_step <= 2'd3;
-        product_uf <= product[21:0];
-      end else if (coefficient_step == 2'd3) begin
-        coefficient_step <= 2'd0;
+        coefficient_step <= 3'd1;
+      end else if (coefficient_step == 3'd5) begin
+        coefficient_step <= 3'd0;
         coefficient_held <= 1'b1;
-        weight_before <= before_sum[21:15];
-        weight_after <= after_sum[22:15];
-        weight_center <= center_sum[24:15];
-        upper_base <= center_sum[24];
+      end else if (coefficient_step != 3'd0) begin
+        coefficient_step <= coefficient_step + 3'd1;
       end else if (table_done) begin
         coefficient_busy <= 1'b0;
         coefficient_held <= 1'b0;
         coefficient_started <= 1'b0;
+      end
+    end
+  end
+
+  // Flush clears only the control bits, because it comes late from the BIST controller
+  // and would otherwise enter the enable of every data register. Whatever the data
+  // registers take in the flush cycle is dropped with the cleared valid bits.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fraction <= '0;
+      factor <= '0;
+      product_low <= '0;
+      product_high <= '0;
+      product_uf <= '0;
+      weight_before <= '0;
+      weight_after <= '0;
+      weight_center <= '0;
+      upper_base <= 1'b0;
+    end else begin
+      product_low <= fraction * factor[7:0];
+      product_high <= fraction * factor[14:8];
+
+      if (coefficient_begin) begin
+        fraction <= head_fraction;
+        factor <= 15'(9'd256 - {1'b0, head_fraction});
+      end else if (coefficient_step == 3'd2) begin
+        factor <= product[14:0];
+      end else if (coefficient_step == 3'd4) begin
+        product_uf <= product[21:0];
+      end else if (coefficient_step == 3'd5) begin
+        weight_before <= before_sum[21:15];
+        weight_after <= after_sum[22:15];
+        weight_center <= center_sum[24:15];
+        upper_base <= center_sum[24];
       end
     end
   end
@@ -267,12 +286,6 @@ module resampler
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       table_ready <= '0;
-      table_upper_base <= '0;
-      for (int i = 0; i < 2; i++) begin
-        for (int a = 0; a < 8; a++) begin
-          table_entry[i][a] <= '0;
-        end
-      end
     end else if (flush) begin
       table_ready <= '0;
     end else begin
@@ -281,16 +294,28 @@ module resampler
       end
 
       if (table_done) begin
-        table_entry[read_line][1] <= table_before;
-        table_entry[read_line][2] <= table_center;
-        table_entry[read_line][3] <= table_before + table_center;
-        table_entry[read_line][4] <= table_after;
-        table_entry[read_line][5] <= table_before + table_after;
-        table_entry[read_line][6] <= table_center + table_after;
-        table_entry[read_line][7] <= table_before + table_center + table_after;
-        table_upper_base[read_line] <= upper_base;
         table_ready[read_line] <= 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_upper_base <= '0;
+      for (int i = 0; i < 2; i++) begin
+        for (int a = 0; a < 8; a++) begin
+          table_entry[i][a] <= '0;
+        end
+      end
+    end else if (table_done) begin
+      table_entry[read_line][1] <= table_before;
+      table_entry[read_line][2] <= table_center;
+      table_entry[read_line][3] <= table_before + table_center;
+      table_entry[read_line][4] <= table_after;
+      table_entry[read_line][5] <= table_before + table_after;
+      table_entry[read_line][6] <= table_center + table_after;
+      table_entry[read_line][7] <= table_before + table_center + table_after;
+      table_upper_base[read_line] <= upper_base;
     end
   end
 
@@ -310,7 +335,7 @@ module resampler
   logic        slot_line;
   logic        start_allowed;
 
-  assign slot_grant = (pending != 3'(BUFFER_DEPTH) || buffer_pop) && (reading || tail_owed != 2'd0);
+  assign slot_grant = pending != 3'(BUFFER_DEPTH) && (reading || tail_owed != 2'd0);
   assign start_allowed = !reading || (slot_grant && read_word == 9'd511);
   assign line_start = start_allowed
                    && queue_count != 4'd0
@@ -377,20 +402,26 @@ module resampler
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_request <= 1'b0;
-      read_bank <= '0;
-      read_address <= '0;
       slot_valid <= '0;
-      for (int i = 0; i <= BANK_LATENCY; i++) begin
-        slot[i] <= '0;
-      end
     end else if (flush) begin
       read_request <= 1'b0;
       slot_valid <= '0;
     end else begin
       read_request <= slot_grant && reading;
+      slot_valid <= {slot_valid[BANK_LATENCY-1:0], slot_grant};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_bank <= '0;
+      read_address <= '0;
+      for (int i = 0; i <= BANK_LATENCY; i++) begin
+        slot[i] <= '0;
+      end
+    end else begin
       read_bank <= line_bank[read_line];
       read_address <= read_word;
-      slot_valid <= {slot_valid[BANK_LATENCY-1:0], slot_grant};
       slot[0] <= slot_next;
       for (int i = 1; i <= BANK_LATENCY; i++) begin
         slot[i] <= slot[i-1];
@@ -408,29 +439,37 @@ module resampler
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       release_valid <= 1'b0;
-      release_bank <= '0;
     end else if (flush) begin
       release_valid <= 1'b0;
     end else begin
       release_valid <= slot_valid[RELEASE_SLOT] && slot[RELEASE_SLOT].final_word;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_bank <= '0;
+    end else begin
       release_bank <= line_bank[slot[RELEASE_SLOT].line];
     end
   end
 
   // SKID BUFFER
 
-  // Five entries cover a slot from the cycle it is granted to its pop, so reads in
-  // flight always find room and the read stream keeps one word a cycle.
+  // A slot is pending for five cycles from its grant to its pop at full rate. The sixth
+  // entry lets the grant wait only on the registered count, which keeps the ready chain
+  // from the output stages out of the line start and its descriptor writes.
   logic [31:0] buffer_word [BUFFER_DEPTH];
   slot_t       buffer_slot [BUFFER_DEPTH];
   logic [2:0]  buffer_write;
   logic [2:0]  buffer_read;
   logic [2:0]  buffer_count;
   logic        buffer_push;
-  logic        window_load;
+  logic        advance;
+  logic        window_advance;
 
   assign buffer_push = slot_valid[BANK_LATENCY];
-  assign buffer_pop = buffer_count != 3'd0 && window_load;
+  assign buffer_pop = buffer_count != 3'd0 && window_advance;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -478,36 +517,62 @@ module resampler
   logic [31:0] window [WINDOW_WORDS];
   logic        window_valid;
   slot_t       window_slot;
-  logic        select_load;
+  logic [8:0]  window_tap;
+  logic [8:0]  head_tap;
+  logic [3:0]  head_whole;
   slot_t       head_slot;
 
   assign head_slot = buffer_slot[buffer_read];
-  assign window_load = !window_valid || select_load;
+
+  // The whole-pixel part of the shift picks the first of seven pixels, pixel[3]
+  // at -4 up to pixel[11] at +4. It is decoded as the word enters the window, so
+  // that the descriptor select stays out of the selection.
+  assign head_whole = line_shift[head_slot.line][11:8];
+
+  always_comb begin
+    case (head_whole)
+      4'hc: head_tap = 9'h001;
+      4'hd: head_tap = 9'h002;
+      4'he: head_tap = 9'h004;
+      4'hf: head_tap = 9'h008;
+      4'h0: head_tap = 9'h010;
+      4'h1: head_tap = 9'h020;
+      4'h2: head_tap = 9'h040;
+      4'h3: head_tap = 9'h080;
+      default: head_tap = 9'h100;
+    endcase
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_valid <= 1'b0;
+    end else if (flush) begin
+      window_valid <= 1'b0;
+    end else if (window_advance) begin
+      window_valid <= buffer_pop && head_slot.emit;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       window_slot <= '0;
+      window_tap <= '0;
       for (int i = 0; i < WINDOW_WORDS; i++) begin
         window[i] <= '0;
       end
-    end else if (flush) begin
-      window_valid <= 1'b0;
-    end else if (window_load) begin
-      window_valid <= buffer_pop && head_slot.emit;
-      if (buffer_pop) begin
-        window_slot <= head_slot;
-        if (head_slot.first) begin
-          window[0] <= {4{window[3][7:0]}};
-          window[1] <= {4{window[3][7:0]}};
-        end else begin
-          window[0] <= window[1];
-          window[1] <= window[2];
-        end
-        window[2] <= window[3];
-        window[3] <= window[4];
-        window[4] <= buffer_word[buffer_read];
+    end else if (buffer_pop) begin
+      window_slot <= head_slot;
+      window_tap <= head_tap;
+      if (head_slot.first) begin
+        window[0] <= {4{window[3][7:0]}};
+        window[1] <= {4{window[3][7:0]}};
+      end else begin
+        window[0] <= window[1];
+        window[1] <= window[2];
       end
+      window[2] <= window[3];
+      window[3] <= window[4];
+      window[4] <= buffer_word[buffer_read];
     end
   end
 
@@ -518,13 +583,13 @@ module resampler
   logic [7:0]  pixel [4*WINDOW_WORDS];
   logic [7:0]  select_next [7];
   logic [7:0]  select_pixel [1:5];
+  logic [8:0]  difference_next [6];
   logic signed [8:0] difference [6];
   logic        select_valid;
   logic        select_line_next;
   logic        select_first;
   logic        select_last;
-  logic        multiply_take;
-  logic        multiply_load;
+  logic        select_take;
 
   always_comb begin
     for (int i = 0; i < 4 * WINDOW_WORDS; i++) begin
@@ -543,24 +608,34 @@ module resampler
   end
 
   always_comb begin
-    case (line_shift[window_slot.line][11:8])
-      4'hc: for (int t = 0; t < 7; t++) select_next[t] = pixel[3 + t];
-      4'hd: for (int t = 0; t < 7; t++) select_next[t] = pixel[4 + t];
-      4'he: for (int t = 0; t < 7; t++) select_next[t] = pixel[5 + t];
-      4'hf: for (int t = 0; t < 7; t++) select_next[t] = pixel[6 + t];
-      4'h0: for (int t = 0; t < 7; t++) select_next[t] = pixel[7 + t];
-      4'h1: for (int t = 0; t < 7; t++) select_next[t] = pixel[8 + t];
-      4'h2: for (int t = 0; t < 7; t++) select_next[t] = pixel[9 + t];
-      4'h3: for (int t = 0; t < 7; t++) select_next[t] = pixel[10 + t];
-      default: for (int t = 0; t < 7; t++) select_next[t] = pixel[11 + t];
-    endcase
+    for (int t = 0; t < 7; t++) begin
+      select_next[t] = '0;
+      for (int n = 0; n < 9; n++) begin
+        select_next[t] |= {8{window_tap[n]}} & pixel[3 + n + t];
+      end
+    end
   end
 
-  assign select_load = !select_valid || multiply_take;
+  always_comb begin
+    for (int t = 0; t < 6; t++) begin
+      difference_next[t] = {1'b0, select_next[t+1]} - {1'b0, select_next[t]};
+    end
+  end
+
+  assign select_take = window_advance && window_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       select_valid <= 1'b0;
+    end else if (flush) begin
+      select_valid <= 1'b0;
+    end else if (window_advance) begin
+      select_valid <= window_valid;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       select_line <= 1'b0;
       select_first <= 1'b0;
       select_last <= 1'b0;
@@ -570,29 +645,24 @@ module resampler
       for (int t = 0; t < 6; t++) begin
         difference[t] <= '0;
       end
-    end else if (flush) begin
-      select_valid <= 1'b0;
-    end else if (select_load) begin
-      select_valid <= window_valid;
-      if (window_valid) begin
-        select_line <= window_slot.line;
-        select_first <= window_slot.first;
-        select_last <= window_slot.last;
-        for (int t = 1; t <= 5; t++) begin
-          select_pixel[t] <= select_next[t];
-        end
-        for (int t = 0; t < 6; t++) begin
-          difference[t] <= {1'b0, select_next[t+1]} - {1'b0, select_next[t]};
-        end
+    end else if (select_take) begin
+      select_line <= window_slot.line;
+      select_first <= window_slot.first;
+      select_last <= window_slot.last;
+      for (int t = 1; t <= 5; t++) begin
+        select_pixel[t] <= select_next[t];
+      end
+      for (int t = 0; t < 6; t++) begin
+        difference[t] <= difference_next[t];
       end
     end
   end
 
   // ACTIVE TABLE
   // The select stage keeps a copy of its line's table, so that the descriptor select and its fanout stay out
-  // of the multiply. A table written after its line's first beat reached this stage is copied one cycle later,
+  // of the sum. A table written after its line's first beat reached this stage is copied one cycle later,
   // and active_ready follows the copy.
-  assign select_line_next = (select_load && window_valid) ? window_slot.line : select_line;
+  assign select_line_next = select_take ? window_slot.line : select_line;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -610,17 +680,93 @@ module resampler
     end
   end
 
-  // MULTIPLY AND SUM
+  // ROW SUMS
 
   // Distributed arithmetic: bit b of the three differences picks one table entry,
   // added at weight 2^b (the sign bit at -2^8). Inverting each entry's top bit
   // keeps the rows unsigned, and SUM_OFFSET takes back those offsets together with
-  // the rounding constant 512.
+  // the rounding constant 512. All sums are modulo 2^20.
   localparam logic [19:0] SUM_OFFSET = 20'(512 + 256 - 1024 * 511);
 
+  function automatic logic [39:0] carry_save(logic [19:0] a, logic [19:0] b, logic [19:0] c);
+    return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+  endfunction
+
   logic [10:0] row [4][9];
-  logic [7:0]  base [4];
-  logic [19:0] sum [4];
+  logic [19:0] row_term [4][19];
+  logic [19:0] row_word [4][4];
+  logic [7:0]  row_base [4];
+  logic        sum_valid;
+  logic        sum_line;
+  logic        sum_first;
+  logic        sum_last;
+  logic        sum_take;
+  logic        multiply_take;
+
+  // Each step takes the three oldest terms and appends their sum and carry words.
+  // Two adder levels leave four words, and the next stage finishes the sum.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      for (int b = 0; b < 8; b++) begin
+        row[k][b] = active_table[{difference[k+2][b], difference[k+1][b], difference[k][b]}] ^ 11'h400;
+      end
+      row[k][8] = active_table[{difference[k+2][8], difference[k+1][8], difference[k][8]}] ^ 11'h3ff;
+
+      for (int b = 0; b < 9; b++) begin
+        row_term[k][b] = 20'(row[k][b]) << b;
+      end
+      for (int i = 0; i < 5; i++) begin
+        {row_term[k][10+2*i], row_term[k][9+2*i]} = carry_save(row_term[k][3*i], row_term[k][3*i+1], row_term[k][3*i+2]);
+      end
+    end
+  end
+
+  assign sum_take = window_advance && select_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_valid <= 1'b0;
+    end else if (flush) begin
+      sum_valid <= 1'b0;
+    end else if (advance) begin
+      sum_valid <= select_valid && active_ready;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_line <= 1'b0;
+      sum_first <= 1'b0;
+      sum_last <= 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        row_base[k] <= '0;
+        for (int w = 0; w < 4; w++) begin
+          row_word[k][w] <= '0;
+        end
+      end
+    end else if (sum_take) begin
+      sum_line <= select_line;
+      sum_first <= select_first;
+      sum_last <= select_last;
+      for (int k = 0; k < 4; k++) begin
+        row_base[k] <= active_upper_base ? select_pixel[k+2] : select_pixel[k+1];
+        for (int w = 0; w < 4; w++) begin
+          row_word[k][w] <= row_term[k][15+w];
+        end
+      end
+    end
+  end
+
+  // FINAL SUM
+
+  // The four words, the base pixel and SUM_OFFSET are reduced to a sum and a carry
+  // word. Only bits 19:10 are kept, so the low ten bits are added here for their
+  // carry, and the output stage adds the upper bits.
+  logic [19:0] final_term [4][14];
+  logic [10:0] low_sum [4];
+  logic [9:0]  result_sum [4];
+  logic [9:0]  result_carry [4];
+  logic        result_low_carry [4];
   logic signed [9:0]  multiply_result [4];
   logic        multiply_valid;
   logic        multiply_line;
@@ -629,41 +775,55 @@ module resampler
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      base[k] = active_upper_base ? select_pixel[k+2] : select_pixel[k+1];
-      for (int b = 0; b < 8; b++) begin
-        row[k][b] = active_table[{difference[k+2][b], difference[k+1][b], difference[k][b]}] ^ 11'h400;
+      for (int w = 0; w < 4; w++) begin
+        final_term[k][w] = row_word[k][w];
       end
-      row[k][8] = active_table[{difference[k+2][8], difference[k+1][8], difference[k][8]}] ^ 11'h3ff;
-      sum[k] = {2'b00, base[k], 10'd0} + SUM_OFFSET;
-      for (int b = 0; b < 9; b++) begin
-        sum[k] = sum[k] + (20'(row[k][b]) << b);
+      final_term[k][4] = {2'b00, row_base[k], 10'd0};
+      final_term[k][5] = SUM_OFFSET;
+      for (int i = 0; i < 4; i++) begin
+        {final_term[k][7+2*i], final_term[k][6+2*i]} = carry_save(final_term[k][3*i], final_term[k][3*i+1], final_term[k][3*i+2]);
       end
+      low_sum[k] = 11'(final_term[k][12][9:0]) + 11'(final_term[k][13][9:0]);
     end
   end
 
-  assign multiply_take = select_valid && active_ready && multiply_load;
+  assign multiply_take = advance && sum_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       multiply_valid <= 1'b0;
+    end else if (flush) begin
+      multiply_valid <= 1'b0;
+    end else if (advance) begin
+      multiply_valid <= sum_valid;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       multiply_line <= 1'b0;
       multiply_first <= 1'b0;
       multiply_last <= 1'b0;
       for (int k = 0; k < 4; k++) begin
-        multiply_result[k] <= '0;
+        result_sum[k] <= '0;
+        result_carry[k] <= '0;
+        result_low_carry[k] <= 1'b0;
       end
-    end else if (flush) begin
-      multiply_valid <= 1'b0;
-    end else if (multiply_load) begin
-      multiply_valid <= multiply_take;
-      if (multiply_take) begin
-        multiply_line <= select_line;
-        multiply_first <= select_first;
-        multiply_last <= select_last;
-        for (int k = 0; k < 4; k++) begin
-          multiply_result[k] <= sum[k][19:10];
-        end
+    end else if (multiply_take) begin
+      multiply_line <= sum_line;
+      multiply_first <= sum_first;
+      multiply_last <= sum_last;
+      for (int k = 0; k < 4; k++) begin
+        result_sum[k] <= final_term[k][12][19:10];
+        result_carry[k] <= final_term[k][13][19:10];
+        result_low_carry[k] <= low_sum[k][10];
       end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      multiply_result[k] = result_sum[k] + result_carry[k] + 10'(result_low_carry[k]);
     end
   end
 
@@ -694,7 +854,12 @@ module resampler
   assign m_cor_tuser = {output_end, output_start, 16'(signed'(line_shift[output_line]))};
 
   assign output_load = !m_cor_tvalid || m_cor_tready;
-  assign multiply_load = !multiply_valid || !skid_valid;
+  // The stages move on enables made from registered bits only, which keeps the ready
+  // logic short ahead of several hundred enables. A full skid register holds every
+  // stage, and a beat waiting for its table in the select stage also holds the window
+  // and select stages. Bubbles are not filled during a stall.
+  assign advance = !skid_valid;
+  assign window_advance = advance && (!select_valid || active_ready);
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -748,22 +913,26 @@ module resampler
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m_cor_tvalid <= 1'b0;
+    end else if (flush) begin
+      m_cor_tvalid <= 1'b0;
+    end else if (output_load) begin
+      m_cor_tvalid <= next_valid;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       m_cor_tdata <= '0;
       m_cor_tlast <= 1'b0;
       output_start <= 1'b0;
       output_end <= 1'b0;
       output_line <= 1'b0;
-    end else if (flush) begin
-      m_cor_tvalid <= 1'b0;
-    end else if (output_load) begin
-      m_cor_tvalid <= next_valid;
-      if (next_valid) begin
-        m_cor_tdata <= next_data;
-        m_cor_tlast <= next_last;
-        output_start <= next_first && line_first[next_line];
-        output_end <= next_last && end_of_frame;
-        output_line <= next_line;
-      end
+    end else if (output_load && next_valid) begin
+      m_cor_tdata <= next_data;
+      m_cor_tlast <= next_last;
+      output_start <= next_first && line_first[next_line];
+      output_end <= next_last && end_of_frame;
+      output_line <= next_line;
     end
   end
 
