@@ -69,21 +69,21 @@ Units
    * - correlator
      - ``correlator``
      - 108 absolute differences a cycle, 27 sums
-     - 12,737
+     - 12,666
    * - fit
      - ``subpixel_fit``
      - minimum search with the neighbour sums kept beside the running minimum, parabola fit with
        one divider for all curves, weight
-     - 1,500
+     - 1,561
    * - solver
      - ``solver``, ``solver_window``, ``solver_multiplier``, ``pivot_reciprocal``
      - window store, matrix build, LDL^T factorization, back substitution
-     - 13,129 at ``WINDOW`` = 16
+     - 12,948 at ``WINDOW`` = 16
    * - resampler
      - ``resampler``
      - coefficients from one 8x15 multiplier, registered copy of the line's table,
-       distributed-arithmetic filter, output stream with a skid register
-     - 9,740
+       distributed-arithmetic filter in two stages, output stream with a skid register
+     - 11,242
    * - registers
      - ``register_file``
      - AXI4-Lite slave, configuration, status and counters
@@ -97,8 +97,9 @@ Units
      - kit clock gate and synchronizers
      - not counted alone
 
-The solver was synthesized at ``WINDOW`` = 16, after the timing changes that gave the pivot clamp
-and the adds behind the multiplier cycles of their own. The unit counts add up to 42,441 cells.
+The solver was synthesized at ``WINDOW`` = 16. The correlator, fit, solver and resampler counts are
+from unit synthesis after the pipeline changes for the clock tree's timing (Timing closure). The unit
+counts add up to 43,752 cells.
 
 Size
 ~~~~
@@ -126,7 +127,7 @@ The excess comes from three places:
 
 - The kit has no adder cell, so every adder and subtractor is built from gates.
 - The correlator forms 108 absolute differences and 27 running sums in every cycle to keep one
-  beat a cycle, which takes 12,737 cells.
+  beat a cycle, which takes 12,666 cells.
 - The solver's datapath (multiplier, reciprocal, build and substitution adders) is set by the pivot
   loop and the number formats, and does not shrink with the window. Each window line adds only
   about 60 cells, so ``WINDOW`` = 12 saves about 240 cells against 16 and 480 against 20.
@@ -171,14 +172,14 @@ bench measures the solve, emission included:
      - solve (cycles, solver unit bench)
      - ends at cycle
    * - 12
-     - 284
-     - 870
+     - 286
+     - 872
    * - 16
-     - 352
-     - 938
+     - 354
+     - 940
    * - 20
-     - 420
-     - 1,006
+     - 422
+     - 1,008
 
 The solve of line m thus ends within line time m+1, before line m+1's measurement arrives at its
 cycle 586 (cycle 1,098 of line m), so solves never queue.
@@ -189,7 +190,7 @@ Bank rotation
 Banks are taken in the order ``ring0`` to ``ring9`` and back to ``ring0``. A bank is busy from its
 line's first beat until the resampler has read its last word. The shift of line k is known after the
 measurement of line k+7. The resampler forms the line's taps with one 8x15 multiplier, so its
-weight table is ready about 5 cycles after the shift arrives, and it releases the bank 516 cycles
+weight table is ready about 7 cycles after the shift arrives, and it releases the bank 516 cycles
 after the shift's handshake (resampler unit bench, line started at once). The bank of line k is
 therefore held for these cycles:
 
@@ -217,9 +218,9 @@ therefore held for these cycles:
      - 67
      - RTL sequence
    * - solve
-     - 284
-     - 352
-     - 420
+     - 286
+     - 354
+     - 422
      - solver unit bench
    * - shift to bank release
      - 516
@@ -227,14 +228,14 @@ therefore held for these cycles:
      - 516
      - resampler unit bench
    * - bank held
-     - 4,970
-     - 5,038
-     - 5,106
+     - 4,972
+     - 5,040
+     - 5,108
      -
    * - margin to cycle 5,120
-     - 150
-     - 82
-     - 14
+     - 148
+     - 80
+     - 12
      -
 
 Line k+10 needs the same bank at cycle 5,120. Over the whole accepted range of ``WINDOW``, 12 to
@@ -243,7 +244,7 @@ wait for their shift, and one is being resampled and is released before the line
 release would stall the pixel stream before a line's first beat and cost throughput, never data.
 
 At 12 and 16 the margin also holds if the fit takes its unit bench bound of 100 cycles. At 20 it
-rests on the fit's sequence of 67 cycles, since 33 more cycles would leave it 19 short.
+rests on the fit's sequence of 67 cycles, since 33 more cycles would leave it 21 short.
 
 Within a line time each ring bank sees at most one access a cycle, because the written bank, the
 two read for the correlator and the one being resampled are four different banks. ``line_ring``
@@ -257,9 +258,9 @@ never written in a cycle in which its bank is read.
 Latency
 ~~~~~~~
 
-A line's last corrected beat leaves 9 cycles after its bank's release, through the two tail slots
+A line's last corrected beat leaves 10 cycles after its bank's release, through the two tail slots
 and the resampler's registers. The longest latency from the first beat in to the last beat out is
-therefore the bank hold plus 9:
+therefore the bank hold plus 10:
 
 .. list-table::
    :header-rows: 1
@@ -268,14 +269,14 @@ therefore the bank hold plus 9:
      - latency bound (cycles)
      - margin to 11 x 512 = 5,632
    * - 12
-     - 4,979
-     - 653
+     - 4,982
+     - 650
    * - 16
-     - 5,047
-     - 585
+     - 5,050
+     - 582
    * - 20
-     - 5,115
-     - 517
+     - 5,118
+     - 514
 
 These bounds are built from unit figures. The bench's workload run checks them on the whole
 block:
@@ -289,13 +290,13 @@ block:
      - source
    * - 12
      - 512
-     - 4,971
+     - 4,974
      - bench run workload
    * - 20
      - 512
      - 5,107
      - bench run workload on a scratch build with ``WINDOW`` = 20 and vectors made with
-       ``--window 20``
+       ``--window 20``, before the pipeline changes, which add 3 cycles
 
 The run at 20 is not part of the committed bench, which builds at the default of 12.
 
@@ -998,17 +999,18 @@ What is measured
      - -0.38 ns, seven endpoints in the resampler and correlator adder trees
      - run 04
    * - solve at ``WINDOW`` 12, 16, 20
-     - 284, 352, 420 cycles
+     - 286, 354, 422 cycles
      - solver unit bench
    * - shift to bank release
      - 516 cycles
      - resampler unit bench
    * - cycles per line, latency at ``WINDOW`` = 12
-     - 512, 4,971 cycles
+     - 512, 4,974 cycles
      - bench run workload
    * - cycles per line, latency at ``WINDOW`` = 20
      - 512, 5,107 cycles
-     - bench run workload on a scratch build, not part of the committed bench
+     - bench run workload on a scratch build before the pipeline changes, not part of the
+       committed bench
    * - BIST from start to done
      - 5,133 cycles
      - bench run bist

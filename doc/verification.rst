@@ -37,7 +37,7 @@ TDO is read at the rising edge.
 Runs
 ----
 
-The eleven runs share one Verilator build, and each must end with ``BENCH PASS``. Each run has
+The twelve runs share one Verilator build, and each must end with ``BENCH PASS``. Each run has
 a watchdog, and every wait for traffic has its own limit, so a run stops with ``BENCH FAIL``
 and the state of both streams if the expected traffic does not finish in time.
 
@@ -69,6 +69,11 @@ and the state of both streams if the expected traffic does not finish in time.
    * - ``+test=limits +case=limits``
      - flat frame, shifts at and past the lag limit, the degenerate pivot case at LAMBDA 64 and
        WEIGHT_SHIFT 0. STATUS must equal ``status.hex``.
+     - pivot bound in rounded arithmetic
+   * - ``+test=pivots +case=pivots``
+     - one low-contrast frame of 40 lines against a flat reference at LAMBDA 64 and WEIGHT_SHIFT
+       14, checked beat by beat like the limits run. Its pivots fall to 116, below 256, where the
+       low bits of the solver's scaled product reach the shift.
      - pivot bound in rounded arithmetic
    * - ``+test=registers``
      - reset values, unmapped addresses, field widths, address bits 1:0, byte strobes, the LAMBDA
@@ -119,19 +124,20 @@ vectors of ``make model``. The figures are:
      - 512
    * - workload
      - ``latency_cycles``
-     - 4971
+     - 4974
      - 5632
    * - bist
      - ``bist_cycles``
      - 5133
      - 5120 to 5999
 
-``signoff run signoff/lugworm.toml --only lock,design,bench`` passes, with 16 of 16 bench items.
+``signoff run signoff/lugworm.toml --only bench,coverage`` passes, with 17 of 17 bench items.
 
 We also ran the workload on a scratch build with ``WINDOW`` = 20 and vectors made by
-``model/generate_cases.py --window 20``. It printed ``line_cycles`` 512 and ``latency_cycles`` 5107,
-inside the specification's bound of 5,115 at that window. This build is not part of the committed
-bench.
+``model/generate_cases.py --window 20``, before the pipeline changes for the clock tree's timing.
+It printed ``line_cycles`` 512 and ``latency_cycles`` 5107. The changes add 3 cycles, which leaves
+5110 against the specification's bound of 5,118 at that window, but the run was not repeated. This
+build is not part of the committed bench.
 
 Checks in every run
 -------------------
@@ -231,6 +237,49 @@ chains must fail.
 
 The simulation passed on a placed netlist (``make scan_placed``), and it fails on the broken one.
 It has not yet been run on a final netlist (``make scan_final``).
+
+Reset check
+-----------
+
+``scripts/reset_xcheck.sh`` runs a short four-state Icarus simulation (``tests/reset/reset_tb.sv``)
+in which no control output may be unknown after reset. Flops and memories start as X. We hold
+``core_rst_n``, ``bus_rst_n`` and ``jtag_trst_n`` low for 16 core cycles with every input driven
+to a known value and ``scan_en`` low, release them, and check these outputs in each of 200 core
+cycles while the block is idle and STATUS is read once:
+
+* the stream readies and valids, ``m_cor_tlast`` and ``m_cor_tuser``
+* the AXI4-Lite readies, valids and responses
+* ``jtag_tdo_en`` and ``scan_out``
+
+Data outputs count only while their valid is high. Netlists use the kit's cell and SRAM models,
+with 100 ps added on flop outputs in a run-time copy of the cell models, because the models have
+no delay and a flop behind a clock gate would otherwise capture data launched on the same edge.
+Icarus does not accept our RTL, so ``--rtl`` simulates the RTL as elaborated by yosys-slang
+without optimization. ``--break`` removes the reset from the FIFO count flops that
+``s_ref_tready`` is decoded from, and must fail on ``s_ref_tready``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - result
+     - with ``--break``
+   * - RTL
+     - 15 passed, 0 failed
+     - 14 passed, 1 failed (``s_ref_tready``)
+   * - synthesized netlist
+     - 15 passed, 0 failed
+     - 14 passed, 1 failed (``s_ref_tready``)
+   * - placed netlist of the earlier stitching
+     - 14 passed, 1 failed: ``scan_out`` bits 4, 6 and 10
+     - 13 passed, 2 failed
+
+Three chains of that stitching ended on bank read registers, which load the macro output in every
+cycle. The output stays X until the macro is first read, so ``scan_out`` was unknown in mission
+mode while the block was idle. The stitching now ends no chain on a register fed straight from a
+macro output. While idle the run never enables ``jtag_tdo`` and never raises ``m_cor_tvalid``,
+and it does not cover each domain's reset alone. CI runs it on the placed netlist
+(``make reset_placed``) and ``make signoff`` on the final one (``make reset_final``).
 
 IR drop for the three loads
 ---------------------------
