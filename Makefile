@@ -7,7 +7,7 @@ ORFS_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/lugworm/base
 ORFS         = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
                WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all model synth floorplan place cts route final bench early floorplan_check scan_placed scan_final reset_placed reset_final placed_timing picture ir_drop clock_check ir_final ci signoff clean
+.PHONY: all model synth floorplan place cts route final bench early floorplan_check scan_placed scan_final reset_placed reset_final placed_timing picture picture_final ir_drop clock_check ir_final ci signoff clean
 
 all: final
 
@@ -89,6 +89,9 @@ placed_timing: place
 picture: place
 	openroad -exit -no_splash -threads 1 <(echo "read_db $(BUILD)/placed.odb; write_def $(BUILD)/placed.def")
 	python_exe=$${PYTHON_EXE:-python3}; $$python_exe scripts/layout_picture.py $(BUILD)/placed.def runs/placed.png
+
+picture_final: final
+	python_exe=$${PYTHON_EXE:-python3}; $$python_exe scripts/layout_picture.py $(ECO_RESULTS)/6_final.def runs/routed.png
 
 # CHECKS
 SIGNOFF = signoff run signoff/lugworm.toml
