@@ -17,7 +17,8 @@ source $constraints/lugworm_ports.sdc
 
 # SCAN ENABLE
 # Sign-off times scan_en only in the shift mode, at the tester's 40 ns, and the other modes hold it. The flow
-# gives its paths four core periods to match, because at one period the enable's tree across the block set
-# the worst slack (-4.85 ns on clock gates' SCE after the clock tree) and held up repair for every other path.
-set_multicycle_path 4 -setup -from [get_ports scan_en]
-set_multicycle_path 3 -hold -from [get_ports scan_en]
+# gives its paths four periods of the capturing clock to match, because at one period the enable's tree across
+# the block set the worst slack (-4.85 ns on clock gates' SCE after the clock tree) and held up repair for every
+# other path. Both multipliers count capture edges, so that hold stays on the launch edge for bus_clk flops too.
+set_multicycle_path 4 -setup -end -from [get_ports scan_en]
+set_multicycle_path 3 -hold -end -from [get_ports scan_en]
