@@ -1668,6 +1668,15 @@ module lugworm_tb;
     wait_cycles(8);
     tap_read_idcode("after leaving SCAN_MODE");
     check_register(ADDRESS_LAMBDA, 32'h100, "LAMBDA after the test-mode sequence");
+
+    // scan_en ignored in mission mode
+    core_drive_step();
+    scan_en = 1;
+    play_frame(smoke, 0, 0, 0, -1, -1, 1, 0, 0);
+    wait_traffic_done(30000, "smoke frame in mission mode with scan_en high");
+    wait_quiet(2000);
+    core_drive_step();
+    scan_en = 0;
   endtask
 
   // MAIN
