@@ -16,6 +16,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 8333
 
 SRAM = RM_IHPSG13_1P_512x32_c2_bm_bist
 export ADDITIONAL_LEFS      = $(KIT_SRAM)/lef/$(SRAM).lef
+export ADDITIONAL_GDS       = $(KIT_SRAM)/gds/$(SRAM).gds
 export ADDITIONAL_LIBS      = $(KIT_SRAM)/lib/$(SRAM)_slow_1p08V_125C.lib
 export ADDITIONAL_SLOW_LIBS = $(KIT_SRAM)/lib/$(SRAM)_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS = $(KIT_SRAM)/lib/$(SRAM)_fast_1p32V_m55C.lib

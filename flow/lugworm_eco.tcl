@@ -3,8 +3,11 @@ load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 
 # EXTRACTION
+# Timing reads the extracted parasitics only through a SPEF file.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_0_eco_before.spef
+read_spef $::env(RESULTS_DIR)/6_0_eco_before.spef
 
 puts "ECO BEFORE"
 report_worst_slack -max
@@ -64,6 +67,8 @@ global_connect
 
 # RESULT
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_0_eco_after.spef
+read_spef $::env(RESULTS_DIR)/6_0_eco_after.spef
 puts "ECO AFTER"
 report_worst_slack -max
 report_worst_slack -min
