@@ -53,8 +53,7 @@ puts "ECO nets rerouted: [dict size $touched]"
 global_route -end_incremental
 
 # DETAILED ROUTE
-set route_options [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -bottom_routing_layer Metal2 \
-  -top_routing_layer TopMetal1 -verbose 1]
+set route_options [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 detailed_route {*}$route_options
 if {[repair_antennas]} {
   detailed_route {*}$route_options
