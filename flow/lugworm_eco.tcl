@@ -3,53 +3,72 @@ load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 
 # EXTRACTION
-# Timing reads the extracted parasitics only through a SPEF file.
+# Timing reads extracted parasitics only through SPEF. The kit's extraction rules are nominal, and sign-off
+# takes 1.12 times their capacitance at the slow corner and 0.88 at the fast one, so each corner reads a scaled
+# copy. With nominal parasitics the long broadcast nets read 0.8 ns better than at sign-off.
+set ::flow_dir [file dirname [file normalize [info script]]]
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_0_eco_before.spef
-read_spef $::env(RESULTS_DIR)/6_0_eco_before.spef
+
+proc eco_read_parasitics {name} {
+  set spef $::env(RESULTS_DIR)/$name.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    exec python3 $::flow_dir/lugworm_spef_scale.py $spef $::env(RESULTS_DIR)/${name}_$corner.spef $factor
+    read_spef -corner $corner $::env(RESULTS_DIR)/${name}_$corner.spef
+  }
+}
+
+eco_read_parasitics 6_0_eco_before
 
 puts "ECO BEFORE"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# PLACEMENT SNAPSHOT
-# Every net on a cell that the repair adds, resizes or moves loses its wires below and is routed again.
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+# CONNECTION SNAPSHOT
+# Every net whose pins the repair changes, or whose cells it resizes, moves or removes, loses its wires below
+# and is routed again.
+proc eco_connections {block} {
+  set connections [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    dict set connections [$net getName] [lsort $pins]
+  }
+  return $connections
 }
+
+set block [ord::get_db_block]
+set before [eco_connections $block]
 
 # REPAIR
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_iterations 2000 -skip_last_gasp -verbose
-repair_timing -hold -hold_margin 0.02 -max_iterations 2000 -verbose
+repair_design
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_iterations 2000 -skip_last_gasp -verbose
+repair_timing -hold -hold_margin 0.05 -max_iterations 2000 -verbose
 detailed_placement
 
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]
-      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+set after [eco_connections $block]
+set touched 0
+dict for {name pins} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
+  set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  incr touched
 }
-puts "ECO nets rerouted: [dict size $touched]"
+puts "ECO nets rerouted: $touched"
 global_route -end_incremental
 
 # DETAILED ROUTE
@@ -74,9 +93,7 @@ foreach net [$block getNets] {
 }
 
 # RESULT
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_0_eco_after.spef
-read_spef $::env(RESULTS_DIR)/6_0_eco_after.spef
+eco_read_parasitics 6_0_eco_after
 puts "ECO AFTER"
 report_worst_slack -max
 report_worst_slack -min
