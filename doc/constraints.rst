@@ -105,6 +105,11 @@ Flow constraints
 paths and the test-mode crossings together. ORFS reads a copy of it from its results folder, so it finds the
 common files beside ``SDC_FILE``.
 
+Its one exception gives paths from ``scan_en`` four periods of the capturing clock, for setup, and keeps
+their hold check on the launch edge. Sign-off times ``scan_en`` only in the shift mode, at the tester's
+40 ns, and holds it in the other modes. At one core period the enable's tree across the block gave the worst
+slack after the clock tree (-4.85 ns at clock gates' SCE pins) and held up repair of 9,522 endpoints.
+
 Checks
 ------
 

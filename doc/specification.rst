@@ -861,6 +861,9 @@ Power grid
   macro, ``VSS!`` over its full height). They connect down to the pins and up to the TopMetal1
   straps. TopMetal1 runs north to south in this kit, so these straps carry current east and west
   along each row.
+- Over the cells, Metal4 straps of 2 um per rail repeat every 38.4 um and Metal5 straps of 10 um per
+  rail every 48 um. They join the Metal1 rails to the TopMetal1 straps. With the rails alone, the
+  current between two taps ran only in Metal1 and the static drop reached 14% (run 03).
 
 Budgets
 -------
@@ -874,8 +877,30 @@ table, about 6.44 ns for a 0.2 ns clock slew and one flop of load. With the 5% l
 for the output register's setup, its wire and the skew between the macro's clock pin and the
 register. The architecture, Memories and BIST, feeds the macro's clock from an earlier point of the
 tree than the bank's registers, which helps this path and the macro's input hold of up to about 0.85
-ns at the slow corner. On the trial placement the macros are clocked 0.32 to 0.39 ns ahead of the
-registers' mean (run 02). Every other path has a full cycle.
+ns at the slow corner. At 0.4 ns ahead the read path still missed by 0.17 ns after the tree (run 05),
+because the bank registers sit up to 1 mm from the macro pins, while the macros' inputs had 4 ns to
+spare. The macro branch therefore runs 1.0 ns ahead of the registers' mean. The tree builder's own
+branch reaches the macros at 2.22 ns, so they lead the registers by 0.87 to 0.92 ns (runs 06 and 07).
+Every other path has a full cycle.
+
+Timing closure
+~~~~~~~~~~~~~~
+
+After the first clock tree the worst paths were adds that the kit's cells build near ripple carry,
+and enables with large fanout. We changed the RTL before the first detailed route:
+
+- solver: the multiplier's rows reduced in carry-save form with a carry-select final add, the wide
+  pivot, forward and back sums split into carry-select halves, the shift amounts and build selects
+  registered. A solve takes 2 cycles more.
+- fit: the scan sample and the first divide step registered.
+- correlator: pair sums registered, the accumulator split into two halves, a copy of the pixel word
+  for each curve.
+- resampler: the distributed-arithmetic sum over two stages, the coefficient multiplier over two
+  cycles, the BIST flush kept off the data registers, every stage enable built from registered bits.
+  A line leaves 1 cycle later.
+
+Setup after the tree went from -0.911 ns (run 05) to -0.632 ns (run 07) at the same repair, and after
+global route from -0.571 to -0.047 ns.
 
 Port budgets
 ~~~~~~~~~~~~
