@@ -7,7 +7,7 @@ ORFS_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/lugworm/base
 ORFS         = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
                WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all model synth floorplan place cts route final bench early floorplan_check scan_placed scan_final reset_placed reset_final placed_timing picture picture_final ir_drop clock_check ir_final ci signoff clean
+.PHONY: all model synth floorplan place cts route final eco bench early floorplan_check scan_placed scan_final reset_placed reset_final placed_timing picture picture_final ir_drop clock_check ir_final ci signoff clean
 
 all: final
 
@@ -64,16 +64,20 @@ route: cts
 	mv $(BUILD)/route.digest.next $(BUILD)/route.digest
 	cp $(ORFS_RESULTS)/5_route.odb $(BUILD)/routed.odb
 
-# ECO
-# The last setup and hold misses are repaired on the routed database with extracted parasitics, in a flow
-# variant of its own, which then writes the final database, netlist and GDS.
 final: route
-	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
-	cp $(ECO_RESULTS)/6_final.odb $(BUILD)/final.odb
-	cp $(ECO_RESULTS)/6_final.gds $(BUILD)/final.gds
-	cp $(ECO_RESULTS)/6_final.v $(BUILD)/final.v
+	$(ORFS) finish
+	cp $(ORFS_RESULTS)/6_final.odb $(BUILD)/final.odb
+	cp $(ORFS_RESULTS)/6_final.gds $(BUILD)/final.gds
+	cp $(ORFS_RESULTS)/6_final.v $(BUILD)/final.v
 
-$(ECO_RESULTS)/6_final.gds: $(ORFS_RESULTS)/5_route.odb flow/lugworm_eco.tcl
+# ECO
+# Slew, load, setup and hold repair on the routed database at sign-off's RC corners, in a flow variant of its
+# own that writes its own final database and GDS. Its detailed route does not yet converge (runs/07), so
+# the final database is still the one without it.
+eco: route
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(ORFS_RESULTS)/5_route.odb flow/lugworm_eco.tcl flow/lugworm_spef_scale.py
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
 	cp $(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/5_route.sdc $(ECO_RESULTS)/
@@ -91,7 +95,7 @@ picture: place
 	python_exe=$${PYTHON_EXE:-python3}; $$python_exe scripts/layout_picture.py $(BUILD)/placed.def runs/placed.png
 
 picture_final: final
-	python_exe=$${PYTHON_EXE:-python3}; $$python_exe scripts/layout_picture.py $(ECO_RESULTS)/6_final.def runs/routed.png
+	python_exe=$${PYTHON_EXE:-python3}; $$python_exe scripts/layout_picture.py $(ORFS_RESULTS)/6_final.def runs/routed.png
 
 # CHECKS
 SIGNOFF = signoff run signoff/lugworm.toml

@@ -41,6 +41,7 @@ def workload_activity(build, period_ns):
     sources += [ROOT / "tb/lugworm_tb.sv", ROOT / "tb/lugworm_activity.sv"]
 
     # BENCH WITH ACTIVITY DUMP
+    build.mkdir(parents=True, exist_ok=True)
     if not binary.exists() or max(p.stat().st_mtime for p in sources) > binary.stat().st_mtime:
         command = ["verilator", "--binary", "--timing", "-j", "3", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                    "--trace-saif", "--top-module", "lugworm_tb", "--Mdir", str(build / "rtl"), "-o", "lugworm_tb",
