@@ -235,8 +235,8 @@ pattern through all 16 chains, and it reads the instruction capture. That makes 
 ``--break`` it swaps the scan inputs of two flops in the middle of chains 3 and 12, and both
 chains must fail.
 
-The simulation passed on a placed netlist (``make scan_placed``), and it fails on the broken one.
-It has not yet been run on a final netlist (``make scan_final``).
+The simulation passed on a placed netlist (``make scan_placed``) and on the final netlist of run 07
+(``make scan_final``, 33 passed in 177 s), and it fails on the broken one (29 passed, 4 failed).
 
 Reset check
 -----------
@@ -273,6 +273,9 @@ without optimization. ``--break`` removes the reset from the FIFO count flops th
    * - placed netlist of the earlier stitching
      - 14 passed, 1 failed: ``scan_out`` bits 4, 6 and 10
      - 13 passed, 2 failed
+   * - final netlist, run 07
+     - 15 passed, 0 failed
+     - not run
 
 Three chains of that stitching ended on bank read registers, which load the macro output in every
 cycle. The output stays X until the macro is first read, so ``scan_out`` was unknown in mission

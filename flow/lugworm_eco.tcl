@@ -56,13 +56,28 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_iterations 2000 -sk
 repair_timing -hold -hold_margin 0.05 -max_iterations 2000 -verbose
 detailed_placement
 
+# The detailed router cannot read back its own off-grid access wires at macro pins and ports (DRT-1010), so
+# every net on a macro or a port is routed again too.
 set after [eco_connections $block]
 set touched 0
-dict for {name pins} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $after $name]} {
     continue
   }
-  set wire [[$block findNet $name] getWire]
+  set reroute [expr {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]}]
+  if {[llength [$net getBTerms]] > 0} {
+    set reroute 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set reroute 1
+    }
+  }
+  if {!$reroute} {
+    continue
+  }
+  set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
