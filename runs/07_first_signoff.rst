@@ -75,8 +75,14 @@ The own checks on the final database:
    FAIL    core_bus_balance   core_clk minus bus_clk -0.958 ns at slow, limit 0.10 ns
    PASS    macro_advance      ahead of the registers' mean by slow 0.412
    PASS    hold_area          5323 of 1019245 um2, 0.52%, limit 8%
+   ir_drop functional VDD power 152.28 mW drop 11.80 mV 1.09 % limit 2 % PASS
+   ir_drop functional VSS power 152.28 mW drop 12.85 mV 1.19 % limit 2 % PASS
+   ir_drop bist VDD power 114.14 mW drop 6.05 mV 0.56 % limit 2 % PASS
+   ir_drop shift VSS power 38.24 mW drop 2.49 mV 0.23 % limit 2 % PASS
 
-The tree was balanced on placement estimates, which put ``core_clk`` at
+The core mesh brings the static drop from 15.3% (run 03, placed grid) to
+1.19% at 1.25 times the functional load. The tree was balanced on placement
+estimates, which put ``core_clk`` at
 3.135 ns. Routed and extracted, its long trunk along the block is 1.16 ns
 faster, while the small ``bus_clk`` tree near the west end barely moves. The
 two clocks are timed as synchronous, and the macros lead by 0.41 ns instead of
