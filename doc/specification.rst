@@ -1006,8 +1006,11 @@ What is measured
      - as in Units
      - unit synthesis
    * - whole-block cells, plain flops
-     - 40,134
+     - 40,134 before the pipeline changes
      - Yosys ``synth -flatten``
+   * - synthesized logic cells, flops, ABC buffers
+     - 47,844, 7,694, 51,676
+     - flow synthesis, run 07
    * - placed instances, buffers, scan flops
      - 54,566, 6,304, 6,999
      - run 01 (``WINDOW`` = 16)
@@ -1043,23 +1046,23 @@ What is measured
      - 29 LSB
      - model
    * - chains, lockup latches
-     - 16 of 428 to 429 flops, 1
-     - stitching, run 04
+     - 16 of 477 to 478 flops, 1
+     - stitching, run 07
    * - scan shift simulation
      - 33 checks pass
-     - ``scripts/scan_shift_sim.sh`` on a placed netlist
+     - ``scripts/scan_shift_sim.sh`` on the final netlist, run 07
    * - clock insertion at the slow corner, ``core_clk`` and ``bus_clk``
-     - 3.07 and 3.08 ns
-     - run 02, trial placement
+     - 3.135 and 3.087 ns on placement estimates, 1.973 and 2.931 ns routed
+     - run 07
    * - macros' ``A_CLK`` ahead of the registers' mean
-     - 0.32 to 0.39 ns
-     - run 02, trial placement
+     - 0.915 ns on placement estimates, 0.412 ns routed
+     - run 07
    * - hold buffers
-     - 0.71% of cell area
-     - run 02, trial placement
+     - 0.52% of cell area
+     - run 07
    * - static IR drop at 1.25 times the functional load
-     - 14.1% VDD, 15.3% VSS on the placed grid, 1.94% VDD with the proposed mesh
-     - run 03, the mesh in a scratch run
-   * - routed timing, final netlist
-     - not measured (no routed database)
-     - sign-off and the project's scripts
+     - 1.09% VDD, 1.19% VSS
+     - run 07, final database
+   * - routed timing at sign-off, slow corner
+     - setup -1.059 ns, hold -0.356 ns
+     - run 07
