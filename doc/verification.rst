@@ -312,25 +312,33 @@ Mutants
 -------
 
 ``signoff run signoff/lugworm.toml --only mutants`` draws 30 mutants over all modules and 20 more
-in control logic. A mutant is caught when a run of this bench fails or hangs.
+in control logic. A mutant is caught when a run of this bench fails or hangs. The draw follows each
+expression's text, so the pipeline changes of the resampler, solver, fit and correlator drew new
+mutants there.
 
 .. list-table::
    :header-rows: 1
 
    * - draw
      - bar
-     - before
-     - after
+     - first draw
+     - with the first checks
+     - after the pipeline changes and the pivots case
+     - with the mission-mode ``scan_en`` check (run 07)
    * - all modules
      - 26 of 30
      - 21
      - 23
+     - 24
+     - 25
    * - control logic
      - 14 of 20
      - 13
      - 14
+     - 15
+     - 15
 
-Three checks were added for survivors of the first draw:
+Four checks were added for survivors:
 
 * Update-DR with a 1 outside BIST_CONTROL (``tap``) catches a start request that ignores the
   instruction.
@@ -339,10 +347,18 @@ Three checks were added for survivors of the first draw:
   cycle.
 * The stray mark behind a full reference FIFO (``frames``) catches a marked beat that is stored
   while ``s_ref_tready`` is low.
+* The smoke frame in mission mode with ``scan_en`` high (``tap``) catches ``test_mode`` stuck at 1
+  at the scan enable gate, a survivor of the third draw. A scratch copy of the RTL with that
+  mutant fails the run with four errors, and the draw of run 07 catches it.
 
-The control draw now passes. The draw over all modules is still three short of its bar. The
-survivors below change nothing that the ports can show with a fault-free macro and the current
-vectors. We left the design as it is.
+The pivots case was added for the two ``scaled_lower`` survivors of the solver. On scratch copies of
+the solver with ``scaled_lower`` never loaded, or loaded one cycle early or late, the pivots run
+fails (9, 6 and 9 wrong lines) and the other runs pass. The third draw no longer holds those two
+mutants, because the solver's timing changes moved the expressions they came from.
+
+The control draw passes. The draw over all modules is one short of its bar. The survivors below
+change nothing that the ports can show with a fault-free macro and the current vectors, and we left
+the design as it is.
 
 .. list-table::
    :header-rows: 1
@@ -365,9 +381,6 @@ vectors. We left the design as it is.
    * - ``memory_bank.sv:37``, ``ring0.request_q`` never reset
      - It differs only while the core is in reset, where ``write_q`` is cleared, so at most an
        unused read takes place.
-   * - ``correlator.sv:161``, ``partial`` never reset
-     - It is loaded on every beat, and each line's sums start from the beat flagged by
-       ``partial_first``, so a value from before the reset is never added.
    * - ``solver_history.sv:23``, the scaled history never reset
      - Each solve pushes one value for every line of its window before the back substitution reads
        them, so no entry from before the reset is read.
@@ -385,11 +398,6 @@ vectors. We left the design as it is.
    * - ``resampler.sv:279``, ``table_ready`` not cleared at line start
      - The new line's table is written a few cycles after its start, before its first word passes
        the bank read latency to the multiplier, so the stale ready flag is never used.
-   * - ``solver.sv:467`` and ``solver.sv:456``, ``scaled_lower`` loaded at the wrong cycle or never
-     - The scaled product is shifted right by the pivot's bit length plus 15. Its low 24 bits
-       reach the result only for a pivot below 256, which needs LAMBDA below 256 and weak pair
-       weights. No case in ``tests/cases/`` has that, so a model case with LAMBDA 64 and
-       WEIGHT_SHIFT 15 on low-contrast lines is the test still to add.
 
 Not checked here
 ----------------
