@@ -395,7 +395,7 @@ the design as it is.
        window of this frame. The solver ties a line only to earlier lines of its window, so the
        extra measurement is dropped. The frames run, with frames of 1 to 12 lines and a start of
        frame in an open frame, passes with this mutant.
-   * - ``resampler.sv:279``, ``table_ready`` not cleared at line start
+   * - ``resampler.sv:293``, ``table_ready`` not cleared at line start
      - The new line's table is written a few cycles after its start, before its first word passes
        the bank read latency to the multiplier, so the stale ready flag is never used.
 
