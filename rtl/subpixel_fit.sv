@@ -33,6 +33,9 @@ module subpixel_fit
   logic [1:0]          curve;
   logic [2:0]          pair_valid;
   logic [3:0]          lag;            // scan lag, then divide step
+  logic [1:0]          curve_next;
+  logic [3:0]          lag_next;
+  logic [CURVES*LAGS-1:0] select;      // one-hot of curve and lag
   logic [SAD_BITS-1:0] selected;
   logic [SAD_BITS-1:0] sample;         // sum of the lag before, compared in this cycle
   logic [SAD_BITS-1:0] previous;       // sum of the lag before the sample
@@ -69,14 +72,12 @@ module subpixel_fit
   // The scan keeps the sums on either side of the running minimum in remainder and curvature. Selecting them
   // again by minimum_lag after the scan would put that select and the subtract in one cycle. The selected
   // sum is registered as sample and compared in the next cycle, so the scan runs one lag behind the select.
+  // The select is a register of its own, decoded from the next curve and lag, because decoding curve and lag
+  // in front of the 27-way select across the correlator's sums missed setup by 1.06 ns at sign-off.
   always_comb begin
     selected = '0;
-    for (int c = 0; c < CURVES; c++) begin
-      for (int k = 0; k < LAGS; k++) begin
-        if (curve == 2'(c) && lag == 4'(k)) begin
-          selected = sums[(c*LAGS + k)*SAD_BITS +: SAD_BITS];
-        end
-      end
+    for (int i = 0; i < CURVES*LAGS; i++) begin
+      selected |= sums[i*SAD_BITS +: SAD_BITS] & {SAD_BITS{select[i]}};
     end
   end
 
@@ -177,20 +178,35 @@ module subpixel_fit
   end
 
   // The counters stay out of the flush branch, because flush returns the phase to IDLE, which clears them.
+  always_comb begin
+    curve_next = curve;
+    lag_next = lag;
+    if (phase == IDLE) begin
+      curve_next = '0;
+      lag_next = '0;
+    end else if (phase == STORE) begin
+      curve_next = curve + 2'd1;
+      lag_next = '0;
+    end else if (phase == LEFT) begin
+      lag_next = '0;
+    end else if (phase == SCAN || phase == DIVIDE) begin
+      lag_next = lag + 4'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       curve <= '0;
       lag <= '0;
-    end else if (phase == IDLE) begin
-      curve <= '0;
-      lag <= '0;
-    end else if (phase == STORE) begin
-      curve <= curve + 2'd1;
-      lag <= '0;
-    end else if (phase == LEFT) begin
-      lag <= '0;
-    end else if (phase == SCAN || phase == DIVIDE) begin
-      lag <= lag + 4'd1;
+      select <= (CURVES*LAGS)'(1);
+    end else begin
+      curve <= curve_next;
+      lag <= lag_next;
+      for (int c = 0; c < CURVES; c++) begin
+        for (int k = 0; k < LAGS; k++) begin
+          select[c*LAGS + k] <= curve_next == 2'(c) && lag_next == 4'(k);
+        end
+      end
     end
   end
 
