@@ -1,5 +1,86 @@
 `timescale 1ns/1ps
 
+package memory_fault;
+  localparam string BANK = "ring0";
+  localparam int AGGRESSOR_WORD = 100;
+  localparam int VICTIM_WORD = 355;
+  localparam int FAULT_BIT = 17;
+  bit armed = 0;
+endpackage
+
+// MACRO MODEL
+// The bench wraps the kit's behavioural core itself, as the kit's wrapper does with FUNCTIONAL
+// defined, so that a run can put a fault into one bank's array without naming anything in dut.
+module RM_IHPSG13_1P_512x32_c2_bm_bist (
+  input         A_CLK,
+  input         A_MEN,
+  input         A_WEN,
+  input         A_REN,
+  input  [8:0]  A_ADDR,
+  input  [31:0] A_DIN,
+  input         A_DLY,
+  output [31:0] A_DOUT,
+  input  [31:0] A_BM,
+  input         A_BIST_CLK,
+  input         A_BIST_EN,
+  input         A_BIST_MEN,
+  input         A_BIST_WEN,
+  input         A_BIST_REN,
+  input  [8:0]  A_BIST_ADDR,
+  input  [31:0] A_BIST_DIN,
+  input  [31:0] A_BIST_BM
+);
+
+  SRAM_1P_behavioral_bm_bist #(
+    .P_DATA_WIDTH (32),
+    .P_ADDR_WIDTH (9)
+  ) core (
+    .A_CLK       (A_CLK),
+    .A_MEN       (A_MEN),
+    .A_WEN       (A_WEN),
+    .A_REN       (A_REN),
+    .A_ADDR      (A_ADDR),
+    .A_DLY       (A_DLY),
+    .A_DIN       (A_DIN),
+    .A_DOUT      (A_DOUT),
+    .A_BM        (A_BM),
+    .A_BIST_CLK  (A_BIST_CLK),
+    .A_BIST_EN   (A_BIST_EN),
+    .A_BIST_MEN  (A_BIST_MEN),
+    .A_BIST_WEN  (A_BIST_WEN),
+    .A_BIST_REN  (A_BIST_REN),
+    .A_BIST_ADDR (A_BIST_ADDR),
+    .A_BIST_DIN  (A_BIST_DIN),
+    .A_BIST_BM   (A_BIST_BM)
+  );
+
+  // COUPLING FAULT
+  // While armed, a rise of the fault bit in the aggressor word sets the same bit of the victim
+  // word. The array is sampled on the falling clock edge, after the write of the rising edge and
+  // before the next access.
+  wire clock = A_BIST_EN ? A_BIST_CLK : A_CLK;
+  bit faulty_bank = 0;
+  bit aggressor_last = 0;
+
+  function automatic bit path_has(string path, string part);
+    for (int first = 0; first + part.len() <= path.len(); first++) begin
+      if (path.substr(first, first + part.len() - 1) == part) return 1;
+    end
+    return 0;
+  endfunction
+
+  initial faulty_bank = path_has($sformatf("%m"), {".", memory_fault::BANK, "."});
+
+  always @(negedge clock) begin
+    if (memory_fault::armed && faulty_bank && !aggressor_last
+        && core.memory[memory_fault::AGGRESSOR_WORD][memory_fault::FAULT_BIT] === 1'b1) begin
+      core.memory[memory_fault::VICTIM_WORD][memory_fault::FAULT_BIT] <= 1'b1;
+    end
+    aggressor_last = core.memory[memory_fault::AGGRESSOR_WORD][memory_fault::FAULT_BIT] === 1'b1;
+  end
+
+endmodule
+
 module lugworm_tb;
 
   localparam int BEATS = 512;
@@ -11,6 +92,7 @@ module lugworm_tb;
   localparam int LINE_LIMIT = 512;
   localparam int BIST_LIMIT = 5999;
   localparam int BIST_OPERATIONS = 5120;
+  localparam int BIST_IDLE_CYCLES = 5133;
   localparam logic [31:0] IDCODE_VALUE = 32'h0C57_A0C5;
 
   localparam logic [7:0] ADDRESS_ID = 8'h00;
@@ -970,6 +1052,16 @@ module lugworm_tb;
     end
   endtask
 
+  // Done, ring0 alone failing, and the length of a run from an idle datapath
+  task automatic check_bist_fault(input logic [31:0] status, input string what);
+    logic [31:0] want;
+    want = {2'b00, 16'(BIST_IDLE_CYCLES), 12'b0000_0000_0001, 1'b0, 1'b1};
+    if (status !== want) begin
+      fail($sformatf("%s: BIST status %h (done %b, fail %b, %0d cycles), expected %h (fail %b, %0d cycles)", what, status,
+                     status[0], status[13:2], status[29:14], want, want[13:2], BIST_IDLE_CYCLES));
+    end
+  endtask
+
   // RESETS
   int lines_done_base = 0;
   int frames_opened_base = 0;
@@ -1549,6 +1641,20 @@ module lugworm_tb;
     play_frame(smoke, 0);
     wait_traffic_done(30000, "smoke frame after BIST");
     wait_quiet(2000);
+
+    // Coupling fault in ring0
+    // The aggressor word lies below its victim, so only the ascending r0, w1 of element 1 finds it.
+    memory_fault::armed = 1;
+    bist_start_by_tap();
+    bist_wait_by_tap(status);
+    memory_fault::armed = 0;
+    check_bist_fault(status, "BIST with a fault in ring0");
+    check_register(ADDRESS_BIST_STATUS, status, "BIST_STATUS on AXI4-Lite after the fault");
+
+    // A start clears the fail bits
+    bist_start_by_tap();
+    bist_wait_by_tap(status);
+    check_bist_result(status, "BIST after the fault is removed");
   endtask
 
   task automatic test_bist_traffic(input int smoke);

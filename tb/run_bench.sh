@@ -9,10 +9,11 @@ sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 # BUILD
+# The bench holds its own wrapper of the macro around the kit's core, so the kit's wrapper stays out.
 [[ ${SKIP_BUILD:-0} == 1 ]] || verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
   --top-module lugworm_tb --Mdir "$build/obj" -o lugworm_tb \
   +define+FUNCTIONAL --timescale 1ns/1ps \
-  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
+  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
   rtl/lugworm_pkg.sv $(ls rtl/*.sv | grep -v lugworm_pkg.sv) tb/lugworm_tb.sv \
   > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
