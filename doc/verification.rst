@@ -8,6 +8,15 @@ output beat is checked against the model: ``m_cor_tdata``, ``m_cor_tlast`` and a
 ``m_cor_tuser``. Registers go through AXI4-Lite and the TAP through its five pins. The bench uses
 no DPI, writes no files, overrides no parameter and does not look inside ``dut``.
 
+The bench holds its own wrapper of the SRAM macro, ``RM_IHPSG13_1P_512x32_c2_bm_bist``, around
+the kit's behavioural core, in place of the kit's wrapper. With no fault armed it is the kit's
+model with ``FUNCTIONAL`` defined. When the bist run arms it, the wrapper in ``ring0`` adds an
+idempotent coupling fault to its array: a rise of bit 17 in word 100 sets bit 17 of word 355. The
+wrapper finds ``ring0`` by its own instance path, which holds ``.ring0.`` in the RTL and in the
+flattened RTL that the mutant runs simulate. The sign-off bench rules allow no reference into
+``dut`` and at most twelve runs, so the fault lives in the model and its BIST is part of the bist
+run.
+
 Clocks and timing
 -----------------
 
@@ -91,7 +100,10 @@ and the state of both streams if the expected traffic does not finish in time.
    * - ``+test=bist``
      - BIST started and read through the TAP only. Prints ``FIGURE bist_cycles``, checks done, no
        fail and 5120 to 5999 cycles, compares BIST_STATUS on AXI4-Lite, checks that a second
-       start clears done, then a smoke frame.
+       start clears done, then a smoke frame. Then a BIST with the coupling fault in ``ring0``,
+       which must read done, the fail bit of ``ring0`` alone and the 5133 cycles of a run from an
+       idle datapath, also on AXI4-Lite. A last BIST without the fault must pass, so a start
+       clears the fail bits.
      -
    * - ``+test=bist_traffic``
      - BIST started through the TAP while an output line is stalled by ``m_cor_tready``. That
@@ -131,7 +143,8 @@ vectors of ``make model``. The figures are:
      - 5133
      - 5120 to 5999
 
-``signoff run signoff/lugworm.toml --only bench,coverage`` passes, with 17 of 17 bench items.
+``signoff run signoff/lugworm.toml --only bench`` passes with 17 of 17 items, and the figures
+above come out unchanged. Coverage was last run before the faulted BIST was added.
 
 We also ran the workload on a scratch build with ``WINDOW`` = 20 and vectors made by
 ``model/generate_cases.py --window 20``, before the pipeline changes for the clock tree's timing.
@@ -305,8 +318,9 @@ How to run
    SKIP_BUILD=1 tb/run_bench.sh
    signoff run signoff/lugworm.toml --only lock,design,bench
 
-The script compiles the kit's SRAM model with ``FUNCTIONAL`` defined and the kit's standard-cell
-models, and logs each run in ``build/bench/``. All runs together take a few seconds of simulation.
+The script compiles the kit's behavioural SRAM core with ``FUNCTIONAL`` defined, the bench's
+wrapper of the macro and the kit's standard-cell models, and logs each run in ``build/bench/``.
+All runs together take a few seconds of simulation.
 
 Mutants
 -------
@@ -411,5 +425,7 @@ Not checked here
   any legal LAMBDA. The model's worst pivot error is 29 LSB against at least 51.2 of headroom at
   LAMBDA 64 (specification, Pivot clamp and LAMBDA_MIN). The bit is a safety flag, and the limits
   run checks only that it stays clear.
+* The bist run with the coupling fault on the synthesized and final netlists. Gate simulation has
+  not been run since the bench took its own wrapper of the macro.
 * ``WINDOW`` other than 12 in the committed bench. The line rate and latency at 20 rest on the
   scratch run above, and 16 is covered only by the bank hold in the specification, Bank rotation.
