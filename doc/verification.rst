@@ -339,20 +339,23 @@ mutants there.
      - with the first checks
      - after the pipeline changes and the pivots case
      - with the mission-mode ``scan_en`` check (run 07)
+     - with the coupling fault in ``ring0``
    * - all modules
      - 26 of 30
      - 21
      - 23
      - 24
      - 25
+     - 27
    * - control logic
      - 14 of 20
      - 13
      - 14
      - 15
      - 15
+     - 15
 
-Four checks were added for survivors:
+Five checks were added for survivors:
 
 * Update-DR with a 1 outside BIST_CONTROL (``tap``) catches a start request that ignores the
   instruction.
@@ -364,27 +367,35 @@ Four checks were added for survivors:
 * The smoke frame in mission mode with ``scan_en`` high (``tap``) catches ``test_mode`` stuck at 1
   at the scan enable gate, a survivor of the third draw. A scratch copy of the RTL with that
   mutant fails the run with four errors, and the draw of run 07 catches it.
+* The BIST with a coupling fault in ``ring0`` (``bist``) catches a bank fail flag that is cleared
+  in every cycle (``memory_bank.sv:51``, ``ring0.bist_clear_q`` stuck at 1). The aggressor word
+  lies below its victim, so March C- finds the fault only in the ascending r0, w1 of element 1,
+  and the check also catches element 1 run with the descending addresses of element 3
+  (``mbist_controller.sv:102``). Both were survivors of the draw of run 07, and the draw at this
+  commit catches both in the bist run.
+
+On a scratch copy of the RTL with ``bist_clear_q`` held at 1 in every bank, the bist run fails with
+one error::
+
+   ERROR 237943.1 ns cycle 28551: BIST with a fault in ring0: BIST status 05034001 (done 1, fail 000000000000, 5133 cycles), expected 05034005 (fail 000000000001, 5133 cycles)
+   BENCH FAIL bist: 1 errors
+
+A scratch copy with element 1 counting down fails with the same two lines.
 
 The pivots case was added for the two ``scaled_lower`` survivors of the solver. On scratch copies of
 the solver with ``scaled_lower`` never loaded, or loaded one cycle early or late, the pivots run
 fails (9, 6 and 9 wrong lines) and the other runs pass. The third draw no longer holds those two
 mutants, because the solver's timing changes moved the expressions they came from.
 
-The control draw passes. The draw over all modules is one short of its bar. The survivors below
-change nothing that the ports can show with a fault-free macro and the current vectors, and we left
-the design as it is.
+Both draws now pass their bars, with 27 of 30 over all modules and 15 of 20 in control logic. The
+survivors below change nothing that the ports can show with the current vectors, and we left the
+design as it is.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - why no port test catches it
-   * - ``memory_bank.sv:51``, ``ring0.bist_clear_q`` stuck at 1
-     - The bank's fail flag is cleared in every cycle. Only a macro that fails its march would show
-       it, and the kit's model never fails.
-   * - ``mbist_controller.sv:102``, ``element[1]`` stuck at 1 in ``element == 3'd3``
-     - Element 1 runs with the descending addresses of element 3. On a fault-free macro the order
-       changes neither the result nor the cycle count.
    * - ``sram_512x32.sv:18``, ``ring5.address_q[3]`` inverted at ``A_ADDR``
      - Every functional access to the bank moves by the same 8 rows, so each line reads back what
        was written. BIST drives its own address pins.
