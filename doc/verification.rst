@@ -8,6 +8,15 @@ output beat is checked against the model: ``m_cor_tdata``, ``m_cor_tlast`` and a
 ``m_cor_tuser``. Registers go through AXI4-Lite and the TAP through its five pins. The bench uses
 no DPI, writes no files, overrides no parameter and does not look inside ``dut``.
 
+The bench holds its own wrapper of the SRAM macro, ``RM_IHPSG13_1P_512x32_c2_bm_bist``, around
+the kit's behavioural core, in place of the kit's wrapper. With no fault armed it is the kit's
+model with ``FUNCTIONAL`` defined. When the bist run arms it, the wrapper in ``ring0`` adds an
+idempotent coupling fault to its array: a rise of bit 17 in word 100 sets bit 17 of word 355. The
+wrapper finds ``ring0`` by its own instance path, which holds ``.ring0.`` in the RTL and in the
+flattened RTL that the mutant runs simulate. The sign-off bench rules allow no reference into
+``dut`` and at most twelve runs, so the fault lives in the model and its BIST is part of the bist
+run.
+
 Clocks and timing
 -----------------
 
@@ -91,7 +100,10 @@ and the state of both streams if the expected traffic does not finish in time.
    * - ``+test=bist``
      - BIST started and read through the TAP only. Prints ``FIGURE bist_cycles``, checks done, no
        fail and 5120 to 5999 cycles, compares BIST_STATUS on AXI4-Lite, checks that a second
-       start clears done, then a smoke frame.
+       start clears done, then a smoke frame. Then a BIST with the coupling fault in ``ring0``,
+       which must read done, the fail bit of ``ring0`` alone and the 5133 cycles of a run from an
+       idle datapath, also on AXI4-Lite. A last BIST without the fault must pass, so a start
+       clears the fail bits.
      -
    * - ``+test=bist_traffic``
      - BIST started through the TAP while an output line is stalled by ``m_cor_tready``. That
@@ -131,7 +143,8 @@ vectors of ``make model``. The figures are:
      - 5133
      - 5120 to 5999
 
-``signoff run signoff/lugworm.toml --only bench,coverage`` passes, with 17 of 17 bench items.
+``signoff run signoff/lugworm.toml --only bench`` passes with 17 of 17 items, and the figures
+above come out unchanged. Coverage was last run before the faulted BIST was added.
 
 We also ran the workload on a scratch build with ``WINDOW`` = 20 and vectors made by
 ``model/generate_cases.py --window 20``, before the pipeline changes for the clock tree's timing.
@@ -305,8 +318,9 @@ How to run
    SKIP_BUILD=1 tb/run_bench.sh
    signoff run signoff/lugworm.toml --only lock,design,bench
 
-The script compiles the kit's SRAM model with ``FUNCTIONAL`` defined and the kit's standard-cell
-models, and logs each run in ``build/bench/``. All runs together take a few seconds of simulation.
+The script compiles the kit's behavioural SRAM core with ``FUNCTIONAL`` defined, the bench's
+wrapper of the macro and the kit's standard-cell models, and logs each run in ``build/bench/``.
+All runs together take a few seconds of simulation.
 
 Mutants
 -------
@@ -325,20 +339,23 @@ mutants there.
      - with the first checks
      - after the pipeline changes and the pivots case
      - with the mission-mode ``scan_en`` check (run 07)
+     - with the coupling fault in ``ring0``
    * - all modules
      - 26 of 30
      - 21
      - 23
      - 24
      - 25
+     - 27
    * - control logic
      - 14 of 20
      - 13
      - 14
      - 15
      - 15
+     - 15
 
-Four checks were added for survivors:
+Five checks were added for survivors:
 
 * Update-DR with a 1 outside BIST_CONTROL (``tap``) catches a start request that ignores the
   instruction.
@@ -350,27 +367,35 @@ Four checks were added for survivors:
 * The smoke frame in mission mode with ``scan_en`` high (``tap``) catches ``test_mode`` stuck at 1
   at the scan enable gate, a survivor of the third draw. A scratch copy of the RTL with that
   mutant fails the run with four errors, and the draw of run 07 catches it.
+* The BIST with a coupling fault in ``ring0`` (``bist``) catches a bank fail flag that is cleared
+  in every cycle (``memory_bank.sv:51``, ``ring0.bist_clear_q`` stuck at 1). The aggressor word
+  lies below its victim, so March C- finds the fault only in the ascending r0, w1 of element 1,
+  and the check also catches element 1 run with the descending addresses of element 3
+  (``mbist_controller.sv:102``). Both were survivors of the draw of run 07, and the draw at this
+  commit catches both in the bist run.
+
+On a scratch copy of the RTL with ``bist_clear_q`` held at 1 in every bank, the bist run fails with
+one error::
+
+   ERROR 237943.1 ns cycle 28551: BIST with a fault in ring0: BIST status 05034001 (done 1, fail 000000000000, 5133 cycles), expected 05034005 (fail 000000000001, 5133 cycles)
+   BENCH FAIL bist: 1 errors
+
+A scratch copy with element 1 counting down fails with the same two lines.
 
 The pivots case was added for the two ``scaled_lower`` survivors of the solver. On scratch copies of
 the solver with ``scaled_lower`` never loaded, or loaded one cycle early or late, the pivots run
 fails (9, 6 and 9 wrong lines) and the other runs pass. The third draw no longer holds those two
 mutants, because the solver's timing changes moved the expressions they came from.
 
-The control draw passes. The draw over all modules is one short of its bar. The survivors below
-change nothing that the ports can show with a fault-free macro and the current vectors, and we left
-the design as it is.
+Both draws now pass their bars, with 27 of 30 over all modules and 15 of 20 in control logic. The
+survivors below change nothing that the ports can show with the current vectors, and we left the
+design as it is.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - why no port test catches it
-   * - ``memory_bank.sv:51``, ``ring0.bist_clear_q`` stuck at 1
-     - The bank's fail flag is cleared in every cycle. Only a macro that fails its march would show
-       it, and the kit's model never fails.
-   * - ``mbist_controller.sv:102``, ``element[1]`` stuck at 1 in ``element == 3'd3``
-     - Element 1 runs with the descending addresses of element 3. On a fault-free macro the order
-       changes neither the result nor the cycle count.
    * - ``sram_512x32.sv:18``, ``ring5.address_q[3]`` inverted at ``A_ADDR``
      - Every functional access to the bank moves by the same 8 rows, so each line reads back what
        was written. BIST drives its own address pins.
@@ -411,5 +436,7 @@ Not checked here
   any legal LAMBDA. The model's worst pivot error is 29 LSB against at least 51.2 of headroom at
   LAMBDA 64 (specification, Pivot clamp and LAMBDA_MIN). The bit is a safety flag, and the limits
   run checks only that it stays clear.
+* The bist run with the coupling fault on the synthesized and final netlists. Gate simulation has
+  not been run since the bench took its own wrapper of the macro.
 * ``WINDOW`` other than 12 in the committed bench. The line rate and latency at 20 rest on the
   scratch run above, and 16 is covered only by the bank hold in the specification, Bank rotation.
