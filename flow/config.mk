@@ -23,6 +23,9 @@ export ADDITIONAL_FAST_LIBS = $(KIT_SRAM)/lib/$(SRAM)_fast_1p32V_m55C.lib
 export ADDITIONAL_TYP_LIBS  = $(KIT_SRAM)/lib/$(SRAM)_typ_1p20V_25C.lib
 export LIB_FILES            = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
 
+# PARASITICS
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/lugworm_rc.tcl
+
 # FLOORPLAN
 # The outline is 4:1 and sized for 53% utilization, as the specification's Floorplan section derives.
 export DIE_AREA            = 0 0 3840 960
@@ -44,8 +47,13 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/lugworm_supply.tcl
 export PLACE_DENSITY       = 0.62
 export GPL_TIMING_DRIVEN   = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Run 07 missed the slew and load limits on 86 and 76 pins after detailed routing, by up to 59%, with no repair
+# after it. Repair leaves 20% in hand for the routes' detours.
+export SLEW_MARGIN         = 20
+export CAP_MARGIN          = 20
 export SKIP_REPORT_METRICS = 1
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/lugworm_scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/lugworm_global_place.tcl
 
 # CLOCK TREE
 # The kit's fanout limit of 8 binds the tree, so leaf clusters hold at most 8 sinks. With a buffer every 100 um
