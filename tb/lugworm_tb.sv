@@ -69,7 +69,9 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
     return 0;
   endfunction
 
-  initial faulty_bank = path_has($sformatf("%m"), {".", memory_fault::BANK, "."});
+  // A netlist names the macro with an escaped flat name, such as \ring0.u_sram.u_macro, so the bank is
+  // matched without the dot in front of it.
+  initial faulty_bank = path_has($sformatf("%m"), {memory_fault::BANK, "."});
 
   always @(negedge clock) begin
     if (memory_fault::armed && faulty_bank && !aggressor_last
