@@ -1,88 +1,7 @@
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
-# The arrival of a rising clock edge at a pin at the slow corner, midway between early and late, in ns.
-proc clock_slow_arrival {pin} {
-  set times {}
-  foreach side {min max} {
-    set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[regexp {^\S+ (\S+) .*\(clock prop\)} [$path tag] -> corner] && $corner in {slow default}} {
-        lappend times [$path arrival]
-      }
-    }
-    $paths finish
-  }
-  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0 * 1e9}]
-}
-
-# Paths are only listed once the timer has searched the whole graph.
-proc clock_mean_arrival {pins} {
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [clock_slow_arrival $pin]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
-
-proc clock_register_mean {clock} {
-  set pins {}
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    if {![[[[sta::sta_to_db_pin $pin] getMTerm] getMaster] isBlock]} {
-      lappend pins $pin
-    }
-  }
-  return [clock_mean_arrival $pins]
-}
-
-proc clock_driver_location {net} {
-  set block [ord::get_db_block]
-  set units [$block getDbUnitsPerMicron]
-  set odb_net [$block findNet [get_full_name $net]]
-  foreach bterm [$odb_net getBTerms] {
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    return [list [expr {[$box xMax] / double($units) + 10.0}] [expr {[$box yMin] / double($units)}]]
-  }
-  foreach iterm [$odb_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
-      return [list [expr {$x / double($units)}] [expr {$y / double($units)}]]
-    }
-  }
-}
-
-# Inserts cells between a net's driver and the given loads until the measure reaches the target. A sg13g2_buf_8
-# next to the driver takes the loads first, so that the delay cells ahead of it drive only each other. The step
-# sizes are each cell's delay at the slow corner when it drives the next cell of the chain.
-proc clock_add_delay {net loads target measure name} {
-  set steps {sg13g2_dlygate4sd3_1 0.70 sg13g2_dlygate4sd2_1 0.27 sg13g2_dlygate4sd1_1 0.19 sg13g2_buf_2 0.09}
-  set location [clock_driver_location $net]
-  set before [{*}$measure]
-  set count 0
-  set remaining [expr {$target - $before}]
-  while {$remaining > 0.045 && $count < 30} {
-    set cell sg13g2_buf_8
-    if {$count > 0} {
-      set cell sg13g2_buf_2
-      foreach {candidate step} $steps {
-        if {$step <= $remaining + 0.045} {
-          set cell $candidate
-          break
-        }
-      }
-    }
-    set inserted [insert_buffer -buffer_cell $cell -net [get_full_name $net] -load_pins $loads \
-      -location $location -buffer_name ${name}_delay -net_name ${name}_delay]
-    set loads [get_pins [get_full_name $inserted]/A]
-    incr count
-    set remaining [expr {$target - [{*}$measure]}]
-  }
-  puts [format "Clock %s: %.3f ns before, %.3f ns after %d cells, target %.3f ns" $name $before \
-    [expr {$target - $remaining}] $count $target]
-}
+source [file dirname [info script]]/lugworm_clock_procs.tcl
 
 # ROOT BUFFER
 # core_clk gets a buffer at its port that drives the trunk, so that the root delays and the macro branch below
@@ -223,7 +142,10 @@ foreach net [$block getNets] {
 # insertion delay at the slow corner. tck is asynchronous and keeps the builder's tree. core_clk shares its root
 # delay with the macro branch up to the earlier of the two targets, and the branch that needs more gets the rest
 # on its own side of the root buffers.
-set insertion 3.0
+# The tree is built 0.4 ns short of the 3.0 ns insertion delay, and the global-route stage adds the rest near the
+# ports. With clock wires estimated as Metal4, the global routes put the registers' mean 0.07 to 0.39 ns later
+# than placement did (run 08), and delay can only be added there.
+set insertion [expr {3.0 - 0.4}]
 
 # The macros' clock-to-output is 6.8 ns at the slow corner and binds the bank's read path, while their inputs
 # have over 4 ns to spare, so the macro branch runs 1.0 ns ahead.
