@@ -39,9 +39,16 @@ if {[info exists ::env(CLOCK_CORNER)]} {
       break
     }
   }
+  # Timing reads extracted parasitics only through SPEF. Read straight from the extractor, core_clk came out
+  # 0.66 ns earlier than sign-off's at the slow corner (run 08). Sign-off scales the capacitance by 1.12 at the
+  # slow corner and 0.88 at the fast one.
   if {$routed} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $flow_home/platforms/ihp-sg13g2/rcx_patterns.rules
+    set spef [file rootname $database]_clock_$corner
+    write_spef $spef.nominal.spef
+    exec python3 $root/flow/lugworm_spef_scale.py $spef.nominal.spef $spef.spef [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+    read_spef $spef.spef
   } else {
     estimate_parasitics -placement
   }
