@@ -242,11 +242,23 @@ set lockups [dict create]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set order [lindex $chains $chain]
 
-  set input_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  foreach iterm [$input_net getITerms] {
+  set input_port [$block findBTerm "scan_in\[$chain\]"]
+  set port_net [$input_port getNet]
+  set input_net ""
+  foreach iterm [$port_net getITerms] {
     if {[$iterm isInputSignal] && [regexp {_buf_} [[[$iterm getInst] getMaster] getName]]} {
       set input_net [[[$iterm getInst] findITerm X] getNet]
     }
+  }
+
+  # Sign-off wants a buffer between every switching port and the logic, and the floorplan buffered only some of
+  # the scan inputs (run 08), so the others get one at the port.
+  if {$input_net eq ""} {
+    set port_box [[lindex [$input_port getBPins] 0] getBBox]
+    set buffer [scan_add_cell $block sg13g2_buf_2 "scan_in_buffer_$chain" [$port_box xMin] [$port_box yMin]]
+    [$buffer findITerm A] connect $port_net
+    set input_net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    [$buffer findITerm X] connect $input_net
   }
 
   set previous ""
