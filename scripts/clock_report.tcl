@@ -4,8 +4,8 @@ set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/
 set clocks {core_clk bus_clk tck}
 set corners {slow typ fast}
 
-# The tree is trimmed to the insertion delay in steps of about 90 ps, and the placement estimate differs from the
-# routed extraction by up to some 100 ps on the long root wires, so 5% (150 ps) is allowed.
+# The last balance, on the extraction after detailed routing, adds delay in steps of about 90 ps and the router
+# moves a few wires after it, so 5% (150 ps) is allowed.
 set insertion [expr {[info exists ::env(CLOCK_INSERTION)] ? $::env(CLOCK_INSERTION) : 3.0}]
 set insertion_tolerance [expr {[info exists ::env(CLOCK_TOLERANCE)] ? $::env(CLOCK_TOLERANCE) : 0.05}]
 
