@@ -544,7 +544,11 @@ neighbours, and hold buffers must stay under 8% of the cell area.
 The trees are built by ``flow/lugworm_clock_macros.tcl`` and ``flow/lugworm_clock.tcl``. The
 macros' ``A_CLK`` pins get a branch of their own from the ``core_clk`` root, so that they are
 clocked ahead of the bank registers that capture ``A_DOUT``, and a chain of delay cells at each
-port brings each clock's mean to 3.0 ns. On the trial placement (run 02, Clock tree) they gave:
+port brings each clock's mean to 3.0 ns. The tree is built 0.4 ns short on placement estimates, and
+the chains are lengthened twice more, on the global routes and on the extraction after detailed
+routing (``flow/lugworm_clock_procs.tcl``), since the two estimates put ``core_clk`` 0.1 to 0.4 ns
+from its extracted arrival (run 08). On the trial placement (run 02, Clock tree) the first trees
+gave:
 
 .. list-table::
    :header-rows: 1
@@ -565,7 +569,7 @@ port brings each clock's mean to 3.0 ns. On the trial placement (run 02, Clock t
      - 0.71% of cell area
      - 8%
 
-The tree has not yet been built on the placement of run 04, nor routed.
+The routed trees are measured by ``scripts/clock_report.tcl`` (What is measured).
 
 .. list-table::
    :header-rows: 1
@@ -879,8 +883,9 @@ register. The architecture, Memories and BIST, feeds the macro's clock from an e
 tree than the bank's registers, which helps this path and the macro's input hold of up to about 0.85
 ns at the slow corner. At 0.4 ns ahead the read path still missed by 0.17 ns after the tree (run 05),
 because the bank registers sit up to 1 mm from the macro pins, while the macros' inputs had 4 ns to
-spare. The macro branch therefore runs 1.0 ns ahead of the registers' mean. The tree builder's own
-branch reaches the macros at 2.22 ns, so they lead the registers by 0.87 to 0.92 ns (runs 06 and 07).
+spare. The macro branch therefore runs 1.0 ns ahead of the registers' mean. Global placement still drew
+the registers that capture ``A_DOUT`` towards the read select, 1.7 mm from bank ring0 (run 08), so the
+flow now moves these 384 flops in front of their pins before the chains are stitched.
 Every other path has a full cycle.
 
 Timing closure
@@ -892,7 +897,9 @@ and enables with large fanout. We changed the RTL before the first detailed rout
 - solver: the multiplier's rows reduced in carry-save form with a carry-select final add, the wide
   pivot, forward and back sums split into carry-select halves, the shift amounts and build selects
   registered. A solve takes 2 cycles more.
-- fit: the scan sample and the first divide step registered.
+- fit: the scan sample and the first divide step registered, and the curve select held as a one-hot
+  register decoded from the next curve and lag (run 08), because the decode in front of the 27-way
+  select across the correlator's sums set the worst path at sign-off (-1.059 ns, run 07).
 - correlator: pair sums registered, the accumulator split into two halves, a copy of the pixel word
   for each curve.
 - resampler: the distributed-arithmetic sum over two stages, the coefficient multiplier over two
@@ -900,7 +907,9 @@ and enables with large fanout. We changed the RTL before the first detailed rout
   A line leaves 1 cycle later.
 
 Setup after the tree went from -0.911 ns (run 05) to -0.632 ns (run 07) at the same repair, and after
-global route from -0.571 to -0.047 ns.
+global route from -0.571 to -0.047 ns. Those figures were on nominal wire estimates. From run 08 the
+flow estimates wires at sign-off's corners, 1.12 times the nominal capacitance at the slow corner and
+0.88 at the fast one, and repair after routing runs on the extraction itself.
 
 Port budgets
 ~~~~~~~~~~~~

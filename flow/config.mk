@@ -76,5 +76,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/lugworm_global_route.tcl
 
+# Sign-off's extraction, clock balance and repair of slew, load, setup and hold run on the routed design in the
+# router's own session, followed by an incremental detailed route.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/lugworm_detail_route.tcl
+
 # Decap cells break the kit's Metal1 spacing rule M1.b next to some cells, so only plain fill is used.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

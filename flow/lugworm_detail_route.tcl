@@ -1,0 +1,103 @@
+set flow_dir [file dirname [file normalize [info script]]]
+set block [ord::get_db_block]
+
+# EXTRACTION
+# Timing reads extracted parasitics only through SPEF. Sign-off takes 1.12 times the nominal capacitance at the
+# slow corner and 0.88 at the fast one, so each corner reads a scaled copy. The repair runs in the router's own
+# session, because a new session reads the routed wires back with over 500,000 violations (run 08).
+define_process_corner -ext_model_index 0 X
+
+proc route_read_parasitics {name} {
+  set spef $::env(RESULTS_DIR)/$name.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    exec python3 $::route_flow_dir/lugworm_spef_scale.py $spef $::env(RESULTS_DIR)/${name}_$corner.spef $factor
+    read_spef -corner $corner $::env(RESULTS_DIR)/${name}_$corner.spef
+  }
+}
+set ::route_flow_dir $flow_dir
+
+set_propagated_clock [all_clocks]
+route_read_parasitics 5_2_route_before
+puts "Routed, before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# CONNECTION SNAPSHOT
+# Every net whose pins the balance or the repair changes, or whose cells they resize or move, loses its wires
+# and gets new guides, since the router stops on wires that no longer reach their pins (checkConnectivity).
+proc route_connections {block} {
+  set connections [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    dict set connections [$net getName] [lsort $pins]
+  }
+  return $connections
+}
+set before [route_connections $block]
+set unchanged [dict create]
+foreach inst [$block getInsts] {
+  dict set unchanged [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+
+# CLOCK BALANCE
+source $flow_dir/lugworm_clock_procs.tcl
+clock_balance none
+
+# REPAIR
+# Cells that the repair leaves alone are locked while the new and resized ones are legalized, so that as few
+# wires as possible are routed again.
+repair_design
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_iterations 2000 -skip_last_gasp -verbose
+repair_timing -hold -hold_margin 0.05 -max_iterations 2000 -verbose
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $unchanged $name] && [dict get $unchanged $name] eq [[$inst getMaster] getName] \
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+set after [route_connections $block]
+set touched 0
+dict for {name pins} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+    continue
+  }
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
+}
+puts "Nets routed again after repair: $touched"
+global_route -end_incremental
+
+# ROUTE AGAIN
+detailed_route {*}$::all_args
+if {[repair_antennas]} {
+  detailed_route {*}$::all_args
+}
+
+set_propagated_clock [all_clocks]
+route_read_parasitics 5_2_route_after
+puts "Routed, after repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
