@@ -7,7 +7,7 @@ ORFS_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/lugworm/base
 ORFS         = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
                WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all model synth floorplan place cts route final eco bench early floorplan_check scan_placed scan_final reset_placed reset_final placed_timing picture picture_final ir_drop clock_check ir_final ci signoff clean
+.PHONY: all model synth floorplan place cts route final bench early floorplan_check scan_placed scan_final reset_placed reset_final placed_timing picture picture_final ir_drop clock_check ir_final ci signoff clean
 
 all: final
 
@@ -24,7 +24,6 @@ FLOORPLAN_INPUTS = flow/config.mk constraints/*.sdc flow/lugworm_keep.tcl flow/l
 CTS_INPUTS       = flow/lugworm_clock_macros.tcl flow/lugworm_clock.tcl flow/lugworm_clock_procs.tcl
 ROUTE_INPUTS     = flow/lugworm_global_route.tcl flow/lugworm_clock_procs.tcl flow/lugworm_detail_route.tcl \
                    flow/lugworm_spef_scale.py
-ECO_RESULTS      = $(ORFS_WORK)/results/ihp-sg13g2/lugworm/eco
 
 define stage_guard
 	@mkdir -p $(BUILD)
@@ -70,20 +69,6 @@ final: route
 	cp $(ORFS_RESULTS)/6_final.odb $(BUILD)/final.odb
 	cp $(ORFS_RESULTS)/6_final.gds $(BUILD)/final.gds
 	cp $(ORFS_RESULTS)/6_final.v $(BUILD)/final.v
-
-# ECO
-# Slew, load, setup and hold repair on the routed database at sign-off's RC corners, in a flow variant of its
-# own that writes its own final database and GDS. Its detailed route does not yet converge (runs/07), so
-# the final database is still the one without it.
-eco: route
-	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
-
-$(ECO_RESULTS)/6_final.gds: $(ORFS_RESULTS)/5_route.odb flow/lugworm_eco.tcl flow/lugworm_spef_scale.py
-	rm -rf $(ECO_RESULTS)
-	mkdir -p $(ECO_RESULTS)
-	cp $(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/5_route.sdc $(ECO_RESULTS)/
-	$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/lugworm_eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 placed_timing: place
 	ODB=$(BUILD)/placed.odb REPORT=$(BUILD)/placed_timing.txt FLOW_HOME=$(FLOW_HOME) \

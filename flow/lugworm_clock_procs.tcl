@@ -17,8 +17,8 @@ proc clock_slow_arrival {pin} {
 }
 
 # Paths are only listed once the timer has searched the whole graph. The clock script measures on placement
-# estimates, the global-route stage on its routes and the routed stage on the extraction it has read, where nothing is
-# estimated again.
+# estimates, the global-route stage on its routes and the routed stage on the extraction it has read, where
+# nothing is estimated again.
 set ::clock_parasitics -placement
 
 # On routes, each change to the clock nets is routed at once, because the route estimate refuses nets that an
