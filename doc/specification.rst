@@ -1018,8 +1018,8 @@ What is measured
      - 40,134 before the pipeline changes
      - Yosys ``synth -flatten``
    * - synthesized logic cells, flops, ABC buffers
-     - 47,844, 7,694, 51,676
-     - flow synthesis, run 07
+     - 47,848, 7,721, 51,699
+     - flow synthesis, run 09
    * - placed instances, buffers, scan flops
      - 54,566, 6,304, 6,999
      - run 01 (``WINDOW`` = 16)
@@ -1055,23 +1055,23 @@ What is measured
      - 29 LSB
      - model
    * - chains, lockup latches
-     - 16 of 477 to 478 flops, 1
-     - stitching, run 07
+     - 16 of 478 to 479 flops, 1
+     - stitching, run 09
    * - scan shift simulation
      - 33 checks pass
-     - ``scripts/scan_shift_sim.sh`` on the final netlist, run 07
+     - ``scripts/scan_shift_sim.sh`` on the final netlist, run 09
    * - clock insertion at the slow corner, ``core_clk`` and ``bus_clk``
-     - 3.135 and 3.087 ns on placement estimates, 1.973 and 2.931 ns routed
-     - run 07
+     - 3.022 and 2.995 ns routed, at sign-off's capacitance
+     - run 09, ``scripts/clock_report.tcl``
    * - macros' ``A_CLK`` ahead of the registers' mean
-     - 0.915 ns on placement estimates, 0.412 ns routed
-     - run 07
+     - 0.78 to 0.86 ns routed
+     - run 09
    * - hold buffers
-     - 0.52% of cell area
-     - run 07
+     - 0.44% of cell area
+     - run 09
    * - static IR drop at 1.25 times the functional load
-     - 1.09% VDD, 1.19% VSS
-     - run 07, final database
-   * - routed timing at sign-off, slow corner
-     - setup -1.059 ns, hold -0.356 ns
-     - run 07
+     - 1.06% VDD, 0.99% VSS
+     - run 09, final database
+   * - routed timing at sign-off
+     - setup and hold met in every mode at every corner
+     - run 09

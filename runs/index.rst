@@ -5,22 +5,25 @@ One row per run that decided something. Figures are from the slow corner in
 ``func`` unless the record says otherwise. Overflow and DRC need a global and a
 detailed route, so a placement run leaves them blank.
 
-=====  ===========================  ==========  ========  ========  =========  ==========  =====  ===========
-run    stage reached                commit      WNS (ns)  TNS (ns)  hold (ns)  overflow    DRC    area (mm2)
-=====  ===========================  ==========  ========  ========  =========  ==========  =====  ===========
-01     placement, repair_timing     39dd690     -1.12     -56.5     -0.52      not routed  n/a    1.784
-02     clock tree, trial variant    trial       -1.75     -390      repaired   not routed  n/a    not read
-03     static IR drop, placed grid  4249a9d     n/a       n/a       n/a        not routed  n/a    n/a
-04     placement, repair_timing     447887d     -0.38     -1.35     not read   not routed  n/a    1.771
-05     global route, stopped        1ec735a     -0.571    -281.8    0.051      0           n/a    not read
-06     detailed route, partial      cb9e1f2     -2.317    not read  0.023      0           0      1.950
-07     GDS, full sign-off           f7ab2ca     -1.059    -92.58    -0.356     0           0      1.977
-=====  ===========================  ==========  ========  ========  =========  ==========  =====  ===========
+=====  ===========================  ==========  ========  ========  =========  ==========  ======  ===========
+run    stage reached                commit      WNS (ns)  TNS (ns)  hold (ns)  overflow    DRC     area (mm2)
+=====  ===========================  ==========  ========  ========  =========  ==========  ======  ===========
+01     placement, repair_timing     39dd690     -1.12     -56.5     -0.52      not routed  n/a     1.784
+02     clock tree, trial variant    trial       -1.75     -390      repaired   not routed  n/a     not read
+03     static IR drop, placed grid  4249a9d     n/a       n/a       n/a        not routed  n/a     n/a
+04     placement, repair_timing     447887d     -0.38     -1.35     not read   not routed  n/a     1.771
+05     global route, stopped        1ec735a     -0.571    -281.8    0.051      0           n/a     not read
+06     detailed route, partial      cb9e1f2     -2.317    not read  0.023      0           0       1.950
+07     GDS, full sign-off           f7ab2ca     -1.059    -92.58    -0.356     0           0       1.977
+08     GDS, sign-off without DRC    aa16bf6     -0.552    -7.317    -0.156     0           0       1.980
+09     GDS, sign-off without DRC    bdd29a9     met       0         met        0           19,566  1.979
+=====  ===========================  ==========  ========  ========  =========  ==========  ======  ===========
 
 Run 02 was built from the working tree between commits 1d34912 and 4249a9d,
 in a flow variant of its own. The area column is standard cells and macros. ``runs/placed.png`` is drawn by
 ``scripts/layout_picture.py`` from the placed database (``make picture``), ``runs/routed.png`` from the
-final database of run 07 (``make picture_final``). Runs 06 and 07 give sign-off's figures on the routed
+final database of run 09 (``make picture_final``). Runs 06 and 07 give sign-off's figures on the routed
 database, at the slow corner with 1.12 times the extracted capacitance. Run 07's flow ran from the working
 tree of f7ab2ca with the clock tree of ec14068, whose macro branch nets were renamed before the finish
-stage (runs/07_first_signoff.rst).
+stage (runs/07_first_signoff.rst). The DRC column of runs 08 and 09 is sign-off's routing check,
+since the kit's deck had not finished on either when the runs were recorded.
