@@ -57,8 +57,8 @@ The clock report on the final database:
 =====================================  ===========  ==========
 figure                                 run 08       run 09
 =====================================  ===========  ==========
-setup at sign-off, every mode (ns)     -0.552       met
-hold at sign-off, every mode (ns)      -0.156       met
+setup at sign-off, every mode (ns)     -0.552       +0.041
+hold at sign-off, every mode (ns)      -0.156       +0.050
 ``core_clk`` and ``bus_clk``, routed   2.607 and    3.022 and
 at the slow corner (ns)                2.984        2.995
 slew over the limit, pins              13           2
@@ -86,4 +86,13 @@ What failed or went unchecked
 - Slew on two BIST address pins of ring7 and load on four nets stay over their
   limits.
 - The DRC of the full run had not finished when the figures were committed.
-  The figures in ``runs/signoff.csv`` come from the run of every other check.
+  The figures in ``runs/signoff.csv`` come from the run of every other check
+  with ``--record``, whose verdict line reads:
+
+  .. code-block:: text
+
+     SIGNOFF FAIL lugworm (not signed off): 26 passed; failed: record; open: routing, electrical;
+       not applicable: frozen, rebuilt, levels, faults; not run: drc
+
+  The record check failed only on its pending row, which the recording made
+  stale and which is now removed.

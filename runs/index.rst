@@ -16,7 +16,7 @@ run    stage reached                commit      WNS (ns)  TNS (ns)  hold (ns)  o
 06     detailed route, partial      cb9e1f2     -2.317    not read  0.023      0           0       1.950
 07     GDS, full sign-off           f7ab2ca     -1.059    -92.58    -0.356     0           0       1.977
 08     GDS, sign-off without DRC    aa16bf6     -0.552    -7.317    -0.156     0           0       1.980
-09     GDS, sign-off without DRC    bdd29a9     met       0         met        0           19,566  1.979
+09     GDS, sign-off without DRC    bdd29a9     +0.041    0         +0.050     0           19,566  1.979
 =====  ===========================  ==========  ========  ========  =========  ==========  ======  ===========
 
 Run 02 was built from the working tree between commits 1d34912 and 4249a9d,
