@@ -8,7 +8,8 @@ set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 
 # REPAIR LIMIT
 # Setup repair after global routing stalled for 25 minutes on its last 0.05 ns in an earlier run. The flow's
-# helper takes no limit, so it is redefined here with one, and what is left goes to the ECO on the routed database.
+# helper takes no limit, so it is redefined here with one, and what is left goes to the repair after detailed
+# routing.
 # The flow calls the helper once, after the first global route, which is where the clocks are balanced again.
 proc ::repair_timing_helper {args} {
   clock_balance -global_routing
