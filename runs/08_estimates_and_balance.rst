@@ -106,3 +106,8 @@ What failed or went unchecked
 - The separate ECO session read the routed database back with 520,969
   violations after the router's first pass, mostly Metal2 minimum area and
   shorts, and was stopped. Its repair reached +0.068 ns in its own view.
+- The full sign-off run of run 08 finished later: the kit's DRC deck passed
+  (3 of 3 items, 11,941 s, the macros as black boxes, density not checked),
+  and its verdict was SIGNOFF FAIL with slack and electrical open and the
+  record row stale. Its ``--record`` output was not kept, since
+  ``runs/signoff.csv`` holds run 09's figures.
