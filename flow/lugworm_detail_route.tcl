@@ -3,14 +3,16 @@ set block [ord::get_db_block]
 
 # EXTRACTION
 # Timing reads extracted parasitics only through SPEF. Sign-off takes 1.12 times the nominal capacitance at the
-# slow corner and 0.88 at the fast one, so each corner reads a scaled copy. The repair runs in the router's own
-# session, because a new session reads the routed wires back with over 500,000 violations (run 08).
-define_process_corner -ext_model_index 0 X
-
+# slow corner and 0.88 at the fast one, so each corner reads a scaled copy.
+# The extraction runs in a session of its own on a copy of the database, because extract_parasitics rewrites
+# every wire without the router's minimum-area patches (run 08 had 106,628 of them, run 09 none).
 proc route_read_parasitics {name} {
+  set odb $::env(RESULTS_DIR)/${name}_extract.odb
   set spef $::env(RESULTS_DIR)/$name.spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  write_db $odb
+  exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$spef openroad -exit -no_splash -threads $::env(NUM_CORES) \
+    $::route_flow_dir/lugworm_extract.tcl >& $::env(LOG_DIR)/5_2_route_extract_$name.log
+  file delete $odb
   foreach {corner factor} {slow 1.12 fast 0.88} {
     exec python3 $::route_flow_dir/lugworm_spef_scale.py $spef $::env(RESULTS_DIR)/${name}_$corner.spef $factor
     read_spef -corner $corner $::env(RESULTS_DIR)/${name}_$corner.spef
@@ -57,9 +59,10 @@ clock_balance none
 # REPAIR
 # Cells that the repair leaves alone are locked while the new and resized ones are legalized, so that as few
 # wires as possible are routed again.
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_iterations 2000 -skip_last_gasp -verbose
 repair_timing -hold -hold_margin 0.05 -max_iterations 2000 -verbose
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
