@@ -26,6 +26,51 @@ puts "Routed, before repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_check_types -max_slew -max_capacitance -violators
+
+# DRIVER UPSIZING
+# repair_design finds a few slew and load violations on routed nets and leaves them (run 10: a BIST address
+# pin of ring7 and a buffer on a 1.2 mm net). Their drivers take the next drive strength instead.
+proc route_upsize_drivers {block} {
+  for {set round 0} {$round < 3} {incr round} {
+    with_output_to_variable text {
+      report_check_types -max_slew -max_capacitance -violators
+    }
+    set drivers {}
+    foreach line [split $text "\n"] {
+      if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+        continue
+      }
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+      if {$inst eq "NULL"} {
+        puts "Upsizing skips $inst_name/$pin_name, not found in the database"
+        continue
+      }
+      set net [[$inst findITerm $pin_name] getNet]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend drivers [$iterm getInst]
+        }
+      }
+    }
+    if {$drivers eq {}} {
+      return
+    }
+    foreach inst [lsort -unique $drivers] {
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*)_([0-9]+)$} $master -> family size]} {
+        continue
+      }
+      foreach larger {2 4 8 16} {
+        if {$larger > $size && [[ord::get_db] findMaster ${family}_$larger] ne "NULL"} {
+          puts "Upsizing [$inst getName] from $master to ${family}_$larger"
+          replace_cell [$inst getName] ${family}_$larger
+          break
+        }
+      }
+    }
+  }
+}
 
 # CONNECTION SNAPSHOT
 # Every net whose pins the balance or the repair changes, or whose cells they resize or move, loses its wires
@@ -60,9 +105,11 @@ clock_balance none
 # Cells that the repair leaves alone are locked while the new and resized ones are legalized, so that as few
 # wires as possible are routed again.
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+route_upsize_drivers $block
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_iterations 2000 -skip_last_gasp -verbose
 repair_timing -hold -hold_margin 0.05 -max_iterations 2000 -verbose
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+route_upsize_drivers $block
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -104,3 +151,4 @@ puts "Routed, after repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_check_types -max_slew -max_capacitance -violators
