@@ -32,6 +32,7 @@ report_check_types -max_slew -max_capacitance -violators
 # repair_design finds a few slew and load violations on routed nets and leaves them (run 10: a BIST address
 # pin of ring7 and a buffer on a 1.2 mm net). Their drivers take the next drive strength instead.
 proc route_upsize_drivers {block} {
+  set upsized 0
   for {set round 0} {$round < 3} {incr round} {
     with_output_to_variable text {
       report_check_types -max_slew -max_capacitance -violators
@@ -41,7 +42,8 @@ proc route_upsize_drivers {block} {
       if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> inst_name pin_name]} {
         continue
       }
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
+      # The report prints bus brackets bare, the database keeps them escaped.
+      set inst [$block findInst [string map {[ \\[ ] \\]} [string map {\\ {}} $inst_name]]]
       if {$inst eq "NULL"} {
         puts "Upsizing skips $inst_name/$pin_name, not found in the database"
         continue
@@ -54,7 +56,7 @@ proc route_upsize_drivers {block} {
       }
     }
     if {$drivers eq {}} {
-      return
+      break
     }
     foreach inst [lsort -unique $drivers] {
       set master [[$inst getMaster] getName]
@@ -65,11 +67,13 @@ proc route_upsize_drivers {block} {
         if {$larger > $size && [[ord::get_db] findMaster ${family}_$larger] ne "NULL"} {
           puts "Upsizing [$inst getName] from $master to ${family}_$larger"
           replace_cell [$inst getName] ${family}_$larger
+          incr upsized
           break
         }
       }
     }
   }
+  return $upsized
 }
 
 # CONNECTION SNAPSHOT
@@ -90,65 +94,89 @@ proc route_connections {block} {
   }
   return $connections
 }
-set before [route_connections $block]
-set unchanged [dict create]
-foreach inst [$block getInsts] {
-  dict set unchanged [$inst getName] [[$inst getMaster] getName]
+
+proc route_change_begin {block} {
+  set ::route_before [route_connections $block]
+  set ::route_unchanged [dict create]
+  foreach inst [$block getInsts] {
+    dict set ::route_unchanged [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
 }
-global_route -start_incremental
+
+# Cells that the change leaves alone are locked while the new and resized ones are legalized, so that as few
+# wires as possible are routed again.
+proc route_change_end {block} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::route_unchanged $name] && [dict get $::route_unchanged $name] eq [[$inst getMaster] getName] \
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  set touched 0
+  dict for {name pins} [route_connections $block] {
+    if {[dict exists $::route_before $name] && [dict get $::route_before $name] eq $pins} {
+      continue
+    }
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
+  puts "Nets routed again: $touched"
+  global_route -end_incremental
+
+  detailed_route {*}$::all_args
+  if {[repair_antennas]} {
+    detailed_route {*}$::all_args
+  }
+}
+
+proc route_report {title} {
+  puts $title
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -max_capacitance -violators
+}
 
 # CLOCK BALANCE
+route_change_begin $block
 source $flow_dir/lugworm_clock_procs.tcl
 clock_balance none
 
 # REPAIR
-# Cells that the repair leaves alone are locked while the new and resized ones are legalized, so that as few
-# wires as possible are routed again.
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 route_upsize_drivers $block
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_iterations 2000 -skip_last_gasp -verbose
 repair_timing -hold -hold_margin 0.05 -max_iterations 2000 -verbose
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 route_upsize_drivers $block
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $unchanged $name] && [dict get $unchanged $name] eq [[$inst getMaster] getName] \
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-set after [route_connections $block]
-set touched 0
-dict for {name pins} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
-    continue
-  }
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr touched
-}
-puts "Nets routed again after repair: $touched"
-global_route -end_incremental
 
 # ROUTE AGAIN
-detailed_route {*}$::all_args
-if {[repair_antennas]} {
-  detailed_route {*}$::all_args
-}
-
+route_change_end $block
 set_propagated_clock [all_clocks]
 route_read_parasitics 5_2_route_after
-puts "Routed, after repair"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -violators
+route_report "Routed, after repair"
+
+# LAST UPSIZING
+# A buffer that the repair adds is sized on estimated wires, and its routed load can exceed the limit
+# (run 11: fanout8977, 330 fF against 300 fF). Such drivers are upsized once more on the new extraction.
+route_change_begin $block
+if {[route_upsize_drivers $block] > 0} {
+  route_change_end $block
+  set_propagated_clock [all_clocks]
+  route_read_parasitics 5_2_route_final
+  route_report "Routed, after upsizing"
+} else {
+  global_route -end_incremental
+}
