@@ -910,6 +910,10 @@ Setup after the tree went from -0.911 ns (run 05) to -0.632 ns (run 07) at the s
 global route from -0.571 to -0.047 ns. Those figures were on nominal wire estimates. From run 08 the
 flow estimates wires at sign-off's corners, 1.12 times the nominal capacitance at the slow corner and
 0.88 at the fast one, and repair after routing runs on the extraction itself.
+The extraction runs on a copy of the database in a session of its own, since it rewrites the routed
+wires without the router's minimum-area patches (run 10). Drivers that repair_design leaves over a
+slew or load limit move to the next drive strength, before the last detailed route and once more on
+its extraction (runs 11 and 12).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -1059,19 +1063,20 @@ What is measured
      - stitching, run 09
    * - scan shift simulation
      - 33 checks pass
-     - ``scripts/scan_shift_sim.sh`` on the final netlist, run 09
+     - ``scripts/scan_shift_sim.sh`` on the final netlist, run 12
    * - clock insertion at the slow corner, ``core_clk`` and ``bus_clk``
      - 3.022 and 2.995 ns routed, at sign-off's capacitance
-     - run 09, ``scripts/clock_report.tcl``
+     - run 12, ``scripts/clock_report.tcl``
    * - macros' ``A_CLK`` ahead of the registers' mean
      - 0.78 to 0.86 ns routed
-     - run 09
+     - run 12
    * - hold buffers
      - 0.44% of cell area
-     - run 09
+     - run 12
    * - static IR drop at 1.25 times the functional load
      - 1.06% VDD, 0.99% VSS
-     - run 09, final database
+     - run 12, final database
    * - routed timing at sign-off
-     - setup and hold met in every mode at every corner
-     - run 09
+     - setup +0.065 ns and hold +0.049 ns, met in every mode at every corner, no slew or load
+       over its limit
+     - run 12

@@ -17,13 +17,17 @@ run    stage reached                commit      WNS (ns)  TNS (ns)  hold (ns)  o
 07     GDS, full sign-off           f7ab2ca     -1.059    -92.58    -0.356     0           0       1.977
 08     GDS, sign-off without DRC    aa16bf6     -0.552    -7.317    -0.156     0           0       1.980
 09     GDS, sign-off without DRC    bdd29a9     +0.041    0         +0.050     0           19,566  1.979
+10     GDS, full sign-off           56f0679     +0.089    0         +0.049     0           0       1.980
+11     GDS, full sign-off           14d8e12     +0.065    0         +0.049     0           0       1.980
+12     GDS, sign-off without DRC    6eef36c     +0.065    0         +0.049     0           0       1.980
 =====  ===========================  ==========  ========  ========  =========  ==========  ======  ===========
 
 Run 02 was built from the working tree between commits 1d34912 and 4249a9d,
 in a flow variant of its own. The area column is standard cells and macros. ``runs/placed.png`` is drawn by
 ``scripts/layout_picture.py`` from the placed database (``make picture``), ``runs/routed.png`` from the
-final database of run 09 (``make picture_final``). Runs 06 and 07 give sign-off's figures on the routed
+final database of run 12 (``make picture_final``). Runs 06 and 07 give sign-off's figures on the routed
 database, at the slow corner with 1.12 times the extracted capacitance. Run 07's flow ran from the working
 tree of f7ab2ca with the clock tree of ec14068, whose macro branch nets were renamed before the finish
-stage (runs/07_first_signoff.rst). The DRC column of runs 08 and 09 is sign-off's routing check,
-since the kit's deck had not finished on either when the runs were recorded.
+stage (runs/07_first_signoff.rst). The DRC column of runs 08 to 12 is sign-off's routing check.
+The kit's deck is reported in each run's record. From run 10 the setup and hold columns are the worst
+over every mode and corner.
