@@ -66,4 +66,13 @@ What failed or went unchecked
   and load on ``fanout8977/X`` (307.8 fF against 300 fF) stay over their limits
   at the slow corner. repair_design finds both on the extraction and changes
   neither. Run 11 upsizes such drivers.
-- The full run's DRC deck was still running when this record was written.
+- The full run's verdict line, with the kit's DRC deck passed on this layout
+  (3 of 3 items, 12,774 s, the macros black-boxed and density not checked):
+
+  .. code-block:: text
+
+     SIGNOFF FAIL lugworm (not signed off): 27 passed; failed: routing; open: electrical;
+       not applicable: frozen, rebuilt, levels, faults, record
+
+  The routing check failed only on run 09's pending row, which nothing matched
+  any more. ``runs/signoff.csv`` keeps run 12's record.
