@@ -58,4 +58,7 @@ What failed or went unchecked
 - The pending row for routing was still in place when the sign-off run
   started, so its routing check reports the stale row as a failure although
   it found no fault.
-- The full run's DRC deck was still running when this record was written.
+- The full run gave no verdict. Its kit DRC groups had all ended when the
+  sign-off process itself was stopped by the kernel for lack of memory
+  (8.8 GB resident, while the run 12 deck and a bench build shared the
+  machine), so no DRC result is claimed for this layout.
