@@ -121,7 +121,7 @@ ir_final: final
 ci: bench early floorplan_check scan_placed reset_placed
 
 signoff: final clock_check scan_final reset_final ir_final
-	$(SIGNOFF)
+	$(SIGNOFF) --record -j $(NUM_CORES)
 
 clean:
 	rm -rf build/orfs $(BUILD)

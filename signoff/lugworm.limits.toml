@@ -110,3 +110,8 @@ max = 5632
 [[goal]]
 figure = "bench_bist_cycles"   # all twelve macros, started and read through the TAP
 max = 5999
+
+[[goal]]
+figure = "die_area_um2"   # outline fixed at RTL freeze: 3,840 x 960 um, 4:1, sized for 53% utilization
+min = 3686000
+max = 3687000
