@@ -7,7 +7,7 @@ ORFS_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/lugworm/base
 ORFS         = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
                WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all model synth floorplan place cts route final bench early floorplan_check scan_placed scan_final reset_placed reset_final placed_timing picture picture_final ir_drop clock_check ir_final ci signoff clean
+.PHONY: all model synth floorplan place cts route final bench early floorplan_check floorplan_final scan_placed scan_final reset_placed reset_final placed_timing picture picture_final ir_drop clock_check ir_final ci signoff clean
 
 all: final
 
@@ -109,6 +109,9 @@ floorplan_check: place
 	ODB=$(BUILD)/placed.odb openroad -exit -no_splash scripts/check_floorplan.tcl
 	scripts/check_floorplan_faults.sh $(BUILD)/floorplan.odb
 
+floorplan_final: final
+	ODB=$(BUILD)/final.odb openroad -exit -no_splash scripts/check_floorplan.tcl
+
 ir_drop: place
 	python3 scripts/ir_drop.py --odb $(BUILD)/placed.odb
 
@@ -120,8 +123,11 @@ ir_final: final
 
 ci: bench early floorplan_check scan_placed reset_placed
 
+# The routed floorplan check runs after the sign-off run, so that a utilization above its limit still leaves
+# the sign-off's verdict.
 signoff: final clock_check scan_final reset_final ir_final
 	$(SIGNOFF) --record -j $(NUM_CORES)
+	$(MAKE) --no-print-directory floorplan_final
 
 clean:
 	rm -rf build/orfs $(BUILD)

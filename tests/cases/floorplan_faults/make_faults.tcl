@@ -47,4 +47,11 @@ set die [$block getDieArea]
 set middle [expr {([$die yMin] + [$die yMax]) / 2.0 / $units}]
 place_pin -pin_name s_pix_tvalid -layer Metal3 -location [list 0 $middle] -pin_size {0.6 0.3} -force_to_die_boundary
 
+# CELLS OVER THE AREA BUDGET
+# 2,700 unplaced sg13g2_buf_16 add 0.122 mm2, which takes the floorplan's 50% past the 53% limit.
+set buffer [[ord::get_db] findMaster sg13g2_buf_16]
+for {set index 0} {$index < 2700} {incr index} {
+  odb::dbInst_create $block $buffer area_fault_$index
+}
+
 write_db $::env(FAULTY_ODB)
