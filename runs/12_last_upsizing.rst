@@ -64,7 +64,9 @@ and 0.99% on VSS for the functional load.
 What failed or went unchecked
 -----------------------------
 
-- The kit's DRC deck on this run's GDS had not finished when these figures
-  were committed. The DRC figure of the project is run 11's full sign-off,
-  whose layout differs from this one by two upsized cells and the wires of
-  their nets.
+- The kit's DRC deck on this run's GDS did not finish, so run 12 has no DRC
+  result. Run 11's full sign-off gave none either. The DRC figure of the
+  project is run 10's full sign-off (56f0679), in which the deck passed with
+  3 of 3 items in 12,774 s, the macros black-boxed and density not checked.
+  Run 10's layout differs from this one by the drivers that runs 11 and 12
+  upsized and the wires routed again around them.

@@ -18,7 +18,7 @@ run    stage reached                commit      WNS (ns)  TNS (ns)  hold (ns)  o
 08     GDS, sign-off without DRC    aa16bf6     -0.552    -7.317    -0.156     0           0       1.980
 09     GDS, sign-off without DRC    bdd29a9     +0.041    0         +0.050     0           19,566  1.979
 10     GDS, full sign-off           56f0679     +0.089    0         +0.049     0           0       1.980
-11     GDS, full sign-off           14d8e12     +0.065    0         +0.049     0           0       1.980
+11     GDS, sign-off, no verdict    14d8e12     +0.065    0         +0.049     0           0       1.980
 12     GDS, sign-off without DRC    6eef36c     +0.065    0         +0.049     0           0       1.980
 =====  ===========================  ==========  ========  ========  =========  ==========  ======  ===========
 
