@@ -124,11 +124,32 @@ Each pair is one VDD and one VSS strap of 8 um with 4 um between them. The block
 the chip's budget for its grid must leave the block its share. The sign-off configuration feeds
 each rail on its strap of every pair at mid-height (y = 480 um).
 
-On the placed grid the block's own drop at 1.25 times the functional load is 14.1% on VDD and 15.3%
-on VSS, against 2% (run 03, Static IR drop on the placed database). A Metal4 and Metal5 mesh over
-the standard cells read 1.94% in a scratch run and is the proposed fix. It adds only Metal4 and
-Metal5 and moves no tap, so the taps above stand. The IR drop is open until that grid is in the flow and
-checked.
+Between the taps the current runs in a mesh of Metal4 and Metal5 straps over the standard cells
+(specification, Power grid), which the flow builds with the rest of the grid. The mesh moves no
+tap. We solve the block's own drop with ``scripts/ir_drop.py`` on the final database
+(``make ir_final``), at 1.25 times each load and against 2% per rail. The figures are those of
+run 12 (6eef36c):
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - VDD
+     - VSS
+   * - functional
+     - 1.06%
+     - 0.99%
+   * - BIST
+     - not recorded
+     - not recorded
+   * - shift at 50% flop toggle
+     - not recorded
+     - not recorded
+
+The functional run is the heaviest of the three loads, at 141 mW against 67 mW for BIST and
+37 mW for shift. These powers are estimates from the placed database of run 03, and the record of
+run 12 keeps the drop of the functional load alone. Before the mesh, with the Metal1 rails alone,
+the drop at the functional load was 14.1% on VDD and 15.3% on VSS (run 03).
 
 Corners and views
 -----------------

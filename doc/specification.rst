@@ -1002,9 +1002,9 @@ per access. On the placed database the functional run is the heaviest load inste
 estimate from RTL activity), and BIST draws 67 mW. The drop there is 14.1% on VDD and 15.3% on VSS,
 because the grid carries current between the taps only in its Metal1 rails (run 03).
 
-The proposed fix is a core mesh of Metal4 straps at a 38.4 um pitch and Metal5 straps at 48 um over
-the standard cells, which read 1.94% on VDD for the functional load in a scratch run (run 03). It
-is not yet in ``flow/lugworm_grid.tcl``, so the IR drop stays open.
+The fix is the core mesh of Metal4 straps at a 38.4 um pitch and Metal5 straps at 48 um over the
+standard cells (Power grid), which ``flow/lugworm_grid.tcl`` builds. The drop on the final database
+is given under What is measured and, with its run, in the integration notes, Supply taps.
 
 What is measured
 ----------------
