@@ -249,8 +249,27 @@ pattern through all 16 chains, and it reads the instruction capture. That makes 
 ``--break`` it swaps the scan inputs of two flops in the middle of chains 3 and 12, and both
 chains must fail.
 
-The simulation passed on a placed netlist (``make scan_placed``) and on the final netlist of run 07
-(``make scan_final``, 33 passed in 177 s), and it fails on the broken one (29 passed, 4 failed).
+Cell functions come from the kit's typical Liberty, because the kit's Verilog models of flops are
+edge-triggered UDPs that never clock under Verilator 5.046 (a ``sg13g2_dfrbpq_1`` alone keeps Q at
+0 through rising clock edges with D high). Liberty gives the clock gate ``sg13g2_slgcp_1`` no
+function, so the script takes that cell's model from the kit's ``sg13g2_stdcell.v``. Its latch UDP
+works under Verilator, and the path delays of its specify block are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - result
+     - with ``--break``
+   * - final, run 12 (``make scan_final``), with the project's earlier model of the clock gate
+     - 33 passed
+     - not run
+   * - placed, written from the placed database of the flow at 13b699e
+     - 33 passed in 126 s
+     - 29 passed, 4 failed (chains 3 and 12)
+
+On that placed netlist a scratch copy of the kit's clock-gate model with the test enable left out
+of the latch input fails 26 of the 33 checks, so the shift relies on the model's ``SCE`` path.
 
 Reset check
 -----------

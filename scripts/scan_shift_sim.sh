@@ -24,12 +24,14 @@ mkdir -p "$build"
 start=$(date +%s)
 
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 # CELL MODELS
-# The kit's UDP models do not clock under Verilator, so cell functions are taken from Liberty. Liberty leaves out
-# the clock gate, whose model is in tests/scan.
+# The kit's edge-triggered UDPs never clock under Verilator, so cell functions are taken from Liberty. Liberty gives
+# the clock gate no function, so its model is the kit's own, whose latch UDP does work.
 yosys -q -p "read_liberty -ignore_miss_func $cells; write_verilog -noattr $build/cells.v" > "$build/cells.log" 2>&1
+awk '/^module sg13g2_slgcp_1 /,/^endmodule/' "$kit/sg13g2_stdcell.v" > "$build/clock_gate.v"
 
 # CHAIN LENGTHS
 awk -F'\t' '
@@ -88,7 +90,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module scan_shift_tb --Mdir "$build/obj" -o scan_shift_tb \
   +define+FUNCTIONAL --timescale 1ns/1ps -I"$build" \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
-  "$build/cells.v" tests/scan/sg13g2_slgcp_1.v "$netlist" tests/scan/scan_shift_tb.sv \
+  "$kit/sg13g2_udp.v" "$build/cells.v" "$build/clock_gate.v" "$netlist" tests/scan/scan_shift_tb.sv \
   > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; echo "0 passed, 1 failed"; exit 1; }
 
 # RUN
