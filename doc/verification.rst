@@ -182,6 +182,52 @@ mid-line while the pixel stream waits between lines, which tests reference reali
 
 After BIST the front end also sends the rest of the interrupted frame, which must be discarded.
 
+Gate simulation
+---------------
+
+In a full sign-off run the ``gatesim`` check runs all twelve bench runs of ``design.json``, from
+``+test=workload`` to ``+test=tap``, on two netlists:
+
+* the synthesized netlist of ``files.synth``, ``build/lugworm/synth.v``
+* the final netlist, which the check writes from ``files.odb``, ``build/lugworm/final.odb``
+
+Each run starts once from each of three random states and once from all ones. The bist run is
+among them, with its BIST on the coupling fault in ``ring0``, so every full sign-off run checks
+the faulted BIST on both netlists. In run 12 ``gatesim`` was one of the 27 checks that passed.
+
+``signoff/lugworm.toml`` names the macro in a ``[[macro]]`` entry without a model, so ``gatesim``
+takes the kit's model. The check's build command (``gatesim/synth/build.log.cmd`` in the sign-off
+output) compiles the flattened netlist, the kit's behavioural core
+``RM_IHPSG13_1P_core_behavioral_bm_bist.v`` with ``FUNCTIONAL`` defined, the RTL and the bench. No
+other macro file is compiled, so the module ``RM_IHPSG13_1P_512x32_c2_bm_bist`` is the bench's
+own wrapper, as in the RTL runs. The flattened netlist names the macro
+``\u_ring0.u_sram.u_macro``, which holds ``ring0.``, so the fault lands in that bank alone.
+
+We ran the check alone with ``signoff run signoff/lugworm.toml --only gatesim`` and repeated its
+bist run with the check's own build command on a scratch copy of the bench in which the fault is
+assigned to a bank that does not exist (``BANK`` = ``"ring99"``). That run must fail, because no
+macro reports the fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - ``gatesim``
+     - bist run with the fault in no bank
+   * - synthesized, flow at 13b699e
+     - 12 of 12 runs pass from seed1, seed2, seed3 and ones
+     - fails with one error
+   * - final, flow at 13b699e
+     - 12 of 12 runs pass from seed1, seed2, seed3 and ones
+     - fails with one error
+
+The failing run on the final netlist prints::
+
+   ERROR 237943.1 ns cycle 28551: BIST with a fault in ring0: BIST status 05034001 (done 1, fail 000000000000, 5133 cycles), expected 05034005 (fail 000000000001, 5133 cycles)
+   BENCH FAIL bist: 1 errors
+
+The check took 284 s for both netlists with four cores.
+
 Unit benches
 ------------
 
@@ -457,7 +503,5 @@ Not checked here
   any legal LAMBDA. The model's worst pivot error is 29 LSB against at least 51.2 of headroom at
   LAMBDA 64 (specification, Pivot clamp and LAMBDA_MIN). The bit is a safety flag, and the limits
   run checks only that it stays clear.
-* The bist run with the coupling fault on the synthesized and final netlists. Gate simulation has
-  not been run since the bench took its own wrapper of the macro.
 * ``WINDOW`` other than 12 in the committed bench. The line rate and latency at 20 rest on the
   scratch run above, and 16 is covered only by the bank hold in the specification, Bank rotation.
