@@ -307,8 +307,8 @@ works under Verilator, and the path delays of its specify block are ignored.
    * - netlist
      - result
      - with ``--break``
-   * - final, run 12 (``make scan_final``), with the project's earlier model of the clock gate
-     - 33 passed
+   * - final, flow at 13b699e
+     - 33 passed in 202 s
      - not run
    * - placed, written from the placed database of the flow at 13b699e
      - 33 passed in 126 s
