@@ -7,7 +7,7 @@ ORFS_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/lugworm/base
 ORFS         = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
                WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all model synth floorplan place cts route final bench early floorplan_check scan_placed scan_final reset_placed reset_final placed_timing picture picture_final ir_drop clock_check ir_final ci signoff clean
+.PHONY: all model synth floorplan place cts route final bench early floorplan_check scan_placed scan_final reset_placed reset_final placed_timing picture picture_final ir_drop clock_check ir_final exceptions exception_faults ci signoff clean
 
 all: final
 
@@ -118,9 +118,15 @@ clock_check: final
 ir_final: final
 	python3 scripts/ir_drop.py --odb $(BUILD)/final.odb
 
+exceptions: final
+	ODB=$(BUILD)/final.odb openroad -exit -no_init -no_splash -threads 1 scripts/exception_coverage.tcl
+
+exception_faults: place
+	scripts/exception_coverage_faults.sh $(BUILD)/placed.odb
+
 ci: bench early floorplan_check scan_placed reset_placed
 
-signoff: final clock_check scan_final reset_final ir_final
+signoff: final clock_check scan_final reset_final ir_final exceptions
 	$(SIGNOFF) --record -j $(NUM_CORES)
 
 clean:
