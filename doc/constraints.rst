@@ -76,16 +76,16 @@ Exceptions
 
 Every exception bounds a crossing or an asynchronous input to one ``core_clk`` period (8.333 ns, with
 ``-ignore_clock_latency``) and removes its hold check. There is no false path or multicycle path within a
-clock.
+clock, which ``scripts/exception_coverage.tcl`` checks (see Endpoints under the exceptions).
 
 =============================== ================== ===========================================================
 exception                       modes with paths   reason
 =============================== ================== ===========================================================
 ``tck`` to ``core_clk``         all                BIST start request into its two-flop synchronizer, and in
-                                                   jtag ``test_mode`` into the core resets and clock gates
+                                                   jtag ``test_mode`` into the core flops' reset pins
 ``core_clk`` to ``tck``         all                BIST done and running into their synchronizers, and fail
                                                    and cycle bits that the synchronized done qualifies
-``tck`` to ``bus_clk``          jtag               ``test_mode`` into the bus reset and bus clock gates
+``tck`` to ``bus_clk``          jtag               ``test_mode`` into the bus flops' reset pins
 ``core_rst_n``, ``bus_rst_n``   all                asynchronous port resets into their reset synchronizers,
                                                    and in test mode into the flops' reset pins
 ``jtag_trst_n``                 all                asynchronous TAP reset
@@ -97,6 +97,344 @@ checked. No path runs from ``bus_clk`` to ``tck``, so that pair has no exception
 
 ``test_mode`` leaves the TAP with no synchronizer and is declared a static crossing in sign-off, since it
 changes only while both port resets are held.
+
+``test_mode`` reaches no clock gate through these bounds. Its path to the gates' ``SCE`` pins runs through the
+scan enable gate, which ``scan_en`` holds in jtag, and in every other mode ``test_mode`` is itself held. The
+comments above the two ``tck`` bounds in ``lugworm_clocks.sdc`` still name the clock gates.
+
+Endpoints under the exceptions
+------------------------------
+
+Sign-off reports 62,178 excepted endpoints out of 129,112 timed ones over the five modes. We count them per
+exception, per mode and per kind of endpoint with ``make exceptions``, which runs
+``scripts/exception_coverage.tcl`` on ``build/lugworm/final.odb``. The script reads each mode's files from
+``signoff/lugworm.toml`` in a session of its own, from the project's root with ``clock_tree_built`` set, as
+sign-off reads them, and with the slow corner's Liberty. Which paths exist does not depend on the corner or the
+parasitics, so no SPEF is read. An exception covers an endpoint when a path that it matches ends there:
+
+- A max or min delay or a multicycle path covers the endpoints of the paths that it constrains, as read.
+- A false path or clock group removes its paths, so it is lifted and covers the endpoints of the paths
+  that its ``-from``, ``-through`` and ``-to`` match on its side (hold here), constrained or not. Every path
+  exception is then put back, and the timed endpoints must count the same as before.
+- A case analysis is lifted alone, with the other constants kept, and covers the endpoints of the
+  constrained paths through its pins.
+
+The kind of an endpoint follows from its pin and cell, in this order:
+
+==================== ==========================================================================================
+kind                 endpoint
+==================== ==========================================================================================
+reset                ``RESET_B`` or ``SET_B`` of a flop or latch
+clock-gate enable    ``GATE`` or ``SCE`` of a clock gate (``sg13g2_slgcp_1``)
+synchronizer input   ``D`` of the ``first_stage`` flop of a ``sync_cell`` or ``reset_sync``
+scan enable          ``SCE`` of a scan flop
+held input           input of a combinational cell whose arcs case analysis cuts, where a path ends unchecked
+data between clocks  any other pin or output port, on a path launched and captured on different clocks
+data in one clock    the same on a path launched and captured on one clock
+==================== ==========================================================================================
+
+Data in one clock under a path exception in func or bist is a finding, and the script then fails. The table
+below is the script's ``exception_coverage.rst``, copied unchanged, from its run on ``final.odb`` as built
+from commit 13b699e (SHA-1 of the database a56127b1). Exceptions that cover the same endpoints in every mode
+share a row, and so do the modes in which an exception covers the same counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - lines
+     - modes
+     - reset
+     - clock gate enable
+     - synchronizer input
+     - scan enable
+     - held input
+     - data between clocks
+     - total
+   * - max delay from tck to core_clk, hold false path from tck to core_clk
+     - lugworm_clocks.sdc:29, lugworm_clocks.sdc:32
+     - func, shift, capture, bist
+     - 0
+     - 0
+     - 1
+     - 0
+     - 0
+     - 0
+     - 1
+   * - max delay from tck to core_clk, hold false path from tck to core_clk
+     - lugworm_clocks.sdc:29, lugworm_clocks.sdc:32
+     - jtag
+     - 7604
+     - 0
+     - 1
+     - 0
+     - 0
+     - 0
+     - 7605
+   * - max delay from core_clk to tck, hold false path from core_clk to tck
+     - lugworm_clocks.sdc:36, lugworm_clocks.sdc:39
+     - func, shift, capture, bist, jtag
+     - 0
+     - 0
+     - 2
+     - 0
+     - 0
+     - 28
+     - 30
+   * - max delay from tck to bus_clk, hold false path from tck to bus_clk
+     - lugworm_clocks.sdc:43, lugworm_clocks.sdc:46
+     - func, shift, capture, bist
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - max delay from tck to bus_clk, hold false path from tck to bus_clk
+     - lugworm_clocks.sdc:43, lugworm_clocks.sdc:46
+     - jtag
+     - 61
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 61
+   * - case 0 on u_test.u_test_mode_buffer/X
+     - lugworm_func.sdc:8
+     - func
+     - 7665
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 7665
+   * - case 0 on scan_en
+     - lugworm_func.sdc:11
+     - func
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - case 0 on 12 pins such as ref0.u_sram.u_macro/A_BIST_EN
+     - lugworm_func.sdc:14
+     - func
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - max delay from core_rst_n
+     - lugworm_ports.sdc:65
+     - func, bist
+     - 0
+     - 0
+     - 1
+     - 0
+     - 1
+     - 0
+     - 2
+   * - max delay from core_rst_n
+     - lugworm_ports.sdc:65
+     - shift, capture, jtag
+     - 7604
+     - 0
+     - 1
+     - 0
+     - 0
+     - 0
+     - 7605
+   * - hold false path from core_rst_n
+     - lugworm_ports.sdc:68
+     - func, bist
+     - 0
+     - 0
+     - 1
+     - 0
+     - 0
+     - 0
+     - 1
+   * - hold false path from core_rst_n
+     - lugworm_ports.sdc:68
+     - shift, capture, jtag
+     - 7604
+     - 0
+     - 1
+     - 0
+     - 0
+     - 0
+     - 7605
+   * - max delay from bus_rst_n
+     - lugworm_ports.sdc:71
+     - func, bist
+     - 0
+     - 0
+     - 1
+     - 0
+     - 1
+     - 0
+     - 2
+   * - max delay from bus_rst_n
+     - lugworm_ports.sdc:71
+     - shift, capture, jtag
+     - 61
+     - 0
+     - 1
+     - 0
+     - 0
+     - 0
+     - 62
+   * - hold false path from bus_rst_n
+     - lugworm_ports.sdc:74
+     - func, bist
+     - 0
+     - 0
+     - 1
+     - 0
+     - 0
+     - 0
+     - 1
+   * - hold false path from bus_rst_n
+     - lugworm_ports.sdc:74
+     - shift, capture, jtag
+     - 61
+     - 0
+     - 1
+     - 0
+     - 0
+     - 0
+     - 62
+   * - max delay from jtag_trst_n, hold false path from jtag_trst_n
+     - lugworm_ports.sdc:77, lugworm_ports.sdc:80
+     - func, shift, capture, bist, jtag
+     - 52
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 52
+   * - case 1 on u_test.u_test_mode_buffer/X
+     - lugworm_shift.sdc:9
+     - shift
+     - 7665
+     - 20
+     - 0
+     - 7663
+     - 0
+     - 0
+     - 15348
+   * - case 1 on u_test.u_test_mode_buffer/X
+     - lugworm_capture.sdc:8
+     - capture
+     - 7665
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 7665
+   * - case 0 on scan_en
+     - lugworm_capture.sdc:11
+     - capture
+     - 0
+     - 20
+     - 0
+     - 7663
+     - 0
+     - 0
+     - 7683
+   * - case 0 on u_test.u_test_mode_buffer/X
+     - lugworm_bist.sdc:8
+     - bist
+     - 7665
+     - 20
+     - 0
+     - 7663
+     - 0
+     - 0
+     - 15348
+   * - case 1 on 12 pins such as ref0.u_sram.u_macro/A_BIST_EN
+     - lugworm_bist.sdc:11
+     - bist
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - case 0 on scan_en
+     - lugworm_jtag.sdc:9
+     - jtag
+     - 0
+     - 20
+     - 0
+     - 7663
+     - 0
+     - 0
+     - 7683
+
+No exception covers an endpoint of kind data in one clock.
+
+The same run gives:
+
+- No exception covers data in one clock in any mode, so the script passes.
+- The 28 data endpoints between clocks are ``D`` pins of the TAP's ``data_shift`` register, which captures the
+  BIST fail and cycle bits from ``core_clk`` once the synchronized done is set.
+- The held inputs are the reset bypass mux's inputs from ``core_rst_n`` and ``bus_rst_n``, which
+  ``test_mode`` 0 cuts off in func and bist. Only the max delay reaches them.
+- ``scan_en`` 0 in func covers nothing, because ``test_mode`` 0 already holds the scan enable gate. The
+  ``A_BIST_EN`` constants cover nothing either, since the macro has no arc on that pin.
+- The 7,604 core and 61 bus reset pins together with the 52 TAP ones are the 7,717
+  ``RESET_B`` pins that func times.
+
+Against sign-off's figures:
+
+============================================= ========= ==========
+figure, over the five modes                   sign-off  script
+============================================= ========= ==========
+timed endpoints                               129,112   129,112
+excepted endpoints, path exceptions           62,178    62,174
+endpoints under case analysis                 not given 61,392
+============================================= ========= ==========
+
+The timed endpoints agree mode by mode (24,287, 31,968, 24,285, 24,287 and 24,285). Both count every path
+exception in every mode, so a bound and its hold false path count twice. The four missing are the held mux
+inputs under the hold false paths from ``core_rst_n`` and ``bus_rst_n`` in func and bist. Sign-off counts
+them, and the script does not because a held input has no hold check for the false path to remove. Sign-off's
+figures are those of ``runs/signoff.csv`` (run 12, on its final database). The early run on the placed
+database of 13b699e gives the same two, and the script gives the same counts on that database as on
+``final.odb``. No sign-off run was made on this ``final.odb`` for this table.
+
+``make exception_faults`` runs the script on three faulty configurations in ``tests/cases/exception_faults``
+on the placed database, and each ends with exit status 1:
+
+=================== =========================================================================================
+fault               line printed
+=================== =========================================================================================
+missing file        ``FAIL mode bist: constraints/lugworm_mission.sdc is missing``
+unclassified line   ``FAIL mode func: ...unclassified_line.sdc:4: cannot classify 'set_disable_timing ...'``
+one clock           ``FINDING func tests/cases/exception_faults/one_clock.sdc:4 u_fit.sample[17]$_DFF_PN0_/D
+                    core_clk``, one of 19, then ``FAIL exception coverage``
+=================== =========================================================================================
+
+The count leaves out:
+
+- ``lugworm_flow.sdc``, which is not a sign-off mode, so the flow's multicycle path on ``scan_en`` is not
+  counted.
+- Edges. ``-rise`` and ``-fall`` options are counted for both, and where two multicycle paths overlap, an
+  endpoint counts under both.
+- The lines of the sign-off command's helper for ``at_mean_arrival``, which is sourced but not read. Any
+  exception that it set would still be traced and counted.
+- ``set_disable_timing``, for which the script has no rule and fails.
 
 Flow constraints
 ----------------
@@ -116,6 +454,8 @@ Checks
 On the synthesized netlist, OpenSTA reads every mode with no unmatched name and ``check_setup`` reports
 nothing. ``signoff run signoff/lugworm.toml --early build/lugworm/synth.v`` gives SIGNOFF PARTIAL with lock,
 constrained, exceptions and sdc passing in all five modes at the three corners (21 exceptions, all with
-paths). The crossing entries of ``signoff/lugworm.toml`` pass on the same netlist. The early run on a placed
-and stitched database has not been made yet, and slack, port skew and the clock tree are judged only on the
-routed database.
+paths). The crossing entries of ``signoff/lugworm.toml`` pass on the same netlist. On the placed and stitched
+database of 13b699e, ``signoff run signoff/lugworm.toml --early build/lugworm/placed.odb`` gives SIGNOFF
+PARTIAL with exceptions (3 of 3 items), constrained (40 of 40) and sdc (54 of 54) passing, and the figures
+``timed_endpoints=1.2911e+05 exceptions=21 excepted_endpoints=62178``. Slack, port skew and the clock tree are
+judged only on the routed database.
