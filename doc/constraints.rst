@@ -108,9 +108,10 @@ Endpoints under the exceptions
 Sign-off reports 62,178 excepted endpoints out of 129,112 timed ones over the five modes. We count them per
 exception, per mode and per kind of endpoint with ``make exceptions``, which runs
 ``scripts/exception_coverage.tcl`` on ``build/lugworm/final.odb``. The script reads each mode's files from
-``signoff/lugworm.toml`` in a session of its own, from the project's root with ``clock_tree_built`` set, as
-sign-off reads them, and with the slow corner's Liberty. Which paths exist does not depend on the corner or the
-parasitics, so no SPEF is read. An exception covers an endpoint when a path that it matches ends there:
+``signoff/lugworm.toml`` in an OpenROAD process of its own, from the project's root with
+``clock_tree_built`` set, as sign-off reads them, and with the slow corner's Liberty. Which paths exist does
+not depend on the corner or the parasitics, so no SPEF is read. An exception covers an endpoint when a path
+that it matches ends there:
 
 - A max or min delay or a multicycle path covers the endpoints of the paths that it constrains, as read.
 - A false path or clock group removes its paths, so it is lifted and covers the endpoints of the paths
@@ -432,7 +433,7 @@ The count leaves out:
   counted.
 - Edges. ``-rise`` and ``-fall`` options are counted for both, and where two multicycle paths overlap, an
   endpoint counts under both.
-- The lines of the sign-off command's helper for ``at_mean_arrival``, which is sourced but not read. Any
+- The lines of the sign-off command's Tcl file for ``at_mean_arrival``, which is sourced but not read. Any
   exception that it set would still be traced and counted.
 - ``set_disable_timing``, for which the script has no rule and fails.
 

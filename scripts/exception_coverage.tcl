@@ -3,7 +3,8 @@ set script [file normalize [info script]]
 set database [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$root/build/lugworm/final.odb"}]
 set config [expr {[info exists ::env(SIGNOFF_CONFIG)] ? $::env(SIGNOFF_CONFIG) : "signoff/lugworm.toml"}]
 set out [expr {[info exists ::env(OUT)] ? $::env(OUT) : "$root/build/lugworm/exceptions"}]
-set kinds {reset clock_gate_enable synchronizer_input scan_enable held_input data_between_clocks data_in_one_clock}
+set kinds {reset clock_gate_enable synchronizer_input scan_enable held_input data_between_clocks
+  data_in_one_clock}
 
 # A same-clock data path under an exception is a finding in the modes that carry mission traffic.
 set mission_modes {func bist}
@@ -14,7 +15,7 @@ proc fail {message} {
 }
 
 # ONE MODE
-# A child session reads one mode's SDC and prints COVER, TIMED and FINDING lines for the parent.
+# A child process reads one mode's SDC and prints COVER, TIMED and FINDING lines for the parent.
 if {[info exists ::env(EXCEPTION_MODE)]} {
   set mode $::env(EXCEPTION_MODE)
   set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -70,7 +71,7 @@ if {[info exists ::env(EXCEPTION_MODE)]} {
 
   # LINES
   # Every command in every project file that was read must fall in a known class. Files outside the project
-  # (the sign-off command's helper) are not read here, and any exception that they set is still traced.
+  # (the sign-off command's own Tcl) are not read here, and any exception that they set is still traced.
   proc commands_of {text file first} {
     set result {}
     set command ""
@@ -109,7 +110,8 @@ if {[info exists ::env(EXCEPTION_MODE)]} {
     variation {set_timing_derate}
     port {set_input_delay set_output_delay set_driving_cell set_load set_input_transition}
     limit {set_max_transition set_max_capacitance set_max_fanout}
-    exception {set_false_path set_multicycle_path set_max_delay set_min_delay set_clock_groups set_case_analysis}
+    exception {set_false_path set_multicycle_path set_max_delay set_min_delay set_clock_groups
+      set_case_analysis}
   }
 
   proc classify {entry} {
@@ -163,7 +165,7 @@ if {[info exists ::env(EXCEPTION_MODE)]} {
   set statements {}
   foreach file [lsort -unique $::files_read] {
     if {![string match $root/* $file]} {
-      puts "LINE helper $file"
+      puts "LINE outside $file"
       continue
     }
     set channel [open $file]
@@ -172,7 +174,8 @@ if {[info exists ::env(EXCEPTION_MODE)]} {
     foreach entry [commands_of $text $file 1] {
       foreach classified [classify $entry] {
         lappend statements $classified
-        puts "LINE [lindex $classified 0] [string range [lindex $classified 1] [string length $root/] end]:[lindex $classified 2]"
+        set place [string range [lindex $classified 1] [string length $root/] end]:[lindex $classified 2]
+        puts "LINE [lindex $classified 0] $place"
       }
     }
   }
@@ -415,7 +418,8 @@ if {[info exists ::env(EXCEPTION_MODE)]} {
   # Path exceptions of one from, through and to whose endpoints are the same
   dict for {first entry} $coverage {
     dict for {second other} $coverage {
-      if {$first ne $second && [lindex $entry 0] ne "set_case_analysis" && [lindex $entry 1] eq [lindex $other 1] &&
+      if {$first ne $second && [lindex $entry 0] ne "set_case_analysis" &&
+          [lindex $entry 1] eq [lindex $other 1] &&
           [lindex $entry 2] eq [lindex $other 2]} {
         puts "SAME $first $second"
       }
@@ -511,7 +515,7 @@ foreach mode $modes {
 }
 file mkdir $out
 
-# SESSIONS
+# MODE PROCESSES
 # One at a time, each on four threads, so that a sign-off run beside it keeps its share of the machine.
 set timed [dict create]
 set cover [dict create]
@@ -551,7 +555,7 @@ foreach mode $modes {
   }
   dict set same $name $pairs
   if {$status != 0 || ![dict exists $timed $name]} {
-    lappend failures "mode $name: the session ended with status $status, see $out/$name.log"
+    lappend failures "mode $name: the process ended with status $status, see $out/$name.log"
   }
 }
 if {[llength $failures] > 0} {
@@ -689,7 +693,9 @@ if {[llength $findings] > 0} {
   foreach finding $findings {
     puts "FINDING $finding"
   }
-  puts "FAIL exception coverage: [llength $findings] data endpoints in one clock under an exception in [join $mission_modes " or "]"
+  set count [llength $findings]
+  set where [join $mission_modes " or "]
+  puts "FAIL exception coverage: $count data endpoints in one clock under an exception in $where"
   exit 1
 }
 puts "PASS exception coverage: no exception covers a data path in one clock in [join $mission_modes " or "]"
