@@ -7,7 +7,7 @@ ORFS_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/lugworm/base
 ORFS         = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
                WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all model synth floorplan place cts route final bench early floorplan_check scan_placed scan_final reset_placed reset_final placed_timing picture picture_final ir_drop clock_check ir_final ci signoff clean
+.PHONY: all model synth floorplan place cts route final views views_update model_check bench early floorplan_check scan_placed scan_final reset_placed reset_final placed_timing picture picture_final ir_drop clock_check ir_final ci signoff clean
 
 all: final
 
@@ -70,6 +70,55 @@ final: route
 	cp $(ORFS_RESULTS)/6_final.gds $(BUILD)/final.gds
 	cp $(ORFS_RESULTS)/6_final.v $(BUILD)/final.v
 
+# HAND-OFF VIEWS
+# VIEWS_FROM is the folder of the final database, GDS, netlist and chain map. Pointed at another build, the views
+# are made from it without running the flow here. The extraction and its scaling to the slow and fast corners
+# are those of the routed stage.
+VIEWS_FROM ?= $(BUILD)
+VIEWS       = $(BUILD)/views
+VIEWS_ENV   = VIEWS_FROM=$(VIEWS_FROM) VIEWS=$(VIEWS) FLOW_HOME=$(FLOW_HOME)
+VIEWS_RUN   = openroad -exit -no_splash -threads $(NUM_CORES)
+COMMITTED_VIEWS = lugworm.lef lugworm_slow.lib lugworm_typ.lib lugworm_fast.lib \
+                  lugworm_shift_slow.lib lugworm_shift_typ.lib lugworm_shift_fast.lib lugworm_chains.tsv
+
+views: $(if $(filter $(BUILD),$(VIEWS_FROM)),final)
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)
+	cp $(VIEWS_FROM)/final.gds $(VIEWS)/lugworm.gds
+	cp $(VIEWS_FROM)/final.v $(VIEWS)/lugworm.v
+
+	EXTRACT_ODB=$(VIEWS_FROM)/final.odb EXTRACT_SPEF=$(VIEWS)/lugworm_typ.spef \
+	  RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+	  $(VIEWS_RUN) flow/lugworm_extract.tcl > $(VIEWS)/extract.log 2>&1
+	python3 flow/lugworm_spef_scale.py $(VIEWS)/lugworm_typ.spef $(VIEWS)/lugworm_slow.spef 1.12
+	python3 flow/lugworm_spef_scale.py $(VIEWS)/lugworm_typ.spef $(VIEWS)/lugworm_fast.spef 0.88
+
+	for mode in func shift capture bist jtag; do \
+	  VIEWS_MODE=$$mode $(VIEWS_ENV) $(VIEWS_RUN) flow/lugworm_views_sdc.tcl > $(VIEWS)/sdc_$$mode.log 2>&1 \
+	    || { tail -3 $(VIEWS)/sdc_$$mode.log; exit 1; }; \
+	done
+	for mode in func shift; do for corner in slow typ fast; do \
+	  VIEWS_MODE=$$mode VIEWS_CORNER=$$corner $(VIEWS_ENV) $(VIEWS_RUN) flow/lugworm_views_model.tcl \
+	    > $(VIEWS)/model_$${mode}_$$corner.log 2>&1 || { tail -3 $(VIEWS)/model_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	$(VIEWS_ENV) $(VIEWS_RUN) flow/lugworm_views_lef.tcl > $(VIEWS)/lef.log 2>&1
+	grep '^LEF abstract' $(VIEWS)/lef.log
+	$(VIEWS_ENV) $(VIEWS_RUN) flow/lugworm_views_chains.tcl > $(VIEWS)/chains.log 2>&1
+	grep '^Chain map' $(VIEWS)/chains.log
+	$(VIEWS_ENV) $(VIEWS_RUN) scripts/pin_table.tcl > $(VIEWS)/pins.log 2>&1
+	grep '^Pin table' $(VIEWS)/pins.log
+
+	FLOW_HOME=$(FLOW_HOME) scripts/check_views.sh $(VIEWS)
+	FLOW_HOME=$(FLOW_HOME) scripts/check_views_faults.sh $(VIEWS) $(VIEWS_FROM)
+
+# The committed views are copies of the built ones, which sign-off's rebuilt check compares.
+views_update:
+	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
+	cp $(VIEWS)/pins.rst doc/pins.rst
+
+model_check:
+	FLOW_HOME=$(FLOW_HOME) scripts/model_compare.sh $(VIEWS) $(VIEWS_FROM)
+
 placed_timing: place
 	ODB=$(BUILD)/placed.odb REPORT=$(BUILD)/placed_timing.txt FLOW_HOME=$(FLOW_HOME) \
 	  openroad -exit -no_splash -threads $(NUM_CORES) scripts/placed_timing.tcl
@@ -120,7 +169,7 @@ ir_final: final
 
 ci: bench early floorplan_check scan_placed reset_placed
 
-signoff: final clock_check scan_final reset_final ir_final
+signoff: final views clock_check scan_final reset_final ir_final
 	$(SIGNOFF) --record -j $(NUM_CORES)
 
 clean:

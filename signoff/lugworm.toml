@@ -104,6 +104,44 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "sg13g2_dllrq_1 lockup latches where a chain passes between clocks or distant branches of one tree"
 
+# HAND-OFF VIEWS
+# make views writes these from the final database, and views/ and doc/ hold the copies handed to integration.
+[[rebuilt]]
+committed = "views/lugworm.lef"
+built = "build/lugworm/views/lugworm.lef"
+
+[[rebuilt]]
+committed = "views/lugworm_slow.lib"
+built = "build/lugworm/views/lugworm_slow.lib"
+
+[[rebuilt]]
+committed = "views/lugworm_typ.lib"
+built = "build/lugworm/views/lugworm_typ.lib"
+
+[[rebuilt]]
+committed = "views/lugworm_fast.lib"
+built = "build/lugworm/views/lugworm_fast.lib"
+
+[[rebuilt]]
+committed = "views/lugworm_shift_slow.lib"
+built = "build/lugworm/views/lugworm_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/lugworm_shift_typ.lib"
+built = "build/lugworm/views/lugworm_shift_typ.lib"
+
+[[rebuilt]]
+committed = "views/lugworm_shift_fast.lib"
+built = "build/lugworm/views/lugworm_shift_fast.lib"
+
+[[rebuilt]]
+committed = "views/lugworm_chains.tsv"
+built = "build/lugworm/views/lugworm_chains.tsv"
+
+[[rebuilt]]
+committed = "doc/pins.rst"
+built = "build/lugworm/views/pins.rst"
+
 [power]
 # The chip's TopMetal2 straps feed five taps per rail, at 0.1, 0.3, 0.5, 0.7 and 0.9 of the length, on the
 # TopMetal1 strap pair that the grid places under each tap, at mid-height.

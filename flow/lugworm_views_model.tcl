@@ -1,0 +1,53 @@
+set mode $::env(VIEWS_MODE)
+set corner $::env(VIEWS_CORNER)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist
+read_db $::env(VIEWS_FROM)/final.odb
+
+# ONE CORNER
+# With several corners loaded the fast model takes the slow corner's clock-to-output, so each session holds
+# one. The kit has no macro view at -40 C, and the fast cells go with the macro's -55 C view as in sign-off.
+set views {
+  slow {slow_1p08V_125C slow_1p08V_125C}
+  typ  {typ_1p20V_25C typ_1p20V_25C}
+  fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+lassign [dict get $views $corner] cells macros
+read_liberty $platform/lib/sg13g2_stdcell_$cells.lib
+read_liberty ${sram}_$macros.lib
+read_spef $::env(VIEWS)/lugworm_$corner.spef
+
+# CONSTRAINTS
+# write_timing_model counts the driving cell of every input into its arcs, clock ports included, so the model
+# reads the mode's resolved constraints without set_driving_cell.
+set input [open $::env(VIEWS)/lugworm_$mode.sdc]
+set constraints [open $::env(VIEWS)/lugworm_${mode}_undriven.sdc w]
+foreach line [split [read $input] "\n"] {
+  if {![string match "set_driving_cell *" $line]} {
+    puts $constraints $line
+  }
+}
+close $input
+close $constraints
+read_sdc $::env(VIEWS)/lugworm_${mode}_undriven.sdc
+
+# The model carries the tree's latency in its arcs, and the chip adds its own source latency.
+set_clock_latency -source 0 [all_clocks]
+
+# MODEL
+set name [expr {$mode eq "func" ? "lugworm_$corner" : "lugworm_${mode}_$corner"}]
+set written $::env(VIEWS)/$name.lib.written
+write_timing_model -library_name $name -cell_name lugworm $written
+set input [open $written]
+set text [read $input]
+close $input
+file delete $written
+
+set note "written by make views (flow/lugworm_views_model.tcl) from final.odb, $mode mode, $corner corner, lugworm_$corner.spef"
+set count [regsub {comment *: "";} $text "comment : \"$note\";" text]
+if {$count != 1} {
+  error "no empty comment line in the written model"
+}
+set output [open $::env(VIEWS)/$name.lib w]
+puts -nonewline $output $text
+close $output
