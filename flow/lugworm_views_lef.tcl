@@ -52,42 +52,11 @@ proc net_antenna {net} {
 # SUPPLY TAPS
 # The chip's TopMetal2 straps land only on the TopMetal1 straps under the five taps of each rail, as the sign-off
 # configuration places them, so only those straps become supply pins. The other straps are obstructions.
-set configuration [open signoff/lugworm.toml]
-set taps [dict create]
-foreach line [split [read $configuration] "\n"] {
-  if {[regexp {^sources\.(\w+) *= *(.*)$} $line -> supply points]} {
-    foreach {-> layer x y} [regexp -all -inline {\["(\w+)", *([0-9.]+), *([0-9.]+)\]} $points] {
-      dict lappend taps $supply [list $layer [expr {round($x * $units)}] [expr {round($y * $units)}]]
-    }
-  }
-}
-close $configuration
-if {[dict size $taps] != 2} {
-  error "signoff/lugworm.toml gives taps for [dict size $taps] supplies, not VDD and VSS"
-}
-
+source [file dirname [info script]]/lugworm_views_taps.tcl
+set taps [supply_taps $units]
 set supply_pins [dict create]
-dict for {supply points} $taps {
-  set bterm [$block findBTerm $supply]
-  if {$bterm eq "NULL"} {
-    error "no supply port $supply in the database"
-  }
-  foreach point $points {
-    lassign $point layer x y
-    set found {}
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        if {[[$box getTechLayer] getName] eq $layer && [$box xMin] <= $x && $x <= [$box xMax]
-            && [$box yMin] <= $y && $y <= [$box yMax]} {
-          lappend found [list $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
-        }
-      }
-    }
-    if {[llength $found] != 1} {
-      error "$supply tap at [microns $x] [microns $y] on $layer meets [llength $found] straps, not one"
-    }
-    dict lappend supply_pins $supply [lindex $found 0]
-  }
+foreach supply {VDD VSS} {
+  dict set supply_pins $supply [tap_straps $block $supply $taps]
 }
 
 # SIGNAL PINS

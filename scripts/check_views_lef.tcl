@@ -129,16 +129,8 @@ check pin_edges {
 }
 
 # SUPPLY PINS
-set configuration [open signoff/lugworm.toml]
-set taps [dict create]
-foreach line [split [read $configuration] "\n"] {
-  if {[regexp {^sources\.(\w+) *= *(.*)$} $line -> supply points]} {
-    foreach {-> layer x y} [regexp -all -inline {\["(\w+)", *([0-9.]+), *([0-9.]+)\]} $points] {
-      dict lappend taps $supply [list $layer [expr {round($x * $units)}] [expr {round($y * $units)}]]
-    }
-  }
-}
-close $configuration
+source flow/lugworm_views_taps.tcl
+set taps [supply_taps $units]
 
 check supply_pins {
   set wrong {}

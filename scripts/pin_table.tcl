@@ -82,8 +82,34 @@ foreach row $rows {
 puts $table ""
 set summary {}
 dict for {edge count} $totals {
-  lappend summary "$count on the $edge edge"
+  lappend summary "$count pins on the $edge edge"
 }
 puts $table "North and south positions are x, west and east positions are y. The block has [join $summary {, }]."
+
+# SUPPLY PINS
+source flow/lugworm_views_taps.tcl
+set taps [supply_taps $units]
+puts $table ""
+puts $table ".. list-table::"
+puts $table "   :header-rows: 1"
+puts $table ""
+puts $table "   * - tap"
+puts $table "     - VSS strap x (um)"
+puts $table "     - VDD strap x (um)"
+puts $table "     - y (um)"
+set vss [tap_straps $block VSS $taps]
+set vdd [tap_straps $block VDD $taps]
+set index 1
+foreach ground $vss power $vdd {
+  lassign [lindex $ground 1] ground_left ground_bottom ground_right ground_top
+  lassign [lindex $power 1] power_left power_bottom power_right power_top
+  puts $table "   * - $index"
+  puts $table "     - [microns $ground_left] to [microns $ground_right]"
+  puts $table "     - [microns $power_left] to [microns $power_right]"
+  puts $table "     - [microns [expr {min($ground_bottom, $power_bottom)}]] to [microns [expr {max($ground_top, $power_top)}]]"
+  incr index
+}
+puts $table ""
+puts $table "Every strap is a [lindex $ground 0] supply pin of the abstract."
 close $table
 puts "Pin table: [join $summary {, }]"
