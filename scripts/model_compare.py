@@ -70,12 +70,42 @@ for name, label in INTERFACES:
         rows.append([label, what, mode] + [f"{value:.3f}" for cell in cells for value in
                                            (cell[0], cell[1], cell[0] - cell[1], cell[2] - cell[0])])
 
-header = ["interface", "figure", "mode", "slow model", "slow flat", "slow model - flat", "slow derate adds",
-          "fast model", "fast flat", "fast model - flat", "fast derate adds"]
+header = ["interface", "figure", "mode", "slow model", "slow flat", "slow model - flat", "slow derated flat - model",
+          "fast model", "fast flat", "fast model - flat", "fast derated flat - model"]
 lines = [f".. Written by scripts/model_compare.sh from {database} and the views of make views. Do not edit.", "",
          ".. list-table::", "   :header-rows: 1", ""]
 for row in [header] + rows:
     lines.append(f"   * - {row[0]}")
     lines.extend(f"     - {cell}" for cell in row[1:])
+# CLOCK TREE PATHS
+# Each model gives the earliest and latest arrival of its clock ports at a register or macro, rise and fall.
+def tree_paths(path):
+    found = {}
+    pin = kind = None
+    for line in path.read_text().splitlines():
+        line = line.strip()
+        if line.startswith('pin("'):
+            pin = line.split('"')[1]
+        elif line.startswith("timing_type :"):
+            kind = line.split(":")[1].strip(" ;")
+        elif line.startswith("values(") and kind in ("min_clock_tree_path", "max_clock_tree_path"):
+            value = float(line.split('"')[1])
+            side = kind.split("_")[0]
+            found.setdefault((pin, side), []).append(value)
+    return found
+
+
+trees = {corner: tree_paths(work.parent / f"lugworm_{corner}.lib") for corner in ("slow", "fast")}
+clocks = sorted({pin for pin, side in trees["slow"]})
+if not clocks:
+    sys.exit("the models give no clock tree path")
+lines += ["", ".. list-table::", "   :header-rows: 1", "",
+          "   * - clock port", "     - slow earliest (ns)", "     - slow latest (ns)",
+          "     - fast earliest (ns)", "     - fast latest (ns)"]
+for pin in clocks:
+    lines.append(f"   * - ``{pin}``")
+    for corner in ("slow", "fast"):
+        lines.append(f"     - {min(trees[corner][(pin, 'min')]):.3f}")
+        lines.append(f"     - {max(trees[corner][(pin, 'max')]):.3f}")
 table.write_text("\n".join(lines) + "\n")
 print(f"Model comparison: {len(rows)} rows in {table}")
