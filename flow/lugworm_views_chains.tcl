@@ -15,11 +15,11 @@ if {$header ne "chain\tposition\tinstance\tclock\tlockup\tregister"} {
 }
 set chains [dict create]
 while {[gets $source line] >= 0} {
-  lassign [split $line "\t"] chain position instance clock lockup
+  lassign [split $line "\t"] chain position instance clock lockup register
   if {$position != [llength [expr {[dict exists $chains $chain] ? [dict get $chains $chain] : {}}]]} {
     error "chain $chain lists position $position out of order"
   }
-  dict lappend chains $chain [list $instance $clock $lockup]
+  dict lappend chains $chain [list $instance $clock $lockup $register]
 }
 close $source
 
@@ -69,7 +69,7 @@ set path $::env(VIEWS)/lugworm_chains.tsv
 set map [open $path w]
 puts $map "# Scan chains of lugworm, written by make views (flow/lugworm_views_chains.tcl) from final.odb and the"
 puts $map "# stitching step's chain map. Position 0 is next to scan_in. A lockup latch follows the flop on its row."
-puts $map "chain\tscan_in\tscan_out\tposition\tinstance\tcell\tclock\tlockup"
+puts $map "chain\tscan_in\tscan_out\tposition\tinstance\tcell\tclock\tlockup\tregister"
 set lengths {}
 set lockup_count 0
 foreach chain [lsort -integer [dict keys $chains]] {
@@ -79,7 +79,7 @@ foreach chain [lsort -integer [dict keys $chains]] {
   set previous_lockup "-"
   set position 0
   foreach entry [dict get $chains $chain] {
-    lassign $entry instance clock lockup
+    lassign $entry instance clock lockup register
     if {![dict exists $instances $instance]} {
       error "chain $chain position $position: $instance is not in the database"
     }
@@ -90,7 +90,7 @@ foreach chain [lsort -integer [dict keys $chains]] {
       error "chain $chain position $position: $instance shifts from $kind $name through {$lockups},\
         not from [lindex $previous 1] through {$expected_lockups}"
     }
-    puts $map [join [list $chain $scan_in $scan_out $position $instance [[$inst getMaster] getName] $clock $lockup] "\t"]
+    puts $map [join [list $chain $scan_in $scan_out $position $instance [[$inst getMaster] getName] $clock $lockup $register] "\t"]
     if {$lockup ne "-"} {
       incr lockup_count
     }
