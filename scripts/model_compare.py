@@ -4,7 +4,6 @@ from pathlib import Path
 
 work = Path(sys.argv[1])
 table = Path(sys.argv[2])
-database = sys.argv[3]
 
 INTERFACES = [("pixel", "pixel in ``s_pix_*``"), ("reference", "reference in ``s_ref_*``"),
               ("corrected", "corrected out ``m_cor_*``"), ("axi", "AXI4-Lite ``s_axil_*``"),
@@ -72,7 +71,7 @@ for name, label in INTERFACES:
 
 header = ["interface", "figure", "mode", "slow model", "slow flat", "slow model - flat", "slow derated flat - model",
           "fast model", "fast flat", "fast model - flat", "fast derated flat - model"]
-lines = [f".. Written by scripts/model_compare.sh from {database} and the views of make views. Do not edit.", "",
+lines = [".. Written by make model_check (scripts/model_compare.sh) from final.odb and the views of make views.", "",
          ".. list-table::", "   :header-rows: 1", ""]
 for row in [header] + rows:
     lines.append(f"   * - {row[0]}")

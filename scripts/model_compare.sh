@@ -22,4 +22,4 @@ for mode in func shift; do
   done
 done
 
-python3 scripts/model_compare.py "$work" "$views/model_compare.rst" "$from/final.odb"
+python3 scripts/model_compare.py "$work" "$views/model_compare.rst"
