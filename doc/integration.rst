@@ -34,9 +34,11 @@ The block times every path between ``core_clk`` and ``bus_clk`` as synchronous, 
 synchronizer, so the chip must deliver both clocks from one source with their edges aligned at
 the block's pins. Inside, both trees are built to the insertion delay of the neighbours
 (specification, Clocks and modes), so the chip should balance these pins like any other leaf of its
-tree. On the trial placement the mean insertion at the slow corner is 3.07 ns for ``core_clk`` and
-3.08 ns for ``bus_clk`` (run 02, Clock tree). The two are balanced at the slow corner only, and at
-the fast corner ``bus_clk`` arrives 0.37 ns early inside the block. ``jtag_tck`` needs no relation
+tree. The Liberty models give each clock port's earliest and latest arrival at a register or macro
+(Hand-off views, below). At the slow corner ``bus_clk`` reaches its registers 2.97 to 3.15 ns after
+its pin and ``core_clk`` 3.27 ns at the latest, with the macros' own branch taken off earlier, at
+2.11 ns. At the fast corner both trees are shorter and ``bus_clk`` lands within that of ``core_clk``.
+``jtag_tck`` needs no relation
 to either clock.
 
 Reset sequencing
@@ -65,25 +67,11 @@ has no synchronizer, so it must never change while either port reset is high.
 Pins
 ----
 
-.. list-table::
-   :header-rows: 1
+``make views`` writes this table from the final database (``scripts/pin_table.tcl``). Each row is a
+port or a bus on one edge, with the span of its pin centres along that edge. The streams of the
+north and south edges share the channel between the macro rows, so their buses interleave.
 
-   * - edge
-     - ports
-     - where
-     - layer
-   * - north
-     - ``s_pix_*``, ``s_ref_*`` (73 pins)
-     - x = 1,850 to 1,990 um, above the macro channel
-     - Metal2
-   * - south
-     - ``m_cor_*`` (53 pins)
-     - x = 1,850 to 1,990 um, below the macro channel
-     - Metal2
-   * - west
-     - clocks, resets, ``s_axil_*``, ``jtag_*``, ``scan_*`` (141 pins)
-     - full edge, 20 um clear of the corners
-     - Metal3
+.. include:: pins.rst
 
 Pins are at least 0.96 um apart. The port budgets, and the two paths that run from an input port
 to an output port within a cycle, are given in the specification, Budgets. The pixel and reference
@@ -95,34 +83,13 @@ Supply taps
 
 The chip feeds each rail at five points along the long axis, at 0.1, 0.3, 0.5, 0.7 and 0.9 of the
 length. Each point lands on a pair of the block's TopMetal1 straps, which run the full height, so
-the chip's TopMetal2 strap may cross at any y.
-
-.. list-table::
-   :header-rows: 1
-
-   * - tap
-     - x of the tap (um)
-     - TopMetal1 pair (um)
-   * - 1
-     - 384
-     - 374 to 394
-   * - 2
-     - 1,152
-     - 1,142 to 1,162
-   * - 3
-     - 1,920
-     - 1,910 to 1,930
-   * - 4
-     - 2,688
-     - 2,678 to 2,698
-   * - 5
-     - 3,456
-     - 3,446 to 3,466
+the chip's TopMetal2 strap may cross at any y. The second table under Pins gives the straps of each
+tap as the database holds them, and these ten straps are the supply pins of the LEF abstract.
 
 Each pair is one VDD and one VSS strap of 8 um with 4 um between them. The block's IR budget
 (specification, Budgets) counts from these taps. The chip's own drop up to the taps adds to it, so
 the chip's budget for its grid must leave the block its share. The sign-off configuration feeds
-each rail on its strap of every pair at mid-height (y = 480 um).
+each rail at the centre of its strap in every pair, at mid-height (y = 480 um).
 
 Between the taps the current runs in a mesh of Metal4 and Metal5 straps over the standard cells
 (specification, Power grid), which the flow builds with the rest of the grid. The mesh moves no
@@ -151,32 +118,190 @@ The functional run is the heaviest of the three loads, at 141 mW against 67 mW f
 run 12 keeps the drop of the functional load alone. Before the mesh, with the Metal1 rails alone,
 the drop at the functional load was 14.1% on VDD and 15.3% on VSS (run 03).
 
-Corners and views
------------------
+Hand-off views
+--------------
 
 The block is timed at the slow corner (``slow_1p08V_125C``) and, for hold, also at the fast corner.
 The kit has no SRAM view at -40 C, so at the fast corner the macros' ``fast_1p32V_m55C`` view is
 paired with the cells' ``fast_1p32V_m40C`` (the design review, R4). A chip-level analysis at the
-fast corner should use the same pairing for the block.
+fast corner should use the same pairing for the block, and the views below follow it.
 
-The hand-off views are the GDS, LEF, a Liberty timing model, the final netlist, SPEF and the SDC
-of each mode (func, shift, capture, bist, jtag). The flow has reached placement (run 04, Placement
-after the RTL timing changes), with a worst setup slack of -0.38 ns at the slow corner, and a clock
-tree has been built on the earlier trial placement (run 02). The Makefile builds the routed database and GDS through its ``final``
-target, and it has no target for the LEF, Liberty, SPEF or SDC views yet. None of these views
-exists yet.
+``make views`` writes every view from the final database into ``build/lugworm/views/``. It takes
+the final database, GDS, netlist and the stitching's chain map from ``VIEWS_FROM``, which is
+``build/lugworm`` unless it is named on the command line, so the views of another build can be
+made without running the flow. ``make views_update`` copies the LEF, the Liberty models and the
+chain map to ``views/`` and the pin table to ``doc/pins.rst``, where they are committed. The
+sign-off's rebuilt check compares each copy with the one just built. ``make signoff`` builds the
+views after the final stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - built file
+     - committed
+     - written by
+   * - layout as signed off
+     - ``lugworm.gds``
+     - no
+     - copy of ``final.gds``
+   * - LEF abstract
+     - ``lugworm.lef``
+     - ``views/``
+     - ``flow/lugworm_views_lef.tcl``
+   * - timing model, func
+     - ``lugworm_slow.lib``, ``lugworm_typ.lib``, ``lugworm_fast.lib``
+     - ``views/``
+     - ``flow/lugworm_views_model.tcl``
+   * - timing model, shift
+     - ``lugworm_shift_slow.lib``, ``lugworm_shift_typ.lib``, ``lugworm_shift_fast.lib``
+     - ``views/``
+     - ``flow/lugworm_views_model.tcl``
+   * - final netlist
+     - ``lugworm.v``
+     - no
+     - copy of ``final.v``
+   * - parasitics
+     - ``lugworm_slow.spef``, ``lugworm_fast.spef``, nominal ``lugworm_typ.spef``
+     - no
+     - ``flow/lugworm_extract.tcl``, ``flow/lugworm_spef_scale.py``
+   * - constraints
+     - ``lugworm_func.sdc``, ``lugworm_shift.sdc``, ``lugworm_capture.sdc``, ``lugworm_bist.sdc``,
+       ``lugworm_jtag.sdc``
+     - no
+     - ``flow/lugworm_views_sdc.tcl``
+   * - chain map
+     - ``lugworm_chains.tsv``
+     - ``views/``
+     - ``flow/lugworm_views_chains.tcl``
+   * - pin table
+     - ``pins.rst``
+     - ``doc/pins.rst``
+     - ``scripts/pin_table.tcl``
+
+Parasitics
+~~~~~~~~~~
+
+OpenRCX extracts the final database with the platform's rules in a session of its own, which gives
+the nominal SPEF (58,993 nets). The slow and fast SPEF scale every capacitance of it by 1.12 and
+0.88 and keep the resistances, as the routed stage's last repair does to match sign-off. The
+typical model reads the nominal file.
+
+Constraints
+~~~~~~~~~~~
+
+Each mode's SDC in ``constraints/`` sources the sign-off command's helper for ``at_mean_arrival``,
+which integration does not have. ``make views`` therefore reads each mode in a session with the
+slow and fast corners loaded, where the helper picks the register nearest the mean clock arrival at
+both corners, and writes the constraints back with OpenSTA's ``write_sdc``. Every port budget then
+stands as a number against that register's clock pin (``-reference_pin``), and the file sources
+nothing. In the build at 13b699e these registers are ``u_registers.line_sent`` for ``core_clk``,
+a bit of ``u_registers.s_axil_rdata`` for ``bus_clk`` and a bit of ``u_tap.instruction`` for
+``tck``. The written file keeps no comments, so the reason for each exception is in the
+constraints note, Exceptions.
+
+``scripts/check_views.sh`` reads each SDC into OpenSTA with the final netlist and the slow
+libraries, in a session that defines neither helper command and refuses to source any file. An
+error or any warning (a name that matches nothing, for one) fails the mode. All five modes pass.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written by ``write_timing_model`` in an OpenROAD session of its own, with only that
+corner's libraries and SPEF loaded, because with several corners loaded the fast model takes the
+slow corner's clock-to-output. The session reads the mode's resolved SDC without its
+``set_driving_cell`` lines, since the writer counts the driving cell of every input into its arcs,
+clock ports included, and sets the clocks' source latency to 0.
+
+In a model every input has one setup and one hold value against its clock, each the data delay
+from the port less the capture clock's latency plus the register's check. Every output has a
+clock-to-output table over its load, and each clock port carries its earliest and latest arrival at
+a register as clock tree path arcs. The writer sets the SDC's derates, port delays and loads aside
+and adds no clock uncertainty, so the models carry none of them. The chip applies its own
+uncertainty. OCV is covered in the comparison below.
+
+The shift mode needs a model of its own at the chip. The func model has no arc on ``scan_en``,
+which the func constraints hold low, while the shift model has its setup and hold to both clocks
+(3.28 ns setup at the slow corner). In test mode ``core_rst_n`` and ``bus_rst_n`` reach the flops
+directly instead of their synchronizers, so their release must come earlier: the recovery value
+of ``core_rst_n`` is -2.51 ns in the func model and +1.73 ns in the shift model, and that of
+``bus_rst_n`` moves by 1.58 ns. We also wrote capture, bist and jtag models once at the slow
+corner on the final database, and compared them arc by arc (not kept):
+
+- bist equals func within 10 ps on every arc.
+- capture and jtag equal shift within 10 ps, apart from the ``scan_en`` arcs, which they lack
+  because they hold ``scan_en`` low.
+
+The chip therefore times func and bist with ``lugworm_CORNER.lib`` and shift, capture and jtag
+with ``lugworm_shift_CORNER.lib``. Hold arcs were not compared between modes beyond this.
+
+Model check
+~~~~~~~~~~~
+
+``make model_check`` (``scripts/model_compare.sh``) compares the models with the flat block, at
+the slow and the fast corner, for each interface. The flat side is the final database with the
+extracted SPEF and the mode's case analysis and exceptions. The model side is one instance of the
+model under a top with the same ports, in OpenSTA. Both sides put every port delay at 0 against
+its clock, leave out clock uncertainty and paths from an input straight to an output, and load
+each output with 10 fF. An input's figure is its worst setup requirement against the capturing
+edge at the clock port, and an output's is its worst delay from the launching edge. Scan is
+compared in the shift mode with the shift model and the rest in func. The table below comes from
+the final database of the build at 13b699e:
+
+.. include:: model_compare.rst
+
+The model agrees with the flat block without derates within 7 ps at every interface. With the
+sign-off's 5% derates on cells and nets, the flat block is up to 0.38 ns slower at the slow corner
+and 0.15 ns at the fast corner than the model. A derate on the model's single arc cannot rebuild
+that, because the flat figure derates the data path and the clock tree in opposite directions. The
+chip should therefore time the block flat from the netlist, SPEF and SDC at sign-off, or add the
+last column to the model's figures at each port. Hold arcs were not compared.
+
+LEF abstract
+~~~~~~~~~~~~
+
+The abstract has the outline, the 267 signal pins as placed, each one rectangle on its edge
+(Metal2 on the north and south edges, Metal3 on the west), and VDD and VSS as the TopMetal1
+straps under their five taps. The grid's other TopMetal1 straps, and the TopMetal1 pieces over the
+macros, are not supply pins, so the chip joins the block only at the taps that the IR budget
+assumes. Metal1 to TopMetal1 are obstructed over the whole outline, except for a window one
+minimum spacing wider than each pin, and TopMetal2 is free.
+
+Each pin also carries ANTENNAGATEAREA and ANTENNADIFFAREA, summed from the kit's cell LEF over
+the pins on its net inside the block. The block's own wire between the pin and its first gate is
+not given (no partial metal area), so the chip's antenna check still sees only part of each net.
+
+``scripts/check_views.sh`` reads the abstract back in a fresh OpenROAD session with the kit's
+technology LEF alone. It checks the outline against ``DIE_AREA`` of the flow, that the signal
+pins are exactly the 267 port bits of the final netlist, each on its edge and layer, that each
+supply has one shape under each of its taps in the sign-off configuration and no other, and that
+no obstruction covers a pin. ``scripts/check_views_faults.sh`` runs after it in ``make views``
+and requires the check to fail on a copy of the LEF without ``scan_in[3]`` and on a func SDC with
+one ``at_mean_arrival`` call put back, and the chain tracing to fail on a map with two flops of
+chain 5 swapped. Each of the three fails as required.
+
+What the views leave out:
+
+- The LEF has no antenna partial metal areas and no density figures.
+- The models have no power or leakage groups and no area.
+- The GDS and netlist are the flow's final files, copied unchanged. DRC and LVS of them are the
+  sign-off's.
 
 Test engineering
 ----------------
 
 Test engineering receives:
 
-- The chain map, a table with one row per flop: chain, position from ``scan_in``, instance, clock,
-  the lockup latch that follows it and the register it holds. Chain i runs from ``scan_in[i]`` to
-  ``scan_out[i]``. The map is written when the chains are stitched after global placement. On the
-  placed netlist of run 04 it held 16 chains of 428 to 429 flops with one lockup latch, where
-  chain 0 passes from ``core_clk`` to ``bus_clk``. The map for hand-off comes from the final netlist, which does
-  not exist yet.
+- The chain map, ``views/lugworm_chains.tsv``, with one row per flop: chain, its ``scan_in`` and
+  ``scan_out`` ports, position from ``scan_in``, instance, cell, clock, the lockup latch that
+  follows the flop and the register it holds. Chain i runs from ``scan_in[i]`` to
+  ``scan_out[i]``. ``make views`` takes the order from the map that the stitching wrote after
+  global placement, the same file that the scan shift simulation reads, and traces every link
+  again on the final database, from ``scan_in[i]`` through buffers, hold delay cells and the
+  lockup latch to each flop's SCD pin and on to ``scan_out[i]``. A link that does not trace stops
+  the build. In the build at 13b699e the 16 chains hold 478 to 479 flops (7,663 in all, 98 of them
+  ``sg13g2_sdfrbpq_2`` after repair) with one lockup latch, where chain 0 passes from
+  ``core_clk`` to ``bus_clk`` after position 417.
 - The TAP instruction table, data registers and IDCODE, in the interface specification, JTAG TAP.
 - The BIST procedure, in the same section. One run tests all twelve macros at once, and the fail
   bits name the failing macro. A run from an idle datapath takes 5,133 core cycles (bench run

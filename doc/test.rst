@@ -303,7 +303,10 @@ database:
 - The scan shift simulation on the netlist of that database with this map passed 33 of 33 checks
   in 116 s, and with ``--break`` it gave 29 passed and 4 failed, on chains 3 and 12.
 
-The copy that ``make views`` writes was not checked here.
+The copy that ``make views`` writes for hand-off, ``views/lugworm_chains.tsv``, keeps this order
+and the register column, adds the ``scan_in`` and ``scan_out`` ports and the cell of each flop, and
+starts with two comment lines. It is written only after every link has been traced on the final
+database (integration notes, Test engineering). The scan shift simulation does not read it.
 
 Memory BIST
 -----------
