@@ -6,12 +6,14 @@ cd "$(dirname "$0")/.."
 netlist=build/lugworm/final.v
 map=build/lugworm/chain_map.tsv
 break_chain=0
+jobs=4
 while [[ $# -gt 0 ]]; do
   case $1 in
     --netlist) netlist=$2; shift 2 ;;
     --map) map=$2; shift 2 ;;
     --break) break_chain=1; shift ;;
-    *) echo "usage: $0 [--netlist FILE] [--map FILE] [--break]" >&2; exit 2 ;;
+    --jobs) jobs=$2; shift 2 ;;
+    *) echo "usage: $0 [--netlist FILE] [--map FILE] [--break] [--jobs N]" >&2; exit 2 ;;
   esac
 done
 for file in "$netlist" "$map"; do
@@ -84,7 +86,9 @@ PYTHON
 fi
 
 # BUILD
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+# The netlist's C++ is compiled without optimization. That takes a fifth of the time of the default -Os, and
+# the shift through all chains runs no slower.
+verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style -MAKEFLAGS OPT_FAST=-O0 \
   --top-module scan_shift_tb --Mdir "$build/obj" -o scan_shift_tb \
   +define+FUNCTIONAL --timescale 1ns/1ps -I"$build" \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
