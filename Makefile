@@ -1,13 +1,17 @@
 SHELL        = /bin/bash
 FLOW_HOME   ?= /opt/orfs/flow
 NUM_CORES   ?= 4
+BENCH_CORES ?= $(NUM_CORES)
 BUILD        = build/lugworm
 ORFS_WORK    = $(CURDIR)/build/orfs
 ORFS_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/lugworm/base
-ORFS         = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+
+# ORFS runs serially even under make -j. Its synthesis rule names two targets, which a parallel make would
+# build twice at once, so its steps never share the job slots.
+ORFS         = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
                WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all model synth floorplan place cts route final bench early floorplan_check scan_placed scan_final reset_placed reset_final placed_timing picture picture_final ir_drop clock_check ir_final ci signoff clean
+.PHONY: all model synth floorplan place cts route final bench early floorplan_check floorplan_faults placed_netlist scan_placed scan_final reset_placed reset_final placed_timing picture picture_final ir_drop clock_check ir_final ci signoff clean
 
 all: final
 
@@ -87,26 +91,30 @@ picture_final: final
 SIGNOFF = signoff run signoff/lugworm.toml
 
 bench:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/bench
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(BENCH_CORES) --out build/signoff/bench
 
 early: place
-	$(SIGNOFF) --early $(BUILD)/placed.odb --out build/signoff/early
+	$(SIGNOFF) --early $(BUILD)/placed.odb -j $(NUM_CORES) --out build/signoff/early
 
-scan_placed: place
+placed_netlist: place
 	openroad -exit -no_splash -threads 1 <(echo "read_db $(BUILD)/placed.odb; write_verilog $(BUILD)/placed.v")
-	scripts/scan_shift_sim.sh --netlist $(BUILD)/placed.v --map $(BUILD)/chain_map.tsv
 
-reset_placed: scan_placed
+scan_placed: placed_netlist
+	scripts/scan_shift_sim.sh --netlist $(BUILD)/placed.v --map $(BUILD)/chain_map.tsv --jobs $(NUM_CORES)
+
+reset_placed: placed_netlist
 	scripts/reset_xcheck.sh --netlist $(BUILD)/placed.v
 
 reset_final: final
 	scripts/reset_xcheck.sh --netlist $(BUILD)/final.v
 
 scan_final: final
-	scripts/scan_shift_sim.sh --netlist $(BUILD)/final.v --map $(BUILD)/chain_map.tsv
+	scripts/scan_shift_sim.sh --netlist $(BUILD)/final.v --map $(BUILD)/chain_map.tsv --jobs $(NUM_CORES)
 
 floorplan_check: place
 	ODB=$(BUILD)/placed.odb openroad -exit -no_splash scripts/check_floorplan.tcl
+
+floorplan_faults: floorplan
 	scripts/check_floorplan_faults.sh $(BUILD)/floorplan.odb
 
 ir_drop: place
@@ -118,7 +126,9 @@ clock_check: final
 ir_final: final
 	python3 scripts/ir_drop.py --odb $(BUILD)/final.odb
 
-ci: bench early floorplan_check scan_placed reset_placed
+# .ci/run builds this with make -j, so the bench and the flow run side by side, with BENCH_CORES and NUM_CORES
+# splitting the machine between them.
+ci: bench early floorplan_check floorplan_faults scan_placed reset_placed
 
 signoff: final clock_check scan_final reset_final ir_final
 	$(SIGNOFF) --record -j $(NUM_CORES)
