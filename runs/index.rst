@@ -31,3 +31,5 @@ tree of f7ab2ca with the clock tree of ec14068, whose macro branch nets were ren
 stage (runs/07_first_signoff.rst). The DRC column of runs 08 to 12 is sign-off's routing check.
 The kit's deck is reported in each run's record. From run 10 the setup and hold columns are the worst
 over every mode and corner.
+
+The time that CI takes is recorded apart from these runs, in the record "CI time".
