@@ -24,8 +24,9 @@ set_timing_derate -late 1.05 -net_delay
 
 # TCK CROSSINGS
 # The BIST start request enters the core through a two-flop synchronizer, and test_mode, which changes only while
-# both port resets are held, reaches the core resets and clock gates. tck has no fixed phase to core_clk, so the
-# path is bounded to one core_clk period and hold is not checked.
+# both port resets are held, reaches the core resets. It reaches no clock gate, whose test enable is scan_en gated
+# by test_mode. tck has no fixed phase to core_clk, so the path is bounded to one core_clk period and hold is not
+# checked.
 set_max_delay -ignore_clock_latency 8.333 -from [get_clocks tck] -to [get_clocks core_clk]
 
 # Hold of the tck to core_clk crossing has no meaning between clocks without a fixed phase.
@@ -38,8 +39,8 @@ set_max_delay -ignore_clock_latency 8.333 -from [get_clocks core_clk] -to [get_c
 # Hold of the core_clk to tck crossing has no meaning between clocks without a fixed phase.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]
 
-# test_mode reaches the bus reset and the bus clock gates. It changes only while both port resets are held, and
-# is bounded to one core_clk period like the other crossings.
+# test_mode reaches the bus reset. It changes only while both port resets are held, and is bounded to one core_clk
+# period like the other crossings.
 set_max_delay -ignore_clock_latency 8.333 -from [get_clocks tck] -to [get_clocks bus_clk]
 
 # Hold of the tck to bus_clk crossing has no meaning between clocks without a fixed phase.
