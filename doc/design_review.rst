@@ -4,7 +4,8 @@ Design review
 The architecture was reviewed against the requirements before design work, by working concrete
 cases through it and keeping only faults that a case could show. The table keeps each finding of
 the design review (R1 to R11) in our words, and three later cases (A to C) that changed the
-architecture and got the same review.
+architecture and got the same review. Cases D to I were found after the first full pass, in the
+runs, the records and the notes.
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +50,8 @@ architecture and got the same review.
        macro at -55 C.
      - low
      - The pairing is stated in the specification and the integration notes.
-     - sign-off timing at the fast corner, with the macro view named in its record. Not run yet.
+     - sign-off timing at the fast corner with that pairing, in every full sign-off run from run
+       07, and in run 13
    * - R5
      - With ``bus_rst_n`` asserted alone in mid-frame, configuration flops cleared between clock
        edges feed ``core_clk`` flops, which can take a mix of old and new bits (LAMBDA going from
@@ -90,8 +92,8 @@ architecture and got the same review.
      - ``test_mode`` comes straight from the TAP as a static signal, changed only while both port
        resets are held, with every flop on its path off the chains. The internal scan enable is
        ``scan_en`` gated by ``test_mode``.
-     - scan shift simulation through all 16 chains with 0011 and random patterns, passed on a
-       placed netlist. Not yet run on the final netlist.
+     - scan shift simulation through all 16 chains with 0011 and random patterns, passed on the
+       placed netlist and on the final netlist of run 13
    * - R10
      - Scan replacement was missing from the area estimate. 7,000 flops growing from 48.99 to
        63.50 um2 put the first outline of 3,660 by 915 um at 56.6% utilization against 53%.
@@ -133,4 +135,52 @@ architecture and got the same review.
        its line's copy.
      - bench run frames, each frame's configuration written during the previous frame
 
-Every bench run passes on the current RTL. R4 and R9 wait for the routed and final databases.
+   * - D
+     - The routed block held 1.980 mm2 of cells and macros in its 3.634 mm2 core, 54.5% against
+       the 53% that the outline was sized for. The clock tree took 76,400 um2, of which 42,400 in
+       935 ``sg13g2_buf_16`` leaves that drive eight flops each.
+     - medium
+     - Leaves of ``sg13g2_buf_4`` with a tree buffer every 400 um, and cells with over 0.7 ns of
+       slack sized down after the tree (run record 13, Area). The block still sits above 53% and the
+       item stays open in ``signoff/pending``.
+     - floorplan check on the final database (``make floorplan_final``), @UTIL@ in run 13
+   * - E
+     - The scan shift simulation replaced the kit's model of ``sg13g2_slgcp_1`` with its own copy,
+       for a reason about Liberty that did not hold. The kit's latch model runs under Verilator.
+     - low
+     - The simulation compiles the kit's clock gate model with its primitives. The flops still
+       come from Liberty, because the kit's flop primitives never clock under Verilator 5.046
+       (verification notes, Scan shift simulation).
+     - scan shift simulation on the final netlist of run 13
+   * - F
+     - Three notes disagreed with the runs: the DRC figure was given as run 11's, which ended
+       without a verdict, the faulted BIST run was said to be unchecked on the netlists although
+       gatesim runs it, and the IR drop was said to be open after the mesh was in the flow.
+     - low
+     - Each note now names the run that gave its figure.
+     - run 13's full sign-off, with the kit's DRC deck and gatesim on both netlists
+   * - G
+     - CI ran every step in turn on four threads whatever the machine, and took up to 27 minutes
+       against 20.
+     - low
+     - ``make -j`` with the bench beside the flow, the placed checks side by side, and the scan
+       simulation compiled without optimization (run record CI time).
+     - @CI@
+   * - H
+     - The comments on the ``tck`` bounds said that ``test_mode`` reaches the clock gates. It reaches
+       only the port resets. No mode times ``test_mode`` to the scan enable pins, which is safe
+       only because it is a static crossing.
+     - low
+     - Comments corrected. The exception coverage script counts each exception's endpoints per
+       mode and fails on an exception over data in one clock (constraints notes, Endpoints under the exceptions).
+     - ``make exceptions`` on the final database of run 13, and its fault cases
+   * - I
+     - In shift the bank input registers are on the chains and the macros stay clocked, and one
+       scan flop drives ``A_BIST_EN`` of all twelve macros. The macros are read and written at
+       random and change BIST mode with no idle cycle, so their contents are lost in a scan test.
+     - low
+     - Not fixed, since the RTL is frozen. The test engineering notes, Memories in scan, say that
+       the memories hold nothing after scan and that BIST runs after the scan tests.
+     - open
+
+Every bench run passes on the current RTL.
