@@ -143,7 +143,7 @@ runs, the records and the notes.
      - Leaves of ``sg13g2_buf_4`` with a tree buffer every 400 um, and cells with over 0.7 ns of
        slack sized down after the tree (run record 13, Area). The block still sits above 53% and the
        item stays open in ``signoff/pending``.
-     - floorplan check on the final database (``make floorplan_final``), @UTIL@ in run 13
+     - floorplan check on the final database (``make floorplan_final``) on run 13
    * - E
      - The scan shift simulation replaced the kit's model of ``sg13g2_slgcp_1`` with its own copy,
        for a reason about Liberty that did not hold. The kit's latch model runs under Verilator.
@@ -165,7 +165,7 @@ runs, the records and the notes.
      - low
      - ``make -j`` with the bench beside the flow, the placed checks side by side, and the scan
        simulation compiled without optimization (run record CI time).
-     - @CI@
+     - ``.ci/run`` on a clean clone
    * - H
      - The comments on the ``tck`` bounds said that ``test_mode`` reaches the clock gates. It reaches
        only the port resets. No mode times ``test_mode`` to the scan enable pins, which is safe
