@@ -372,7 +372,7 @@ BIST and shift at the slow corner, and solves the static drop of VDD and VSS fro
 from the bench's workload run on the RTL (``tb/lugworm_activity.sv`` records it), over the window
 in which every unit is busy. Each rail and load must stay within the sign-off drop limit, and
 every tap must lie on a strap of its net. The check fails on a limit of 0.1% and on taps moved off
-their straps. Its first run is recorded in runs/03_ir_drop.rst.
+their straps. Its first run is recorded in run record 03, Static IR drop on the placed database.
 
 How to run
 ----------

@@ -68,7 +68,7 @@ if [[ $rtl == 1 ]]; then
 
   # Icarus 13 rejects this RTL (enum assignments it wants cast, and an internal error on a field of a struct
   # array), so the flow's own front end elaborates it to word-level Verilog without optimization.
-  yosys -m slang -q -l "$build/yosys.log" -p "
+  yosys -q -l "$build/yosys.log" -p "
     read_liberty -lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
     read_liberty -lib $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib
     read_slang -j 2 --top lugworm ${sources[*]}
