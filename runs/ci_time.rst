@@ -101,7 +101,12 @@ while the repair of slew and load after it gains (62 s against 104 s).
    make ci exit status 0
    CI: 26 passed, 0 failed
 
-On 15 cores we expect about 6 minutes, which was not measured. The flow
+On the 15-core machine, ``.ci/run`` from a clean clone of 2c2923f with an
+empty ``HOME`` took 582 s, with the lock check passing and the same 26
+checks passed and none failed. The flow of run 13 ran beside it on eight
+threads for the whole time, so the figure is an upper bound.
+
+Before that run we expected about 6 minutes on 15 cores. The flow
 through placement took 294 s on eight threads (56 s synthesis, 22 s
 floorplan, 216 s placement), and the checks after it take about 75 s (73 s
 for ``signoff run --early`` and 60 s for the scan build on four cores). The
@@ -111,9 +116,10 @@ above.
 What failed or went unchecked
 -----------------------------
 
-- No run used 15 cores, so the 6 minutes is an estimate.
+- The run on 15 cores shared the machine with a flow on eight threads, so
+  CI alone on the machine was not timed.
 - The 27-minute run was not reproduced and its log was not read. A serial
   run on four threads on a loaded machine, as in the first run above, is
   the likely cause.
-- The lock check was N/A in every run here, because no ``../shared/lock``
-  lies beside the checkout.
+- The lock check was N/A in the four-core runs, whose checkouts had no lock
+  to compare with. It passed in the run on 15 cores.
