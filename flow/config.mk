@@ -56,18 +56,12 @@ export SKIP_REPORT_METRICS = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/lugworm_global_place.tcl
 
 # CLOCK TREE
-# The kit's fanout limit of 8 binds the tree, so leaf clusters hold at most 8 sinks. The builder's default leaf
-# buffer was sg13g2_buf_16, whose 935 leaves held 42,400 of the tree's 76,400 um2. Leaves of sg13g2_buf_4 take a
-# quarter of the input load off the level above. With a buffer every 400 um instead of 200 the register tree has
-# 7 levels instead of 11 and reaches 2.64 ns at the slow corner with these leaves, against 2.39 ns with the old
-# ones at 200 um, which leaves room for the root delay that sets the insertion delay.
-# CTS_ARGS replaces the flow's separate tree settings. CTS_BUF_DISTANCE now sets only the step of the macro
-# branch's trunk in lugworm_clock.tcl.
+# The kit's fanout limit of 8 binds the tree, so leaf clusters hold at most 8 sinks. With a buffer every 100 um
+# the builder's tree alone reached 3.1 ns at the slow corner. At 200 um it stays near 2.7 ns and leaves room for
+# the root delay that sets the insertion delay.
 export CORNERS              = slow fast
-export CTS_ARGS             = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 400 \
-                              -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-                              -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
-                              -tree_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_4
+export CTS_CLUSTER_SIZE     = 8
+export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE     = 200
 export HOLD_SLACK_MARGIN    = 0.05
 export TNS_END_PERCENT      = 100

@@ -205,11 +205,6 @@ set ::clock_tree_built 1
 source [file dirname [info script]]/../constraints/lugworm_flow.sdc
 estimate_parasitics -placement
 repair_timing_helper
-
-# AREA RECOVERY
-# Cells on paths with more than 0.7 ns of slack go down in size. Setup reads about 0.6 ns worse on the global
-# routes than on these estimates, so that much stays in hand for the repair there.
-repair_timing -recover_power 100 -slack_margin 0.7
 detailed_placement
 global_connect
 check_placement -verbose
