@@ -135,8 +135,8 @@ data in one clock    the same on a path launched and captured on one clock
 ==================== ==========================================================================================
 
 Data in one clock under a path exception in func or bist is a finding, and the script then fails. The table
-below is the script's ``exception_coverage.rst``, copied unchanged, from its run on ``final.odb`` as built
-from commit 13b699e (SHA-1 of the database a56127b1). Exceptions that cover the same endpoints in every mode
+below is the script's ``exception_coverage.rst``, copied unchanged, from its run on the final database of run 13
+(13b699e, SHA-1 of the database a56127b1). Exceptions that cover the same endpoints in every mode
 share a row, and so do the modes in which an exception covers the same counts.
 
 .. list-table::

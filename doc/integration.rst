@@ -195,7 +195,7 @@ which integration does not have. ``make views`` therefore reads each mode in a s
 slow and fast corners loaded, where the helper picks the register nearest the mean clock arrival at
 both corners, and writes the constraints back with OpenSTA's ``write_sdc``. Every port budget then
 stands as a number against that register's clock pin (``-reference_pin``), and the file sources
-nothing. In the build at 13b699e these registers are ``u_registers.line_sent`` for ``core_clk``,
+nothing. In run 13 (13b699e) these registers are ``u_registers.line_sent`` for ``core_clk``,
 a bit of ``u_registers.s_axil_rdata`` for ``bus_clk`` and a bit of ``u_tap.instruction`` for
 ``tck``. The written file keeps no comments, so the reason for each exception is in the
 constraints note, Exceptions.
@@ -246,7 +246,7 @@ its clock, leave out clock uncertainty and paths from an input straight to an ou
 each output with 10 fF. An input's figure is its worst setup requirement against the capturing
 edge at the clock port, and an output's is its worst delay from the launching edge. Scan is
 compared in the shift mode with the shift model and the rest in func. The table below comes from
-the final database of the build at 13b699e:
+the final database of run 13 (13b699e):
 
 .. include:: model_compare.rst
 
@@ -299,7 +299,7 @@ Test engineering receives:
   global placement, the same file that the scan shift simulation reads, and traces every link
   again on the final database, from ``scan_in[i]`` through buffers, hold delay cells and the
   lockup latch to each flop's SCD pin and on to ``scan_out[i]``. A link that does not trace stops
-  the build. In the build at 13b699e the 16 chains hold 478 to 479 flops (7,663 in all, 98 of them
+  the build. In run 13 (13b699e) the 16 chains hold 478 to 479 flops (7,663 in all, 98 of them
   ``sg13g2_sdfrbpq_2`` after repair) with one lockup latch, where chain 0 passes from
   ``core_clk`` to ``bus_clk`` after position 417.
 - The TAP instruction table, data registers and IDCODE, in the interface specification, JTAG TAP.

@@ -6,7 +6,7 @@ chains, a March C- BIST tests the twelve 512x32 SRAMs at once, and a block-level
 selects scan, starts the BIST and reads its result. These notes describe the three as built, for
 the team that writes the tester program.
 
-The chain figures come from the stitching of the placed database built at 13b699e. Its synthesis
+The chain figures come from the stitching of the placed database of run 13 (13b699e). Its synthesis
 and placement inputs are those of runs 11 and 12, and it gives run 12's chain lengths. Every other
 figure names its run. The ports are specified in the interface specification, Ports, and the modes
 and their clocks in the specification, Clocks and modes.
@@ -87,7 +87,7 @@ Chains
 ~~~~~~
 
 The stitching cuts the flops into 16 regions of equal count along the long axis, chain 0 at the
-west end. Its summary in the placement log of the build at 13b699e reads::
+west end. Its summary in the placement log of run 13 (13b699e) reads::
 
    Scan chains: 16, flops on chains: 7663, lengths 478 to 479
    Scan chain lengths: 479 479 479 479 479 479 479 479 479 479 479 479 479 479 479 478
@@ -291,7 +291,7 @@ also holds for the final netlist, and ``make scan_final`` uses it there.
 from the count of its rows in the first column and counts the lockup column, which it only
 prints. With ``--break`` it finds the flop at the middle position of chains 3 and 12 by the
 instance column. It reads neither the clock nor the register column and does not check the order
-within a chain. We checked the map of the build at 13b699e against both the script and the
+within a chain. We checked the map of run 13 (13b699e) against both the script and the
 database:
 
 - The header and every row hold the six columns above. Positions run from 0 without a gap in
@@ -467,7 +467,7 @@ a 1 under an unused code starts nothing.
 What was run and what is not delivered
 --------------------------------------
 
-For these notes we ran the following at 13b699e, whose RTL and flow scripts are those of run 12:
+For these notes we ran the following on run 13 (13b699e), whose RTL and flow scripts are those of run 12:
 
 - the chain trace and the format check of the chain map, on the placed database,
 - ``scripts/scan_shift_sim.sh`` on the placed netlist, with and without ``--break``,

@@ -214,10 +214,10 @@ macro reports the fault.
    * - netlist
      - ``gatesim``
      - bist run with the fault in no bank
-   * - synthesized, flow at 13b699e
+   * - synthesized, run 13 (13b699e)
      - 12 of 12 runs pass from seed1, seed2, seed3 and ones
      - fails with one error
-   * - final, flow at 13b699e
+   * - final, run 13 (13b699e)
      - 12 of 12 runs pass from seed1, seed2, seed3 and ones
      - fails with one error
 
@@ -307,10 +307,10 @@ works under Verilator, and the path delays of its specify block are ignored.
    * - netlist
      - result
      - with ``--break``
-   * - final, flow at 13b699e
+   * - final, run 13 (13b699e)
      - 33 passed in 202 s
      - not run
-   * - placed, written from the placed database of the flow at 13b699e
+   * - placed, written from the placed database of run 13 (13b699e)
      - 33 passed in 126 s
      - 29 passed, 4 failed (chains 3 and 12)
 
