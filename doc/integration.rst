@@ -38,8 +38,39 @@ tree. The Liberty models give each clock port's earliest and latest arrival at a
 (Hand-off views, below). At the slow corner ``bus_clk`` reaches its registers 2.97 to 3.15 ns after
 its pin and ``core_clk`` 3.27 ns at the latest, with the macros' own branch taken off earlier, at
 2.11 ns. At the fast corner both trees are shorter and ``bus_clk`` lands within that of ``core_clk``.
-``jtag_tck`` needs no relation
-to either clock.
+``jtag_tck`` needs no relation to either clock.
+
+The mean arrival at the registers, midway between early and late, on the final database of run 13
+(``make clock_check``, sign-off's capacitance at each corner), in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow
+     - typical
+     - fast
+     - spread at slow
+   * - ``core_clk``, 7,607 registers
+     - 3.022
+     - 1.954
+     - 1.357
+     - 2.838 to 3.229
+   * - ``core_clk``, 12 macros
+     - 2.210
+     - 1.416
+     - 0.981
+     - 2.164 to 2.245
+   * - ``bus_clk``, 63 registers
+     - 2.995
+     - 1.887
+     - 1.286
+     - 2.990 to 3.005
+   * - ``jtag_tck``, 52 registers
+     - 0.364
+     - 0.229
+     - 0.154
+     - 0.358 to 0.401
 
 Reset sequencing
 ----------------
@@ -94,29 +125,37 @@ each rail at the centre of its strap in every pair, at mid-height (y = 480 um).
 Between the taps the current runs in a mesh of Metal4 and Metal5 straps over the standard cells
 (specification, Power grid), which the flow builds with the rest of the grid. The mesh moves no
 tap. We solve the block's own drop with ``scripts/ir_drop.py`` on the final database
-(``make ir_final``), at 1.25 times each load and against 2% per rail. The figures are those of
-run 12 (6eef36c):
+(``make ir_final``), at 1.25 times each load and against 2% per rail, so the block uses the share
+of the 2% below and leaves the rest to the chip's grid up to the taps. The figures are those of
+run 13 (13b699e):
 
 .. list-table::
    :header-rows: 1
 
    * - load
+     - power at 1.25 times
      - VDD
      - VSS
-   * - functional
+   * - functional, bench run workload
+     - 151.8 mW
      - 1.06%
      - 0.99%
-   * - BIST
-     - not recorded
-     - not recorded
+   * - concurrent BIST
+     - 114.6 mW
+     - 0.55%
+     - 0.52%
    * - shift at 50% flop toggle
-     - not recorded
-     - not recorded
+     - 38.3 mW
+     - 0.20%
+     - 0.19%
 
-The functional run is the heaviest of the three loads, at 141 mW against 67 mW for BIST and
-37 mW for shift. These powers are estimates from the placed database of run 03, and the record of
-run 12 keeps the drop of the functional load alone. Before the mesh, with the Metal1 rails alone,
-the drop at the functional load was 14.1% on VDD and 15.3% on VSS (run 03).
+The script takes the functional activity from the RTL workload run (16,018 core cycles) and the
+macro energy per access from their Liberty. The functional load is 99.1 mW in the cells and
+22.3 mW in macro accesses before the factor, and BIST 45.3 mW and 46.4 mW. The shift load counts
+no macro access, although the macros stay clocked and are accessed at random during shift (test
+engineering notes, Memories in scan), so its figure is low by the macros' share. Before the mesh,
+with the Metal1 rails alone, the drop at the functional load was 14.1% on VDD and 15.3% on VSS
+(run 03).
 
 Hand-off views
 --------------
