@@ -791,17 +791,17 @@ The stitching gave:
      - value
      - source
    * - chains
-     - 16, of 428 to 429 flops, within one flop of each other
-     - run 04
+     - 16, of 478 to 479 flops, within one flop of each other
+     - run 13
    * - lockup latches
      - 1, where chain 0 passes from ``core_clk`` to ``bus_clk``
-     - run 04
+     - run 13
    * - flops off the chains
      - 58 (the TAP, the synchronizers and the ``test_mode`` flop)
      - an earlier placed netlist, chains of 433 and 434 flops
 
-The scan shift simulation (``scripts/scan_shift_sim.sh``) passed on that placed netlist with 33
-checks, and it fails on a netlist with a broken chain. It has not yet been run on a final netlist.
+The scan shift simulation (``scripts/scan_shift_sim.sh``) passes with 33 checks on the placed and
+the final netlists of run 13, and it fails on a netlist with a broken chain.
 ``scan_out`` is tied low in the RTL and ``scan_in`` is unread until stitching.
 
 Floorplan
@@ -985,10 +985,21 @@ repair. Scan replacement adds 14.51 um2 a flop (63.50 against 48.99 um2).
    * - standard cells and macros
      - 1.771
      - run 04
+   * - standard cells, after placement
+     - 0.936
+     - run 13, 1.893 less the macros
+   * - standard cells and macros, after routing
+     - 1.980
+     - run 13
 
 The placed cells of run 04 leave 0.969 - 0.814 = 0.155 mm2, 19% of their area, for the clock tree
-and the repair after it, which is the growth that the architecture, Budgets, allows. The floorplan
-check reads 50.5% utilization after placement, below 53%, and passes all 15 of its items.
+and the repair after it, which is the growth that the architecture, Budgets, allows. Since then the
+stitching, the fanout buffers that the kit's limit of 8 needs and the long-wire buffers have come
+into placement. In run 13 the placed cells take 0.936 mm2, 52.1% of the core, which leaves 0.033
+mm2. The clock tree takes 0.076 mm2 and the repairs after it 0.011 mm2, so the routed block fills
+54.5% against 53%, and the floorplan check fails on the final database. Run record 14, Smaller
+clock tree, breaks the growth down by cause and gives the attempts to recover it. The item is
+open.
 
 IR drop
 ~~~~~~~
@@ -1060,22 +1071,25 @@ What is measured
      - model
    * - chains, lockup latches
      - 16 of 478 to 479 flops, 1
-     - stitching, run 09
+     - stitching, run 13
    * - scan shift simulation
      - 33 checks pass
-     - ``scripts/scan_shift_sim.sh`` on the final netlist, run 12
+     - ``scripts/scan_shift_sim.sh`` on the final netlist, run 13
    * - clock insertion at the slow corner, ``core_clk`` and ``bus_clk``
      - 3.022 and 2.995 ns routed, at sign-off's capacitance
-     - run 12, ``scripts/clock_report.tcl``
+     - run 13, ``scripts/clock_report.tcl``
    * - macros' ``A_CLK`` ahead of the registers' mean
      - 0.78 to 0.86 ns routed
-     - run 12
+     - run 13
    * - hold buffers
      - 0.44% of cell area
-     - run 12
-   * - static IR drop at 1.25 times the functional load
+     - run 13
+   * - static IR drop at 1.25 times the functional load, the heaviest
      - 1.06% VDD, 0.99% VSS
-     - run 12, final database
+     - run 13, final database
+   * - utilization after routing
+     - 54.5% (1.980 mm2 of cells and macros in a 3.634 mm2 core)
+     - run 13, floorplan check on the final database
    * - routed timing at sign-off
      - setup +0.065 ns and hold +0.049 ns, met in every mode at every corner, no slew or load
        over its limit
