@@ -352,7 +352,7 @@ without optimization. ``--break`` removes the reset from the FIFO count flops th
    * - placed netlist of the earlier stitching
      - 14 passed, 1 failed: ``scan_out`` bits 4, 6 and 10
      - 13 passed, 2 failed
-   * - final netlist, run 07
+   * - final netlist, run 13
      - 15 passed, 0 failed
      - not run
 
