@@ -153,7 +153,7 @@ share a row, and so do the modes in which an exception covers the same counts.
      - data between clocks
      - total
    * - max delay from tck to core_clk, hold false path from tck to core_clk
-     - lugworm_clocks.sdc:29, lugworm_clocks.sdc:32
+     - lugworm_clocks.sdc:30, lugworm_clocks.sdc:33
      - func, shift, capture, bist
      - 0
      - 0
@@ -163,7 +163,7 @@ share a row, and so do the modes in which an exception covers the same counts.
      - 0
      - 1
    * - max delay from tck to core_clk, hold false path from tck to core_clk
-     - lugworm_clocks.sdc:29, lugworm_clocks.sdc:32
+     - lugworm_clocks.sdc:30, lugworm_clocks.sdc:33
      - jtag
      - 7604
      - 0
@@ -173,7 +173,7 @@ share a row, and so do the modes in which an exception covers the same counts.
      - 0
      - 7605
    * - max delay from core_clk to tck, hold false path from core_clk to tck
-     - lugworm_clocks.sdc:36, lugworm_clocks.sdc:39
+     - lugworm_clocks.sdc:37, lugworm_clocks.sdc:40
      - func, shift, capture, bist, jtag
      - 0
      - 0
@@ -183,7 +183,7 @@ share a row, and so do the modes in which an exception covers the same counts.
      - 28
      - 30
    * - max delay from tck to bus_clk, hold false path from tck to bus_clk
-     - lugworm_clocks.sdc:43, lugworm_clocks.sdc:46
+     - lugworm_clocks.sdc:44, lugworm_clocks.sdc:47
      - func, shift, capture, bist
      - 0
      - 0
@@ -193,7 +193,7 @@ share a row, and so do the modes in which an exception covers the same counts.
      - 0
      - 0
    * - max delay from tck to bus_clk, hold false path from tck to bus_clk
-     - lugworm_clocks.sdc:43, lugworm_clocks.sdc:46
+     - lugworm_clocks.sdc:44, lugworm_clocks.sdc:47
      - jtag
      - 61
      - 0
