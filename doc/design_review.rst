@@ -165,8 +165,8 @@ runs, the records and the notes.
      - low
      - ``make -j`` with the bench beside the flow, the placed checks side by side, and the scan
        simulation compiled without optimization (run record CI time).
-     - ``.ci/run`` on a clean clone of 2c2923f with an empty ``HOME``, 26 passed in 582 s beside
-       a flow on eight threads
+     - ``.ci/run`` on clean clones with an empty ``HOME``: 26 passed in 582 s at 2c2923f and in
+       528 s at 4bcc90a, each beside other runs on the machine
    * - H
      - The comments on the ``tck`` bounds said that ``test_mode`` reaches the clock gates. It reaches
        only the port resets. No mode times ``test_mode`` to the scan enable pins, which is safe

@@ -104,7 +104,9 @@ while the repair of slew and load after it gains (62 s against 104 s).
 On the 15-core machine, ``.ci/run`` from a clean clone of 2c2923f with an
 empty ``HOME`` took 582 s, with the lock check passing and the same 26
 checks passed and none failed. The flow of run 13 ran beside it on eight
-threads for the whole time, so the figure is an upper bound.
+threads for the whole time, so the figure is an upper bound. At 4bcc90a it
+took 528 s, beside the sign-off run of run 13 and a flow variant on six
+threads.
 
 Before that run we expected about 6 minutes on 15 cores. The flow
 through placement took 294 s on eight threads (56 s synthesis, 22 s
