@@ -5,7 +5,8 @@ Attempts to bring the routed block from 54.5% to the 53% utilization that
 the outline was sized for (specification, Floorplan and Area). Each was
 built from the placed database of run 13 in a flow variant of its own, on
 four threads, and judged after the clock tree. Attempt f went on to the
-detailed route (e093e14, eight threads). None is in the signed-off layout.
+detailed route (e093e14, eight threads), and attempt d after it. None is in the
+signed-off layout.
 
 Cause
 -----
@@ -128,9 +129,36 @@ extraction at the slow corner in func:
 The routed block holds 1.9531 mm2, 53.7%, with 11,496 um2 of hold buffers
 (1.15% of the cell area, against 0.44% in run 13).
 
-A leaf size that keeps the skew would need the gates' branches balanced
-against the free ones on the new tree, in ``flow/lugworm_clock.tcl``, and a
-new route. That was not tried in this session.
+Attempt d keeps ``buf_8`` leaves, so a leaf that drives a gate's tree stays
+fast, and we routed it too (same flow variant, six threads, started while
+run 13's sign-off ran). Its skew is lower than run 13's, every clock check
+passes, and setup comes within 0.03 ns:
+
+.. code-block:: text
+
+   Routed, before repair
+   worst slack max -0.62
+   worst slack min -0.16
+   Routed, after upsizing
+   worst slack max -0.03
+   worst slack min 0.05
+   tns max -0.09
+   core_clk  slow    7607   3.007   2.822   3.154   0.332   3.010   3.005   2.226   0.781
+   PASS    core_clk_gating    gated minus free 0.005 ns at slow, limit 0.10 ns
+   PASS    hold_area          5209 of 998911 um2, 0.52%, limit 8%
+
+=====================================  ==========  ==========  ==========
+figure, routed                         run 13      attempt f   attempt d
+=====================================  ==========  ==========  ==========
+cells and macros (mm2)                 1.9796      1.9531      1.9566
+utilization                            54.5%       53.7%       53.8%
+``core_clk`` skew at slow (ns)         0.391       0.541       0.332
+setup after the last upsizing (ns)     +0.06       -0.17       -0.03
+=====================================  ==========  ==========  ==========
+
+Attempt d is the nearest to a usable layout. It still misses setup by
+0.03 ns on the routed stage's own figures and sits 0.8 points over 53%, so
+it was not signed off.
 
 What failed or went unchecked
 -----------------------------
@@ -140,7 +168,9 @@ What failed or went unchecked
   run 13 on the old tree, at 54.5%.
 - Attempts a to c were stopped once the tree's own delay was read. Their
   area after the tree was not read.
-- Attempts d, e and g were not routed. Their clock skew and hold after
+- Attempts e and g were not routed. Their clock skew and hold after
   routing were not read.
+- Attempt d was routed but not signed off. Its setup of -0.03 ns is the
+  routed stage's figure, not sign-off's.
 - The utilization after routing stays above 53% and is open in
   ``signoff/pending`` under the floorplan check's own key.
