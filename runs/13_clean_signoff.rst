@@ -53,12 +53,12 @@ reset check, final                     13
 IR drop, three loads                   862
 floorplan check, final                 29
 exception coverage                     350
-sign-off run                           not ended at this writing
+sign-off run                           14,633
 =====================================  ==========
 
-The flow took 72 minutes to GDS. Run 10's full sign-off took 12,774 s,
-most of it the kit's DRC deck, so a release run from a clean checkout needs
-about five hours.
+The flow took 72 minutes to GDS and the sign-off run 243 minutes, most
+of it the kit's DRC deck, so a release run from a clean checkout needs about
+five hours.
 
 Sign-off
 --------
@@ -94,9 +94,15 @@ Sign-off
    PASS  sdc          54 of 54 items passed, 939 s
    PASS  rtl          6 of 6 items passed, 1120 s
    PASS  mutants      2 of 2 items passed, 1243 s
+   PASS  drc          3 of 3 items passed, 14622 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS lugworm: 30 passed; not applicable: frozen, levels, faults, record
 
-The kit's DRC deck and LVS had not ended when this record was written
-(00:20 UTC, two hours into the run), and the run had not given its verdict.
+The run took 14,633 s at -j 8 and wrote ``runs/signoff.csv``, whose 16
+figures came out equal to run 12's, so the file is unchanged.
 
 Worst paths
 -----------
@@ -292,4 +298,3 @@ What failed or went unchecked
 - The shift load of the IR check counts no macro access, although the
   macros are accessed at random in shift.
 - The macros are black boxes to the DRC deck and density is not checked.
-- The sign-off run's DRC, LVS and verdict are not in this record.
