@@ -43,6 +43,34 @@ set text [read $input]
 close $input
 file delete $written
 
+# ARC ORDER
+# write_timing_model gives the arcs of one pin in no fixed order (the two recovery arcs of jtag_trst_n swapped
+# between two builds of one database), so each pin's timing groups are sorted by their text.
+set lines {}
+set groups {}
+set group {}
+foreach line [split $text "\n"] {
+  if {$group ne ""} {
+    lappend group $line
+    if {$line eq "      \}"} {
+      lappend groups [join $group "\n"]
+      set group {}
+    }
+  } elseif {$line eq "      timing() \{"} {
+    set group [list $line]
+  } else {
+    if {[llength $groups] > 0} {
+      lappend lines {*}[lsort $groups]
+      set groups {}
+    }
+    lappend lines $line
+  }
+}
+if {$group ne "" || [llength $groups] > 0} {
+  error "unterminated timing group in the written model"
+}
+set text [join $lines "\n"]
+
 set note "written by make views (flow/lugworm_views_model.tcl) from final.odb, $mode mode, $corner corner, lugworm_$corner.spef"
 set count [regsub {comment *: "";} $text "comment : \"$note\";" text]
 if {$count != 1} {
