@@ -138,7 +138,7 @@ picture_final: final
 
 # CHECKS
 SIGNOFF = signoff run signoff/lugworm.toml
-SIGNOFF_FLAGS ?=
+SIGNOFF_FLAGS ?= --record
 
 bench:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(BENCH_CORES) --out build/signoff/bench
@@ -192,7 +192,7 @@ ci: bench early floorplan_check floorplan_faults scan_placed reset_placed
 # The routed floorplan check runs after the sign-off run, so that a utilization above its limit still leaves
 # the sign-off's verdict.
 signoff: final views clock_check scan_final reset_final ir_final exceptions
-	$(SIGNOFF) --record $(SIGNOFF_FLAGS) -j $(NUM_CORES)
+	$(SIGNOFF) $(SIGNOFF_FLAGS) -j $(NUM_CORES)
 	$(MAKE) --no-print-directory floorplan_final
 
 clean:
