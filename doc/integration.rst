@@ -75,9 +75,29 @@ The mean arrival at the registers, midway between early and late, on the final d
 Reset sequencing
 ----------------
 
-Each port reset must be held for its minimum length in the specification, Resets. For
-``core_rst_n`` and ``bus_rst_n`` their clock must run meanwhile, and ``jtag_trst_n`` needs no
-clock. At power-up we expect all three held low together with the clocks running, and released in
+Each port reset must be held low for its minimum length in the specification, Resets. At the
+mission clocks that comes to:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - minimum length
+     - at the mission clock
+     - while held
+   * - ``core_rst_n``
+     - 4 ``core_clk`` cycles
+     - 33.3 ns at 120 MHz
+     - ``core_clk`` running
+   * - ``bus_rst_n``
+     - 4 ``bus_clk`` cycles
+     - 66.7 ns at 60 MHz
+     - ``bus_clk`` running
+   * - ``jtag_trst_n``
+     - 1 ``tck`` period
+     - 40 ns at 25 MHz
+     - no clock needed
+ At power-up we expect all three held low together with the clocks running, and released in
 any order. Each reset may also be used alone in mission, and the interface specification, Resets
 at the ports, says when the ports take their first transfer.
 
@@ -153,7 +173,11 @@ The script takes the functional activity from the RTL workload run (16,018 core 
 macro energy per access from their Liberty. The functional load is 99.1 mW in the cells and
 22.3 mW in macro accesses before the factor, and BIST 45.3 mW and 46.4 mW. The shift load counts
 no macro access, although the macros stay clocked and are accessed at random during shift (test
-engineering notes, Memories in scan), so its figure is low by the macros' share. Before the mesh,
+engineering notes, Memories in scan), so its figure is low by the macros' share. At the BIST's
+macro power, 46.4 mW for twelve accesses every 8.33 ns, one access of every macro on every 40 ns
+shift edge would add 9.7 mW before the factor. The shift load would then be 50.4 mW at 1.25
+times, under half of the BIST load, so the heaviest load stays the functional one. We derived
+this figure and did not solve the drop with it. Before the mesh,
 with the Metal1 rails alone, the drop at the functional load was 14.1% on VDD and 15.3% on VSS
 (run 03).
 
