@@ -40,8 +40,9 @@ its pin and ``core_clk`` 3.27 ns at the latest, with the macros' own branch take
 2.11 ns. At the fast corner both trees are shorter and ``bus_clk`` lands within that of ``core_clk``.
 ``jtag_tck`` needs no relation to either clock.
 
-The mean arrival at the registers, midway between early and late, on the final database of run 13
-(``make clock_check``, sign-off's capacitance at each corner), in ns:
+The mean arrival at the registers, midway between early and late, on the final database of
+the release run, run 15 (e8a3fa3), from ``make clock_check`` with sign-off's capacitance at each
+corner, in ns:
 
 .. list-table::
    :header-rows: 1
@@ -97,7 +98,8 @@ mission clocks that comes to:
      - 1 ``tck`` period
      - 40 ns at 25 MHz
      - no clock needed
- At power-up we expect all three held low together with the clocks running, and released in
+
+At power-up we expect all three held low together with the clocks running, and released in
 any order. Each reset may also be used alone in mission, and the interface specification, Resets
 at the ports, says when the ports take their first transfer.
 
@@ -147,7 +149,7 @@ Between the taps the current runs in a mesh of Metal4 and Metal5 straps over the
 tap. We solve the block's own drop with ``scripts/ir_drop.py`` on the final database
 (``make ir_final``), at 1.25 times each load and against 2% per rail, so the block uses the share
 of the 2% below and leaves the rest to the chip's grid up to the taps. The figures are those of
-run 13 (13b699e):
+the release run, run 15 (e8a3fa3):
 
 .. list-table::
    :header-rows: 1
@@ -156,18 +158,22 @@ run 13 (13b699e):
      - power at 1.25 times
      - VDD
      - VSS
+     - share of the 2%, worse rail
    * - functional, bench run workload
      - 151.8 mW
      - 1.06%
      - 0.99%
+     - 53%
    * - concurrent BIST
      - 114.6 mW
      - 0.55%
      - 0.52%
+     - 28%
    * - shift at 50% flop toggle
      - 38.3 mW
      - 0.20%
      - 0.19%
+     - 10%
 
 The script takes the functional activity from the RTL workload run (16,018 core cycles) and the
 macro energy per access from their Liberty. The functional load is 99.1 mW in the cells and
@@ -175,11 +181,42 @@ macro energy per access from their Liberty. The functional load is 99.1 mW in th
 no macro access, although the macros stay clocked and are accessed at random during shift (test
 engineering notes, Memories in scan), so its figure is low by the macros' share. At the BIST's
 macro power, 46.4 mW for twelve accesses every 8.33 ns, one access of every macro on every 40 ns
-shift edge would add 9.7 mW before the factor. The shift load would then be 50.4 mW at 1.25
+shift edge would add at most 9.7 mW before the factor. The shift load would then be 50.4 mW at 1.25
 times, under half of the BIST load, so the heaviest load stays the functional one. We derived
 this figure and did not solve the drop with it. Before the mesh,
 with the Metal1 rails alone, the drop at the functional load was 14.1% on VDD and 15.3% on VSS
 (run 03).
+
+Power
+-----
+
+We have two power figures at the slow corner (``slow_1p08V_125C``). Both come from the bench's
+workload run (test ``workload``, case ``workload``), over different windows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - source
+     - window
+     - cells
+     - macros
+     - total
+   * - sign-off power check, release run 15 (e8a3fa3)
+     - the whole run, 237.7 us, with the pipeline filling and draining
+     - 62.4 mW
+     - 7.3 mW
+     - 69.7 mW
+   * - ``scripts/ir_drop.py``, release run 15 (e8a3fa3)
+     - the sustained window, 16,018 core cycles with every unit busy
+     - 99.1 mW
+     - 22.3 mW
+     - 121.5 mW
+
+The sign-off figure is 51.0 mW internal, 18.7 mW switching and 0.08 mW leakage, with 25.5 mW in
+the clock network. Its activity comes from a simulation without cell delays, so glitch power is
+left out. The two figures also count the macros differently, and we did not reconcile them in
+detail. The chip's supply budget should take the sustained figure, 121.5 mW, which the IR check
+scales by 1.25.
 
 Hand-off views
 --------------
@@ -258,7 +295,7 @@ which integration does not have. ``make views`` therefore reads each mode in a s
 slow and fast corners loaded, where the helper picks the register nearest the mean clock arrival at
 both corners, and writes the constraints back with OpenSTA's ``write_sdc``. Every port budget then
 stands as a number against that register's clock pin (``-reference_pin``), and the file sources
-nothing. In run 13 (13b699e) these registers are ``u_registers.line_sent`` for ``core_clk``,
+nothing. In the release run, run 15 (e8a3fa3), these registers are ``u_registers.line_sent`` for ``core_clk``,
 a bit of ``u_registers.s_axil_rdata`` for ``bus_clk`` and a bit of ``u_tap.instruction`` for
 ``tck``. The written file keeps no comments, so the reason for each exception is in the
 constraints note, Exceptions.
@@ -309,7 +346,8 @@ its clock, leave out clock uncertainty and paths from an input straight to an ou
 each output with 10 fF. An input's figure is its worst setup requirement against the capturing
 edge at the clock port, and an output's is its worst delay from the launching edge. Scan is
 compared in the shift mode with the shift model and the rest in func. The table below comes from
-the final database of run 13 (13b699e):
+the views and final database of the release run, run 15 (e8a3fa3), where it came out equal to
+run 13's:
 
 .. include:: model_compare.rst
 
@@ -362,7 +400,7 @@ Test engineering receives:
   global placement, the same file that the scan shift simulation reads, and traces every link
   again on the final database, from ``scan_in[i]`` through buffers, hold delay cells and the
   lockup latch to each flop's SCD pin and on to ``scan_out[i]``. A link that does not trace stops
-  the build. In run 13 (13b699e) the 16 chains hold 478 to 479 flops (7,663 in all, 98 of them
+  the build. In the release run, run 15 (e8a3fa3), the 16 chains hold 478 to 479 flops (7,663 in all, 98 of them
   ``sg13g2_sdfrbpq_2`` after repair) with one lockup latch, where chain 0 passes from
   ``core_clk`` to ``bus_clk`` after position 417.
 - The TAP instruction table, data registers and IDCODE, in the interface specification, JTAG TAP.

@@ -6,8 +6,9 @@ chains, a March C- BIST tests the twelve 512x32 SRAMs at once, and a block-level
 selects scan, starts the BIST and reads its result. These notes describe the three as built, for
 the team that writes the tester program.
 
-The chain figures come from the stitching of the placed database of run 13 (13b699e). Its synthesis
-and placement inputs are those of runs 11 and 12, and it gives run 12's chain lengths. Every other
+The chain figures come from the stitching of the placed database of the release run, run 15
+(e8a3fa3). Its synthesis and placement inputs are those of runs 11 to 13, and it gives their chain
+lengths and the same chain map. Every other
 figure names its run. The ports are specified in the interface specification, Ports, and the modes
 and their clocks in the specification, Clocks and modes.
 
@@ -87,7 +88,7 @@ Chains
 ~~~~~~
 
 The stitching cuts the flops into 16 regions of equal count along the long axis, chain 0 at the
-west end. Its summary in the placement log of run 13 (13b699e) reads::
+west end. Its summary in the placement log of run 15 (e8a3fa3) reads::
 
    Scan chains: 16, flops on chains: 7663, lengths 478 to 479
    Scan chain lengths: 479 479 479 479 479 479 479 479 479 479 479 479 479 479 479 478
@@ -474,8 +475,11 @@ For these notes we ran the following on run 13 (13b699e), whose RTL and flow scr
 - ``tb/run_bench.sh bist``. The bist and bist_traffic runs passed and printed
   ``FIGURE bist_cycles 5133``.
 
-We did not run the shift simulation or the bench on the final netlist again. On run 12's final
-netlist the shift simulation passed 33 checks (run 12), and the gatesim check covered the bench.
+The release run, run 15 (e8a3fa3), ran the shift simulation on its final netlist, with 33 checks
+passed, and the sign-off's gatesim check, with 24 of 24 passed. Its chain map equals run 13's,
+which the sign-off's rebuilt check compares with the committed copy. ``make views`` traced every
+link of the 16 chains on its final database before writing the map. The format check and the query
+on the placed database above were not run again on it.
 
 The following is not delivered:
 
