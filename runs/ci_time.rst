@@ -106,7 +106,9 @@ empty ``HOME`` took 582 s, with the lock check passing and the same 26
 checks passed and none failed. The flow of run 13 ran beside it on eight
 threads for the whole time, so the figure is an upper bound. At 4bcc90a it
 took 528 s, beside the sign-off run of run 13 and a flow variant on six
-threads.
+threads. At bfc4eb9, under ``taskset -c 8-14``, where ``nproc`` gives 7,
+it took 533 s beside the flow of the release run on the other eight cores,
+again with 26 passed and none failed.
 
 Before that run we expected about 6 minutes on 15 cores. The flow
 through placement took 294 s on eight threads (56 s synthesis, 22 s

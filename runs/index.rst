@@ -22,15 +22,16 @@ run    stage reached                commit      WNS (ns)  TNS (ns)  hold (ns)  o
 12     GDS, sign-off without DRC    6eef36c     +0.065    0         +0.049     0           0       1.980
 13     GDS, full sign-off           13b699e     +0.065    0         +0.049     0           0       1.980
 14     GDS, not signed off          e093e14     -0.17     -0.20     +0.05      0           n/a     1.953
+15     GDS, release sign-off        e8a3fa3     +0.065    0         +0.049     0           0       1.980
 =====  ===========================  ==========  ========  ========  =========  ==========  ======  ===========
 
 Run 02 was built from the working tree between commits 1d34912 and 4249a9d,
 in a flow variant of its own. The area column is standard cells and macros. ``runs/placed.png`` is drawn by
 ``scripts/layout_picture.py`` from the placed database of run 13 (``make picture``), ``runs/routed.png``
-from the final database of run 13, which draws the same picture as run 12 (``make picture_final``). Runs 06 and 07 give sign-off's figures on the routed
+from the final database of run 15, which draws the same picture as runs 12 and 13 (``make picture_final``). Runs 06 and 07 give sign-off's figures on the routed
 database, at the slow corner with 1.12 times the extracted capacitance. Run 07's flow ran from the working
 tree of f7ab2ca with the clock tree of ec14068, whose macro branch nets were renamed before the finish
-stage (runs/07_first_signoff.rst). The DRC column of runs 08 to 13 is sign-off's routing check.
+stage (runs/07_first_signoff.rst). The DRC column of runs 08 to 13 and 15 is sign-off's routing check.
 The kit's deck is reported in each run's record. From run 10 the setup and hold columns are the worst
 over every mode and corner. Run 14 was not signed off, and its row gives the routed stage's own figures
 after the last upsizing.
