@@ -110,6 +110,10 @@ threads. At bfc4eb9, under ``taskset -c 8-14``, where ``nproc`` gives 7,
 it took 533 s beside the flow of the release run on the other eight cores,
 again with 26 passed and none failed.
 
+At 34213c6, on the machine of the release run (run 15), whose flow stages
+took about twice as long as on the earlier one, ``.ci/run`` took 825 s
+alone on 15 cores, with 26 passed and none failed.
+
 Before that run we expected about 6 minutes on 15 cores. The flow
 through placement took 294 s on eight threads (56 s synthesis, 22 s
 floorplan, 216 s placement), and the checks after it take about 75 s (73 s
@@ -120,8 +124,9 @@ above.
 What failed or went unchecked
 -----------------------------
 
-- The run on 15 cores shared the machine with a flow on eight threads, so
-  CI alone on the machine was not timed.
+- The runs on 15 cores up to bfc4eb9 shared the machine with a flow on
+  eight threads, so CI alone on that machine was not timed. The run at
+  34213c6 was alone on a slower machine.
 - The 27-minute run was not reproduced and its log was not read. A serial
   run on four threads on a loaded machine, as in the first run above, is
   the likely cause.
