@@ -23,7 +23,7 @@ model:
 # ORFS follows file dates and not every hook script, so a stage whose inputs' content changed is cleaned first.
 SYNTH_INPUTS     = rtl/*.sv flow/config.mk constraints/*.sdc
 FLOORPLAN_INPUTS = flow/config.mk constraints/*.sdc flow/lugworm_keep.tcl flow/lugworm_pins.tcl \
-                   flow/lugworm_macros.tcl flow/lugworm_scan_replace.tcl flow/lugworm_grid.tcl flow/lugworm_tracks.tcl \
+                   flow/lugworm_macros.tcl flow/lugworm_ties.tcl flow/lugworm_scan_replace.tcl flow/lugworm_grid.tcl flow/lugworm_tracks.tcl \
                    flow/lugworm_route_layers.tcl flow/lugworm_supply.tcl flow/lugworm_scan_stitch.tcl flow/lugworm_rc.tcl flow/lugworm_global_place.tcl
 CTS_INPUTS       = flow/lugworm_clock_macros.tcl flow/lugworm_clock.tcl flow/lugworm_clock_procs.tcl
 ROUTE_INPUTS     = flow/lugworm_global_route.tcl flow/lugworm_clock_procs.tcl flow/lugworm_detail_route.tcl flow/lugworm_extract.tcl \

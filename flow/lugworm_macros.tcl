@@ -67,3 +67,6 @@ foreach row {{ring0 ring1 ref0 ref1 ring2 ring3} {ring4 ring5 ring6 ring7 ring8 
     create_blockage -region [list $left $bottom $right $top]
   }
 }
+
+# TIES
+source [file dirname [info script]]/lugworm_ties.tcl
