@@ -56,12 +56,19 @@ export SKIP_REPORT_METRICS = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/lugworm_global_place.tcl
 
 # CLOCK TREE
-# The kit's fanout limit of 8 binds the tree, so leaf clusters hold at most 8 sinks. With a buffer every 100 um
-# the builder's tree alone reached 3.1 ns at the slow corner. At 200 um it stays near 2.7 ns and leaves room for
-# the root delay that sets the insertion delay.
+# The kit's fanout limit of 8 binds the tree, so leaf clusters hold at most 8 sinks. The builder's own choice was
+# sg13g2_buf_16 everywhere, with 355 dummy loads, 76,400 um2 in release 1.0. A leaf drives eight clock pins and
+# about 250 um of wire, which sg13g2_buf_8 drives within the slew limit, and the buffers above the leaves are
+# chosen by the builder from the wire each drives. With a buffer every 400 um the register tree has 7 levels
+# instead of 11, which keeps its own delay under the insertion delay with the smaller leaves. Dummy loads are
+# left out because the clock check measures the skew that they were meant to remove.
+# CTS_ARGS replaces the flow's separate tree settings. CTS_BUF_DISTANCE sets only the step of the macro
+# branch's trunk in lugworm_clock.tcl.
 export CORNERS              = slow fast
-export CTS_CLUSTER_SIZE     = 8
-export CTS_CLUSTER_DIAMETER = 60
+export CTS_ARGS             = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 400 \
+                              -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+                              -buf_list {sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+                              -sink_clustering_buffer sg13g2_buf_8 -dont_use_dummy_load
 export CTS_BUF_DISTANCE     = 200
 export HOLD_SLACK_MARGIN    = 0.05
 export TNS_END_PERCENT      = 100

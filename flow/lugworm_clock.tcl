@@ -3,6 +3,25 @@ set units [$block getDbUnitsPerMicron]
 
 source [file dirname [info script]]/lugworm_clock_procs.tcl
 
+# LEAVES AT CLOCK GATES
+# A leaf that also drives a clock gate drives the root of the gate's own tree, so it takes the larger buffer.
+set upsized 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_buf_8" || ![string match clkbuf* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]]} {
+      replace_cell [get_cells [$inst getName]] sg13g2_buf_16
+      incr upsized
+      break
+    }
+  }
+}
+puts "Leaves at clock gates upsized: $upsized"
+estimate_parasitics -placement
+
 # ROOT BUFFER
 # core_clk gets a buffer at its port that drives the trunk, so that the root delays and the macro branch below
 # split on a short net and each chain's load stays put while the other is built.

@@ -39,5 +39,31 @@ if {$moved == 0} {
 }
 puts "Bank read flops moved to their pins: $moved"
 
+# CLOCK GATES
+# Global placement weighs a gate's one enable as much as its clock output, so a gate can sit far from its bank.
+# Each gate is moved to the centroid of the flops that it clocks, where the tree builds its subtree.
+set gates 0
+foreach gate [$block getInsts] {
+  if {![string match sg13g2_slgcp* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set x 0.0
+  set y 0.0
+  set sinks 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] sink_x sink_y
+      set x [expr {$x + $sink_x}]
+      set y [expr {$y + $sink_y}]
+      incr sinks
+    }
+  }
+  if {$sinks > 0} {
+    $gate setLocation [expr {round($x / $sinks)}] [expr {round($y / $sinks)}]
+    incr gates
+  }
+}
+puts "Clock gates moved to their flops: $gates"
+
 # SCAN CHAINS
 source [file dirname [info script]]/lugworm_scan_stitch.tcl
