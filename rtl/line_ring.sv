@@ -5,6 +5,7 @@ module line_ring
   input  logic        clk,
   input  logic        rst_n,
   input  logic        flush,
+  input  logic        test_enable,
 
   input  logic        line_start,
   output logic        bank_available,
@@ -61,6 +62,8 @@ module line_ring
   logic [RING_BANKS-1:0] current_select;
   logic [RING_BANKS-1:0] previous_select;
   logic [RING_BANKS-1:0] before_select;
+  logic                  rotation_enable;
+  logic                  rotation_clk;
 
   always_comb begin
     next_select = '0;
@@ -69,7 +72,16 @@ module line_ring
 
   assign bank_available = (next_select & ~busy) != '0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign rotation_enable = flush || line_start;
+
+  clock_gate u_rotation_gate (
+    .clk         (clk),
+    .enable      (rotation_enable),
+    .test_enable (test_enable),
+    .gated_clk   (rotation_clk)
+  );
+
+  always_ff @(posedge rotation_clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_next <= '0;
       current_select <= '0;
@@ -80,7 +92,7 @@ module line_ring
       current_select <= '0;
       previous_select <= '0;
       before_select <= '0;
-    end else if (line_start) begin
+    end else begin
       bank_next <= (bank_next == 4'(RING_BANKS - 1)) ? 4'd0 : bank_next + 4'd1;
       current_select <= next_select;
       previous_select <= current_select;

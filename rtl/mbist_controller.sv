@@ -4,6 +4,7 @@ module mbist_controller #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        bist_start_request,
   output logic        hold,
   input  logic        datapath_idle,
@@ -57,6 +58,13 @@ module mbist_controller #(
   logic        running;
   logic [11:0] fail;
   logic [15:0] cycles;
+  logic        drain_end;
+  logic        index_enable;
+  logic        cycles_enable;
+  logic        fail_enable;
+  logic        index_clk;
+  logic        cycles_clk;
+  logic        fail_clk;
 
   // START DETECTION
   sync_cell #(
@@ -113,7 +121,6 @@ module mbist_controller #(
       wait_count <= '0;
       element <= '0;
       phase <= 1'b0;
-      index <= '0;
       hold <= 1'b0;
       flush <= 1'b0;
     end else begin
@@ -148,7 +155,6 @@ module mbist_controller #(
             state <= MARCH;
             element <= '0;
             phase <= 1'b0;
-            index <= '0;
           end
         end
 
@@ -157,7 +163,6 @@ module mbist_controller #(
             phase <= 1'b1;
           end else begin
             phase <= 1'b0;
-            index <= index + 9'd1;
             if (last_index) begin
               element <= element + 3'd1;
             end
@@ -192,6 +197,25 @@ module mbist_controller #(
     end
   end
 
+  // MARCH INDEX
+  assign index_enable = (state == ENTER && wait_count == 4'd1)
+                     || (state == MARCH && !(two_operations && !phase));
+
+  clock_gate u_index_gate (
+    .clk         (clk),
+    .enable      (index_enable),
+    .test_enable (test_enable),
+    .gated_clk   (index_clk)
+  );
+
+  always_ff @(posedge index_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      index <= '0;
+    end else begin
+      index <= (state == MARCH) ? index + 9'd1 : '0;
+    end
+  end
+
   // BROADCAST PIPELINE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -212,26 +236,51 @@ module mbist_controller #(
   assign {bist_mode, bist_request, bist_write, bist_data, bist_clear, bist_address} = broadcast[BROADCAST_STAGES-1];
 
   // STATUS
+  // Done and running stay on the free clock, because the TAP synchronizes them.
+  assign drain_end = state == DRAIN && wait_count == 4'(DRAIN_CYCLES - 1);
+  assign cycles_enable = start || (running && cycles != 16'hFFFF);
+  assign fail_enable = start || (running && drain_end);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       done <= 1'b0;
       running <= 1'b0;
-      fail <= '0;
-      cycles <= '0;
     end else if (start) begin
       done <= 1'b0;
       running <= 1'b1;
-      fail <= '0;
+    end else if (running && drain_end) begin
+      done <= 1'b1;
+      running <= 1'b0;
+    end
+  end
+
+  clock_gate u_cycles_gate (
+    .clk         (clk),
+    .enable      (cycles_enable),
+    .test_enable (test_enable),
+    .gated_clk   (cycles_clk)
+  );
+
+  clock_gate u_fail_gate (
+    .clk         (clk),
+    .enable      (fail_enable),
+    .test_enable (test_enable),
+    .gated_clk   (fail_clk)
+  );
+
+  always_ff @(posedge cycles_clk or negedge rst_n) begin
+    if (!rst_n) begin
       cycles <= '0;
-    end else if (running) begin
-      if (cycles != 16'hFFFF) begin
-        cycles <= cycles + 16'd1;
-      end
-      if (state == DRAIN && wait_count == 4'(DRAIN_CYCLES - 1)) begin
-        done <= 1'b1;
-        running <= 1'b0;
-        fail <= fail_return[BROADCAST_STAGES-1];
-      end
+    end else begin
+      cycles <= start ? '0 : cycles + 16'd1;
+    end
+  end
+
+  always_ff @(posedge fail_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fail <= '0;
+    end else begin
+      fail <= start ? '0 : fail_return[BROADCAST_STAGES-1];
     end
   end
 

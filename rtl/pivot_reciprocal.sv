@@ -2,6 +2,7 @@
 module pivot_reciprocal (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        start,
   input  logic [18:0] pivot,
   output logic [16:0] quotient,
@@ -27,6 +28,14 @@ module pivot_reciprocal (
   logic [18:0] less_three;
   logic [1:0]  digit;
   logic [15:0] next_remainder;
+
+  logic        mantissa_triple_enable;
+  logic        digits_enable;
+  logic        quotient_enable;
+  logic        mantissa_clk;
+  logic        mantissa_triple_clk;
+  logic        digits_clk;
+  logic        quotient_clk;
 
   // BIT LENGTH AND NORMALIZATION
   always_comb begin
@@ -75,44 +84,103 @@ module pivot_reciprocal (
   // SEQUENCE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mantissa <= '0;
-      mantissa_triple <= '0;
-      work_size <= '0;
-      power_of_two <= 1'b0;
-      remainder <= '0;
-      digits <= '0;
       step <= '0;
       busy <= 1'b0;
-      quotient <= '0;
-      size <= '0;
     end else if (start) begin
-      mantissa <= pivot_mantissa;
-      work_size <= pivot_size;
-      power_of_two <= pivot_mantissa == 16'h8000;
       step <= '0;
       busy <= 1'b1;
     end else if (busy) begin
       step <= step + 4'd1;
-      if (step == 4'd0) begin
-        mantissa_triple <= {2'b00, mantissa} + {1'b0, mantissa, 1'b0};
-        if (mantissa <= 16'd43690) begin
-          digits <= 14'd3;
-          remainder <= first_triple[15:0];
-        end else begin
-          digits <= 14'd2;
-          remainder <= first_double[15:0];
-        end
-      end else if (step == 4'd7) begin
+      if (step == 4'd7) begin
         busy <= 1'b0;
-        size <= work_size;
-        if (power_of_two) begin
-          quotient <= 17'h10000;
-        end else begin
-          quotient <= {1'b0, digits, digit};
-        end
+      end
+    end
+  end
+
+  // CLOCK GATES
+  assign mantissa_triple_enable = !start && busy && step == 4'd0;
+  assign digits_enable = !start && busy && step != 4'd7;
+  assign quotient_enable = !start && busy && step == 4'd7;
+
+  clock_gate u_mantissa_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (test_enable),
+    .gated_clk   (mantissa_clk)
+  );
+
+  clock_gate u_mantissa_triple_gate (
+    .clk         (clk),
+    .enable      (mantissa_triple_enable),
+    .test_enable (test_enable),
+    .gated_clk   (mantissa_triple_clk)
+  );
+
+  clock_gate u_digits_gate (
+    .clk         (clk),
+    .enable      (digits_enable),
+    .test_enable (test_enable),
+    .gated_clk   (digits_clk)
+  );
+
+  clock_gate u_quotient_gate (
+    .clk         (clk),
+    .enable      (quotient_enable),
+    .test_enable (test_enable),
+    .gated_clk   (quotient_clk)
+  );
+
+  // DIVISOR
+  always_ff @(posedge mantissa_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mantissa <= '0;
+      work_size <= '0;
+      power_of_two <= 1'b0;
+    end else begin
+      mantissa <= pivot_mantissa;
+      work_size <= pivot_size;
+      power_of_two <= pivot_mantissa == 16'h8000;
+    end
+  end
+
+  always_ff @(posedge mantissa_triple_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mantissa_triple <= '0;
+    end else begin
+      mantissa_triple <= {2'b00, mantissa} + {1'b0, mantissa, 1'b0};
+    end
+  end
+
+  // DIGITS
+  always_ff @(posedge digits_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      digits <= '0;
+      remainder <= '0;
+    end else if (step == 4'd0) begin
+      if (mantissa <= 16'd43690) begin
+        digits <= 14'd3;
+        remainder <= first_triple[15:0];
       end else begin
-        digits <= {digits[11:0], digit};
-        remainder <= next_remainder;
+        digits <= 14'd2;
+        remainder <= first_double[15:0];
+      end
+    end else begin
+      digits <= {digits[11:0], digit};
+      remainder <= next_remainder;
+    end
+  end
+
+  // RESULT
+  always_ff @(posedge quotient_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quotient <= '0;
+      size <= '0;
+    end else begin
+      size <= work_size;
+      if (power_of_two) begin
+        quotient <= 17'h10000;
+      end else begin
+        quotient <= {1'b0, digits, digit};
       end
     end
   end

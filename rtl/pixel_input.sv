@@ -6,6 +6,7 @@ module pixel_input
   input  logic        rst_n,
   input  logic        flush,
   input  logic        hold,
+  input  logic        test_enable,
 
   input  logic [31:0] s_pix_tdata,
   input  logic        s_pix_tvalid,
@@ -98,21 +99,35 @@ module pixel_input
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic count_enable;
+  logic count_clk;
+
+  assign count_enable = flush || handshake;
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_enable),
+    .test_enable (test_enable),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_count <= '0;
       line_active <= 1'b0;
+    end else begin
+      beat_count <= flush ? '0 : beat_count + 9'd1;
+      line_active <= !flush && !last_beat;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       line_kept <= 1'b0;
     end else if (flush) begin
-      beat_count <= '0;
-      line_active <= 1'b0;
       line_kept <= 1'b0;
-    end else if (handshake) begin
-      beat_count <= beat_count + 9'd1;
-      line_active <= !last_beat;
-      if (first_beat) begin
-        line_kept <= keep_line;
-      end
+    end else if (handshake && first_beat) begin
+      line_kept <= keep_line;
     end
   end
 
@@ -138,12 +153,24 @@ module pixel_input
 
   // FRAME CONFIGURATION
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic frame_enable;
+  logic frame_clk;
+
+  assign frame_enable = line_start && start_of_frame;
+
+  clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (frame_enable),
+    .test_enable (test_enable),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_bypass <= 1'b0;
       frame_lambda <= 16'(LAMBDA_MIN);
       frame_weight_shift <= '0;
-    end else if (line_start && start_of_frame) begin
+    end else begin
       frame_bypass <= config_bypass;
       frame_lambda <= config_lambda;
       frame_weight_shift <= config_weight_shift;
@@ -158,13 +185,24 @@ module pixel_input
   logic [2:0] line_pair_valid;
   logic       line_reference_bank;
   line_tag_t  line_tag;
+  logic       context_enable;
+  logic       context_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign context_enable = !line_active;
+
+  clock_gate u_context_gate (
+    .clk         (clk),
+    .enable      (context_enable),
+    .test_enable (test_enable),
+    .gated_clk   (context_clk)
+  );
+
+  always_ff @(posedge context_clk or negedge rst_n) begin
     if (!rst_n) begin
       line_pair_valid <= '0;
       line_reference_bank <= 1'b0;
       line_tag <= '0;
-    end else if (!line_active) begin
+    end else begin
       line_reference_bank <= reference_bank;
       line_tag.bank <= bank_next;
       line_tag.first <= start_of_frame;

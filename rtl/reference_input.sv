@@ -4,6 +4,7 @@ module reference_input (
   input  logic        rst_n,
   input  logic        flush,
   input  logic        hold,
+  input  logic        test_enable,
 
   input  logic [31:0] s_ref_tdata,
   input  logic        s_ref_tvalid,
@@ -41,9 +42,10 @@ module reference_input (
   logic [1:0] busy;
   logic [1:0] filled;
 
-  logic [31:0] fifo_data [FIFO_DEPTH];
-  logic [8:0]  fifo_address [FIFO_DEPTH];
-  logic [FIFO_DEPTH-1:0] fifo_bank;
+  // Each entry is written behind its own clock gate, so Verilator must see the entries as separate variables.
+  logic [31:0] fifo_data [FIFO_DEPTH] /* verilator split_var */;
+  logic [8:0]  fifo_address [FIFO_DEPTH] /* verilator split_var */;
+  logic [FIFO_DEPTH-1:0] fifo_bank /* verilator split_var */;
   logic [1:0]  fifo_head;
   logic [1:0]  fifo_tail;
   logic [2:0]  fifo_count;
@@ -64,6 +66,7 @@ module reference_input (
   logic       last_beat;
   logic       store_beat;
   logic       line_complete;
+  logic       beat_clk;
 
   // While unaligned, a marked beat is beat 0 of a line wherever the count stands, because a
   // core reset or a BIST run may have cut the source's line.
@@ -89,10 +92,17 @@ module reference_input (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_beat_count_gate (
+    .clk         (clk),
+    .enable      (handshake),
+    .test_enable (test_enable),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_count <= '0;
-    end else if (handshake) begin
+    end else begin
       beat_count <= realign ? 9'd1 : beat_following;
     end
   end
@@ -118,10 +128,11 @@ module reference_input (
   logic head_valid;
   logic head_bank;
   logic [8:0] head_address;
+  logic [31:0] head_data;
+  logic [41:0] entry_word [FIFO_DEPTH];
 
   assign head_valid = fifo_count != 3'd0;
-  assign head_bank = fifo_bank[fifo_head];
-  assign head_address = fifo_address[fifo_head];
+  assign {head_bank, head_address, head_data} = entry_word[fifo_head];
   assign pop = head_valid && !flush
                && (head_address != 9'd0 || !busy[head_bank])
                && !read_active[head_bank];
@@ -129,7 +140,7 @@ module reference_input (
   assign write_valid = pop;
   assign write_bank = head_bank;
   assign write_address = head_address;
-  assign write_data = fifo_data[fifo_head];
+  assign write_data = head_data;
 
   // FIFO
 
@@ -158,19 +169,34 @@ module reference_input (
   end
 
   // The free entry at the tail takes the input every cycle, and a stored beat keeps it
-  // by moving the tail. The wide write enable then does not wait for s_ref_tvalid.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < FIFO_DEPTH; i++) begin
+  // by moving the tail. The entry gates then take their enables from flops and do not
+  // wait for s_ref_tvalid.
+  for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_entry
+    logic entry_enable;
+    logic entry_clk;
+
+    assign entry_enable = fifo_count != 3'(FIFO_DEPTH) && fifo_tail == 2'(i);
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_enable),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
         fifo_data[i] <= '0;
         fifo_address[i] <= '0;
+        fifo_bank[i] <= 1'b0;
+      end else begin
+        fifo_data[i] <= s_ref_tdata;
+        fifo_address[i] <= beat_position;
+        fifo_bank[i] <= fill_bank;
       end
-      fifo_bank <= '0;
-    end else if (fifo_count != 3'(FIFO_DEPTH)) begin
-      fifo_data[fifo_tail] <= s_ref_tdata;
-      fifo_address[fifo_tail] <= beat_position;
-      fifo_bank[fifo_tail] <= fill_bank;
     end
+
+    assign entry_word[i] = {fifo_bank[i], fifo_address[i], fifo_data[i]};
   end
 
   // BANK STATE

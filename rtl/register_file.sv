@@ -6,6 +6,7 @@ module register_file #(
   input  logic        bus_rst_n,
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        test_enable,
   input  logic [7:0]  s_axil_awaddr,
   input  logic        s_axil_awvalid,
   output logic        s_axil_awready,
@@ -24,7 +25,7 @@ module register_file #(
   output logic        s_axil_rvalid,
   input  logic        s_axil_rready,
   output logic        config_bypass,
-  output logic [15:0] config_lambda,
+  output logic [15:0] config_lambda /* verilator split_var */,
   output logic [3:0]  config_weight_shift,
   input  logic        event_line_sent,
   input  logic [15:0] event_line_shift,
@@ -53,6 +54,12 @@ module register_file #(
   logic [5:0]  write_word;
   logic [5:0]  read_word;
   logic [15:0] lambda_merged;
+  logic        lambda_write;
+  logic        lambda_floored;
+  logic        lambda_low_enable;
+  logic        lambda_high_enable;
+  logic        lambda_low_clk;
+  logic        lambda_high_clk;
   logic [4:0]  status_clear_request;
   logic [4:0]  status_clear_previous;
   logic [4:0]  status_clear;
@@ -69,6 +76,13 @@ module register_file #(
   logic        frame_count_low_full;
   logic [15:0] last_shift;
   logic [31:0] read_value;
+  logic        read_data_clk;
+  logic        line_count_high_enable;
+  logic        frame_count_high_enable;
+  logic        line_count_clk;
+  logic        line_count_high_clk;
+  logic        frame_count_clk;
+  logic        frame_count_high_clk;
 
   // HANDSHAKE
   // Nothing is accepted until the first bus cycle after reset, because the
@@ -108,21 +122,62 @@ module register_file #(
   always_ff @(posedge bus_clk or negedge bus_rst_n) begin
     if (!bus_rst_n) begin
       config_bypass <= 1'b0;
-      config_lambda <= LAMBDA_DEFAULT;
       config_weight_shift <= WEIGHT_SHIFT_DEFAULT;
     end else if (write_accept) begin
       if (write_word == CONTROL_WORD && s_axil_wstrb[0]) begin
         config_bypass <= s_axil_wdata[0];
       end
-      if (write_word == LAMBDA_WORD) begin
-        if (lambda_merged < LAMBDA_FLOOR) begin
-          config_lambda <= LAMBDA_FLOOR;
-        end else begin
-          config_lambda <= lambda_merged;
-        end
-      end
       if (write_word == WEIGHT_SHIFT_WORD && s_axil_wstrb[0]) begin
         config_weight_shift <= s_axil_wdata[3:0];
+      end
+    end
+  end
+
+  // LAMBDA BYTES
+  // Each byte is clocked when its strobe is set or the floor applies. A floored write with
+  // the high strobe clear can only occur with a high byte of zero, which the floor keeps.
+  // The bytes sit behind separate gates, so config_lambda carries a split_var pragma for Verilator.
+  assign lambda_write = write_accept && write_word == LAMBDA_WORD;
+  assign lambda_floored = lambda_merged < LAMBDA_FLOOR;
+  assign lambda_low_enable = lambda_write && (s_axil_wstrb[0] || lambda_floored);
+
+  // The high byte is also clocked while accepting is low, and then reloads its reset value.
+  // Its reset value is not zero, and a simulator that applies the asynchronous reset on a
+  // falling edge alone would otherwise miss the reset that is low from time zero.
+  assign lambda_high_enable = !accepting || (lambda_write && (s_axil_wstrb[1] || lambda_floored));
+
+  clock_gate u_lambda_low_gate (
+    .clk         (bus_clk),
+    .enable      (lambda_low_enable),
+    .test_enable (test_enable),
+    .gated_clk   (lambda_low_clk)
+  );
+
+  clock_gate u_lambda_high_gate (
+    .clk         (bus_clk),
+    .enable      (lambda_high_enable),
+    .test_enable (test_enable),
+    .gated_clk   (lambda_high_clk)
+  );
+
+  always_ff @(posedge lambda_low_clk or negedge bus_rst_n) begin
+    if (!bus_rst_n) begin
+      config_lambda[7:0] <= LAMBDA_DEFAULT[7:0];
+    end else begin
+      config_lambda[7:0] <= lambda_floored ? LAMBDA_FLOOR[7:0] : s_axil_wdata[7:0];
+    end
+  end
+
+  always_ff @(posedge lambda_high_clk or negedge bus_rst_n) begin
+    if (!bus_rst_n) begin
+      config_lambda[15:8] <= LAMBDA_DEFAULT[15:8];
+    end else begin
+      if (!accepting) begin
+        config_lambda[15:8] <= LAMBDA_DEFAULT[15:8];
+      end else if (lambda_floored) begin
+        config_lambda[15:8] <= LAMBDA_FLOOR[15:8];
+      end else begin
+        config_lambda[15:8] <= s_axil_wdata[15:8];
       end
     end
   end
@@ -171,43 +226,88 @@ module register_file #(
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       status <= '0;
-      last_shift <= '0;
     end else begin
       status <= (status & ~status_clear) | error;
-      if (line_sent) begin
-        last_shift <= line_shift;
-      end
+    end
+  end
+
+  // COUNTER CLOCK GATES
+  assign line_count_high_enable = line_sent && line_count_low_full;
+  assign frame_count_high_enable = frame_start && frame_count_low_full;
+
+  clock_gate u_line_count_gate (
+    .clk         (core_clk),
+    .enable      (line_sent),
+    .test_enable (test_enable),
+    .gated_clk   (line_count_clk)
+  );
+
+  clock_gate u_line_count_high_gate (
+    .clk         (core_clk),
+    .enable      (line_count_high_enable),
+    .test_enable (test_enable),
+    .gated_clk   (line_count_high_clk)
+  );
+
+  clock_gate u_frame_count_gate (
+    .clk         (core_clk),
+    .enable      (frame_start),
+    .test_enable (test_enable),
+    .gated_clk   (frame_count_clk)
+  );
+
+  clock_gate u_frame_count_high_gate (
+    .clk         (core_clk),
+    .enable      (frame_count_high_enable),
+    .test_enable (test_enable),
+    .gated_clk   (frame_count_high_clk)
+  );
+
+  // LAST SHIFT
+  always_ff @(posedge line_count_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      last_shift <= '0;
+    end else begin
+      last_shift <= line_shift;
     end
   end
 
   // COUNTERS
   // Each count is two 16-bit halves. A flag that the low half is all ones is kept in a flop, so the
   // high half steps on the same edge as the low half wraps and the 32-bit value is exact every cycle.
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge line_count_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       line_count_low <= '0;
-      line_count_high <= '0;
       line_count_low_full <= 1'b0;
-    end else if (line_sent) begin
+    end else begin
       line_count_low <= line_count_low + 16'd1;
       line_count_low_full <= line_count_low == 16'hFFFE;
-      if (line_count_low_full) begin
-        line_count_high <= line_count_high + 16'd1;
-      end
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge line_count_high_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      line_count_high <= '0;
+    end else begin
+      line_count_high <= line_count_high + 16'd1;
+    end
+  end
+
+  always_ff @(posedge frame_count_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       frame_count_low <= '0;
-      frame_count_high <= '0;
       frame_count_low_full <= 1'b0;
-    end else if (frame_start) begin
+    end else begin
       frame_count_low <= frame_count_low + 16'd1;
       frame_count_low_full <= frame_count_low == 16'hFFFE;
-      if (frame_count_low_full) begin
-        frame_count_high <= frame_count_high + 16'd1;
-      end
+    end
+  end
+
+  always_ff @(posedge frame_count_high_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      frame_count_high <= '0;
+    end else begin
+      frame_count_high <= frame_count_high + 16'd1;
     end
   end
 
@@ -232,12 +332,25 @@ module register_file #(
   always_ff @(posedge bus_clk or negedge bus_rst_n) begin
     if (!bus_rst_n) begin
       s_axil_rvalid <= 1'b0;
-      s_axil_rdata <= '0;
     end else if (read_accept) begin
       s_axil_rvalid <= 1'b1;
-      s_axil_rdata <= read_value;
     end else if (s_axil_rready) begin
       s_axil_rvalid <= 1'b0;
+    end
+  end
+
+  clock_gate u_read_data_gate (
+    .clk         (bus_clk),
+    .enable      (read_accept),
+    .test_enable (test_enable),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk or negedge bus_rst_n) begin
+    if (!bus_rst_n) begin
+      s_axil_rdata <= '0;
+    end else begin
+      s_axil_rdata <= read_value;
     end
   end
 

@@ -46,6 +46,7 @@ module resampler
   logic [3:0]  queue_read;
   logic [3:0]  queue_count;
   logic        queue_push;
+  logic [QUEUE_DEPTH-1:0] queue_enable;
   logic        line_start;
 
   assign shift_ready = queue_count != 4'(QUEUE_DEPTH);
@@ -75,24 +76,41 @@ module resampler
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        queue_shift[i] <= '0;
-        queue_bank[i] <= '0;
-      end
-      queue_first <= '0;
-      queue_last <= '0;
-    end else begin
-      for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        if (queue_push && queue_write == 4'(i)) begin
-          queue_shift[i] <= shift_tag.bypass ? 12'd0 : shift_value[11:0];
-          queue_bank[i] <= shift_tag.bank;
-          queue_first[i] <= shift_tag.first;
-          queue_last[i] <= shift_tag.last;
-        end
+  // Each entry has its own gate, so its registers sit in the generate scope.
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : queue_entry
+    logic        gated_clk;
+    logic [11:0] shift;
+    logic [3:0]  bank;
+    logic        first;
+    logic        last;
+
+    assign queue_enable[i] = queue_push && queue_write == 4'(i);
+
+    clock_gate u_queue_gate (
+      .clk         (clk),
+      .enable      (queue_enable[i]),
+      .test_enable (test_enable),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        shift <= '0;
+        bank <= '0;
+        first <= 1'b0;
+        last <= 1'b0;
+      end else begin
+        shift <= shift_tag.bypass ? 12'd0 : shift_value[11:0];
+        bank <= shift_tag.bank;
+        first <= shift_tag.first;
+        last <= shift_tag.last;
       end
     end
+
+    assign queue_shift[i] = shift;
+    assign queue_bank[i] = bank;
+    assign queue_first[i] = first;
+    assign queue_last[i] = last;
   end
 
   // LINE DESCRIPTORS
@@ -106,6 +124,7 @@ module resampler
   logic [1:0]  line_last;
   logic [1:0]  line_active;
   logic [1:0]  line_hold_end;
+  logic [1:0]  line_enable;
   logic        output_line;
 
   assign line_sent = m_cor_tvalid && m_cor_tready && m_cor_tlast;
@@ -134,20 +153,41 @@ module resampler
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < 2; i++) begin
-        line_shift[i] <= '0;
-        line_bank[i] <= '0;
+  // A line start writes the descriptor that read_line does not own.
+  for (genvar i = 0; i < 2; i++) begin : line_entry
+    logic        gated_clk;
+    logic [11:0] shift;
+    logic [3:0]  bank;
+    logic        first;
+    logic        last;
+
+    assign line_enable[i] = line_start && read_line != 1'(i);
+
+    clock_gate u_line_gate (
+      .clk         (clk),
+      .enable      (line_enable[i]),
+      .test_enable (test_enable),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        shift <= '0;
+        bank <= '0;
+        first <= 1'b0;
+        last <= 1'b0;
+      end else begin
+        shift <= queue_shift[queue_read];
+        bank <= queue_bank[queue_read];
+        first <= queue_first[queue_read];
+        last <= queue_last[queue_read];
       end
-      line_first <= '0;
-      line_last <= '0;
-    end else if (line_start) begin
-      line_shift[!read_line] <= queue_shift[queue_read];
-      line_bank[!read_line] <= queue_bank[queue_read];
-      line_first[!read_line] <= queue_first[queue_read];
-      line_last[!read_line] <= queue_last[queue_read];
     end
+
+    assign line_shift[i] = shift;
+    assign line_bank[i] = bank;
+    assign line_first[i] = first;
+    assign line_last[i] = last;
   end
 
   // COEFFICIENTS
@@ -182,6 +222,13 @@ module resampler
   logic signed [9:0] weight_center;
   logic        upper_base;
   logic        table_done;
+  logic        factor_enable;
+  logic        product_enable;
+  logic        weight_enable;
+  logic        fraction_clk;
+  logic        factor_clk;
+  logic        product_clk;
+  logic        weight_clk;
 
   assign head_fraction = queue_shift[queue_read][7:0];
   assign coefficient_begin = !coefficient_busy && queue_count != 4'd0;
@@ -229,34 +276,87 @@ module resampler
   // Flush clears only the control bits, because it comes late from the BIST controller
   // and would otherwise enter the enable of every data register. Whatever the data
   // registers take in the flush cycle is dropped with the cleared valid bits.
+  assign factor_enable = coefficient_begin || coefficient_step == 3'd2;
+  assign product_enable = !coefficient_begin && coefficient_step == 3'd4;
+  assign weight_enable = !coefficient_begin && coefficient_step == 3'd5;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fraction <= '0;
-      factor <= '0;
       product_low <= '0;
       product_high <= '0;
+    end else begin
+      product_low <= fraction * factor[7:0];
+      product_high <= fraction * factor[14:8];
+    end
+  end
+
+  // fraction
+  clock_gate u_fraction_gate (
+    .clk         (clk),
+    .enable      (coefficient_begin),
+    .test_enable (test_enable),
+    .gated_clk   (fraction_clk)
+  );
+
+  always_ff @(posedge fraction_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fraction <= '0;
+    end else begin
+      fraction <= head_fraction;
+    end
+  end
+
+  // factor
+  clock_gate u_factor_gate (
+    .clk         (clk),
+    .enable      (factor_enable),
+    .test_enable (test_enable),
+    .gated_clk   (factor_clk)
+  );
+
+  always_ff @(posedge factor_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      factor <= '0;
+    end else begin
+      factor <= coefficient_begin ? 15'(9'd256 - {1'b0, head_fraction}) : product[14:0];
+    end
+  end
+
+  // product u f
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (product_enable),
+    .test_enable (test_enable),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk or negedge rst_n) begin
+    if (!rst_n) begin
       product_uf <= '0;
+    end else begin
+      product_uf <= product[21:0];
+    end
+  end
+
+  // weight registers
+  clock_gate u_weight_gate (
+    .clk         (clk),
+    .enable      (weight_enable),
+    .test_enable (test_enable),
+    .gated_clk   (weight_clk)
+  );
+
+  always_ff @(posedge weight_clk or negedge rst_n) begin
+    if (!rst_n) begin
       weight_before <= '0;
       weight_after <= '0;
       weight_center <= '0;
       upper_base <= 1'b0;
     end else begin
-      product_low <= fraction * factor[7:0];
-      product_high <= fraction * factor[14:8];
-
-      if (coefficient_begin) begin
-        fraction <= head_fraction;
-        factor <= 15'(9'd256 - {1'b0, head_fraction});
-      end else if (coefficient_step == 3'd2) begin
-        factor <= product[14:0];
-      end else if (coefficient_step == 3'd4) begin
-        product_uf <= product[21:0];
-      end else if (coefficient_step == 3'd5) begin
-        weight_before <= before_sum[21:15];
-        weight_after <= after_sum[22:15];
-        weight_center <= center_sum[24:15];
-        upper_base <= center_sum[24];
-      end
+      weight_before <= before_sum[21:15];
+      weight_after <= after_sum[22:15];
+      weight_center <= center_sum[24:15];
+      upper_base <= center_sum[24];
     end
   end
 
@@ -271,11 +371,13 @@ module resampler
   logic signed [10:0] active_table [8];
   logic [1:0]  table_upper_base;
   logic [1:0]  table_ready;
+  logic [1:0]  table_enable;
   logic signed [10:0] table_before;
   logic signed [10:0] table_center;
   logic signed [10:0] table_after;
   logic        select_line;
   logic        active_ready;
+  logic        active_ready_next;
   logic        active_upper_base;
 
   assign table_done = coefficient_held && coefficient_started;
@@ -299,24 +401,44 @@ module resampler
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      table_upper_base <= '0;
-      for (int i = 0; i < 2; i++) begin
-        for (int a = 0; a < 8; a++) begin
-          table_entry[i][a] <= '0;
+  // Entry 0 selects no weight and stays zero.
+  for (genvar i = 0; i < 2; i++) begin : table_line
+    logic               gated_clk;
+    logic signed [10:0] entry [1:7];
+    logic               entry_upper_base;
+
+    assign table_enable[i] = table_done && read_line == 1'(i);
+
+    clock_gate u_table_gate (
+      .clk         (clk),
+      .enable      (table_enable[i]),
+      .test_enable (test_enable),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int a = 1; a < 8; a++) begin
+          entry[a] <= '0;
         end
+        entry_upper_base <= 1'b0;
+      end else begin
+        entry[1] <= table_before;
+        entry[2] <= table_center;
+        entry[3] <= table_before + table_center;
+        entry[4] <= table_after;
+        entry[5] <= table_before + table_after;
+        entry[6] <= table_center + table_after;
+        entry[7] <= table_before + table_center + table_after;
+        entry_upper_base <= upper_base;
       end
-    end else if (table_done) begin
-      table_entry[read_line][1] <= table_before;
-      table_entry[read_line][2] <= table_center;
-      table_entry[read_line][3] <= table_before + table_center;
-      table_entry[read_line][4] <= table_after;
-      table_entry[read_line][5] <= table_before + table_after;
-      table_entry[read_line][6] <= table_center + table_after;
-      table_entry[read_line][7] <= table_before + table_center + table_after;
-      table_upper_base[read_line] <= upper_base;
     end
+
+    assign table_entry[i][0] = '0;
+    for (genvar a = 1; a < 8; a++) begin : word
+      assign table_entry[i][a] = entry[a];
+    end
+    assign table_upper_base[i] = entry_upper_base;
   end
 
   // READ SEQUENCER
@@ -326,6 +448,8 @@ module resampler
   // when no line follows at once.
   logic        reading;
   logic [8:0]  read_word;
+  logic        read_word_enable;
+  logic        read_word_clk;
   logic [1:0]  tail_owed;
   logic        tail_line;
   logic [2:0]  pending;
@@ -370,19 +494,14 @@ module resampler
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reading <= 1'b0;
-      read_word <= '0;
       read_line <= 1'b0;
       tail_owed <= '0;
       tail_line <= 1'b0;
     end else if (flush) begin
       reading <= 1'b0;
-      read_word <= '0;
       tail_owed <= '0;
     end else begin
       if (slot_grant) begin
-        if (reading) begin
-          read_word <= read_word + 9'd1;
-        end
         if (reading && read_word == 9'd511) begin
           reading <= 1'b0;
           tail_owed <= 2'd2;
@@ -393,9 +512,26 @@ module resampler
       end
       if (line_start) begin
         reading <= 1'b1;
-        read_word <= '0;
         read_line <= !read_line;
       end
+    end
+  end
+
+  // read word
+  assign read_word_enable = flush || line_start || (slot_grant && reading);
+
+  clock_gate u_read_word_gate (
+    .clk         (clk),
+    .enable      (read_word_enable),
+    .test_enable (test_enable),
+    .gated_clk   (read_word_clk)
+  );
+
+  always_ff @(posedge read_word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_word <= '0;
+    end else begin
+      read_word <= (flush || line_start) ? 9'd0 : read_word + 9'd1;
     end
   end
 
@@ -464,23 +600,23 @@ module resampler
   logic [2:0]  buffer_write;
   logic [2:0]  buffer_read;
   logic [2:0]  buffer_count;
+  logic [2:0]  buffer_count_next;
   logic        buffer_push;
+  logic [BUFFER_DEPTH-1:0] buffer_enable;
   logic        advance;
   logic        window_advance;
 
   assign buffer_push = slot_valid[BANK_LATENCY];
-  assign buffer_pop = buffer_count != 3'd0 && window_advance;
+  assign buffer_count_next = flush ? 3'd0 : buffer_count + 3'(buffer_push) - 3'(buffer_pop);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       buffer_write <= '0;
       buffer_read <= '0;
-      buffer_count <= '0;
       pending <= '0;
     end else if (flush) begin
       buffer_write <= '0;
       buffer_read <= '0;
-      buffer_count <= '0;
       pending <= '0;
     end else begin
       if (buffer_push) begin
@@ -489,33 +625,58 @@ module resampler
       if (buffer_pop) begin
         buffer_read <= (buffer_read == 3'(BUFFER_DEPTH - 1)) ? 3'd0 : buffer_read + 3'd1;
       end
-      buffer_count <= buffer_count + 3'(buffer_push) - 3'(buffer_pop);
       pending <= pending + 3'(slot_grant) - 3'(buffer_pop);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < BUFFER_DEPTH; i++) begin
-        buffer_word[i] <= '0;
-        buffer_slot[i] <= '0;
-      end
+      buffer_count <= '0;
     end else begin
-      for (int i = 0; i < BUFFER_DEPTH; i++) begin
-        if (buffer_push && buffer_write == 3'(i)) begin
-          buffer_word[i] <= read_data;
-          buffer_slot[i] <= slot[BANK_LATENCY];
-        end
+      buffer_count <= buffer_count_next;
+    end
+  end
+
+  for (genvar i = 0; i < BUFFER_DEPTH; i++) begin : buffer_entry
+    logic        gated_clk;
+    logic [31:0] word;
+    slot_t       entry_slot;
+
+    assign buffer_enable[i] = buffer_push && buffer_write == 3'(i);
+
+    clock_gate u_buffer_gate (
+      .clk         (clk),
+      .enable      (buffer_enable[i]),
+      .test_enable (test_enable),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        word <= '0;
+        entry_slot <= '0;
+      end else begin
+        word <= read_data;
+        entry_slot <= slot[BANK_LATENCY];
       end
     end
+
+    assign buffer_word[i] = word;
+    assign buffer_slot[i] = entry_slot;
   end
 
   // WINDOW
 
   // Words before the line start are replaced by copies of pixel 0 as the window
   // moves to beat 0, because no earlier beat needs them any more.
+  localparam int WINDOW_BITS = 32 * WINDOW_WORDS - 24 + 9 + $bits(slot_t);
+  localparam int WINDOW_COPIES = (WINDOW_BITS + 7) / 8;
+
   logic [31:0] window [WINDOW_WORDS];
+  logic [WINDOW_BITS-1:0] window_data;
+  logic [WINDOW_BITS-1:0] window_stage;
   logic        window_valid;
+  logic        window_valid_next;
   slot_t       window_slot;
   logic [8:0]  window_tap;
   logic [8:0]  head_tap;
@@ -543,49 +704,81 @@ module resampler
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      window_valid <= 1'b0;
-    end else if (flush) begin
-      window_valid <= 1'b0;
-    end else if (window_advance) begin
-      window_valid <= buffer_pop && head_slot.emit;
-    end
-  end
+  assign window_valid_next = flush ? 1'b0 : window_advance ? buffer_pop && head_slot.emit : window_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      window_slot <= '0;
-      window_tap <= '0;
-      for (int i = 0; i < WINDOW_WORDS; i++) begin
-        window[i] <= '0;
-      end
-    end else if (buffer_pop) begin
-      window_slot <= head_slot;
-      window_tap <= head_tap;
-      if (head_slot.first) begin
-        window[0] <= {4{window[3][7:0]}};
-        window[1] <= {4{window[3][7:0]}};
-      end else begin
-        window[0] <= window[1];
-        window[1] <= window[2];
-      end
-      window[2] <= window[3];
-      window[3] <= window[4];
-      window[4] <= buffer_word[buffer_read];
+      window_valid <= 1'b0;
+    end else begin
+      window_valid <= window_valid_next;
     end
+  end
+
+  // The selection starts at pixel 3, so word 0 keeps only its top pixel.
+  always_comb begin
+    window_data[7:0] = head_slot.first ? window[3][7:0] : window[1][31:24];
+    window_data[39:8] = head_slot.first ? {4{window[3][7:0]}} : window[2];
+    for (int i = 2; i < WINDOW_WORDS - 1; i++) begin
+      window_data[32*i - 24 +: 32] = window[i+1];
+    end
+    window_data[32*WINDOW_WORDS - 56 +: 32] = buffer_word[buffer_read];
+    window_data[32*WINDOW_WORDS - 24 +: 9] = head_tap;
+    window_data[WINDOW_BITS-1 -: $bits(slot_t)] = head_slot;
+  end
+
+  // The window and the select, sum and multiply stages move on the pipeline advance.
+  // Their gates are split into copies of at most eight flops, so that each copy can
+  // be placed beside its flops, and the copies hold the stage registers.
+  for (genvar c = 0; c < WINDOW_COPIES; c++) begin : window_copy
+    localparam int LOW = 8 * c;
+    localparam int WIDTH = WINDOW_BITS - LOW < 8 ? WINDOW_BITS - LOW : 8;
+
+    logic             gated_clk;
+    logic [WIDTH-1:0] stored;
+
+    clock_gate u_window_gate (
+      .clk         (clk),
+      .enable      (buffer_pop),
+      .test_enable (test_enable),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stored <= '0;
+      end else begin
+        stored <= window_data[LOW +: WIDTH];
+      end
+    end
+
+    assign window_stage[LOW +: WIDTH] = stored;
+  end
+
+  always_comb begin
+    window[0] = {window_stage[7:0], 24'd0};
+    for (int i = 1; i < WINDOW_WORDS; i++) begin
+      window[i] = window_stage[32*i - 24 +: 32];
+    end
+    window_tap = window_stage[32*WINDOW_WORDS - 24 +: 9];
+    window_slot = window_stage[WINDOW_BITS-1 -: $bits(slot_t)];
   end
 
   // SELECTION
 
   // The last two beats of a line see the next line's first words in the window,
   // so pixels past the line end are masked with pixel 2047 here.
+  localparam int SELECT_BITS = 5 * 8 + 6 * 9 + 2;
+  localparam int SELECT_COPIES = SELECT_BITS / 8;
+
   logic [7:0]  pixel [4*WINDOW_WORDS];
   logic [7:0]  select_next [7];
   logic [7:0]  select_pixel [1:5];
   logic [8:0]  difference_next [6];
   logic signed [8:0] difference [6];
+  logic [SELECT_BITS-1:0] select_data;
+  logic [SELECT_BITS-1:0] select_stage;
   logic        select_valid;
+  logic        select_valid_next;
   logic        select_line_next;
   logic        select_first;
   logic        select_last;
@@ -622,40 +815,59 @@ module resampler
     end
   end
 
-  assign select_take = window_advance && window_valid;
+  assign select_valid_next = flush ? 1'b0 : window_advance ? window_valid : select_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       select_valid <= 1'b0;
-    end else if (flush) begin
-      select_valid <= 1'b0;
-    end else if (window_advance) begin
-      select_valid <= window_valid;
+      select_line <= 1'b0;
+    end else begin
+      select_valid <= select_valid_next;
+      select_line <= select_line_next;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      select_line <= 1'b0;
-      select_first <= 1'b0;
-      select_last <= 1'b0;
-      for (int t = 1; t <= 5; t++) begin
-        select_pixel[t] <= '0;
-      end
-      for (int t = 0; t < 6; t++) begin
-        difference[t] <= '0;
-      end
-    end else if (select_take) begin
-      select_line <= window_slot.line;
-      select_first <= window_slot.first;
-      select_last <= window_slot.last;
-      for (int t = 1; t <= 5; t++) begin
-        select_pixel[t] <= select_next[t];
-      end
-      for (int t = 0; t < 6; t++) begin
-        difference[t] <= difference_next[t];
+  always_comb begin
+    for (int t = 1; t <= 5; t++) begin
+      select_data[8*(t-1) +: 8] = select_next[t];
+    end
+    for (int t = 0; t < 6; t++) begin
+      select_data[40 + 9*t +: 9] = difference_next[t];
+    end
+    select_data[95:94] = {window_slot.first, window_slot.last};
+  end
+
+  // select copies
+  for (genvar c = 0; c < SELECT_COPIES; c++) begin : select_copy
+    logic       gated_clk;
+    logic [7:0] stored;
+
+    clock_gate u_select_gate (
+      .clk         (clk),
+      .enable      (select_take),
+      .test_enable (test_enable),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stored <= '0;
+      end else begin
+        stored <= select_data[8*c +: 8];
       end
     end
+
+    assign select_stage[8*c +: 8] = stored;
+  end
+
+  always_comb begin
+    for (int t = 1; t <= 5; t++) begin
+      select_pixel[t] = select_stage[8*(t-1) +: 8];
+    end
+    for (int t = 0; t < 6; t++) begin
+      difference[t] = select_stage[40 + 9*t +: 9];
+    end
+    {select_first, select_last} = select_stage[95:94];
   end
 
   // ACTIVE TABLE
@@ -663,6 +875,7 @@ module resampler
   // of the sum. A table written after its line's first beat reached this stage is copied one cycle later,
   // and active_ready follows the copy.
   assign select_line_next = select_take ? window_slot.line : select_line;
+  assign active_ready_next = table_ready[select_line_next];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -672,7 +885,7 @@ module resampler
         active_table[a] <= '0;
       end
     end else begin
-      active_ready <= table_ready[select_line_next];
+      active_ready <= active_ready_next;
       active_upper_base <= table_upper_base[select_line_next];
       for (int a = 0; a < 8; a++) begin
         active_table[a] <= table_entry[select_line_next][a];
@@ -692,11 +905,21 @@ module resampler
     return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
   endfunction
 
+  localparam int WORD_LOW [4] = '{0, 3, 5, 7};
+  localparam int WORD_BITS [4] = '{16, 11, 14, 13};
+  localparam int WORD_OFFSET [4] = '{0, 16, 27, 41};
+  localparam int ROW_BITS = WORD_OFFSET[3] + WORD_BITS[3];
+  localparam int SUM_BITS = 4 * ROW_BITS + 4 * 8 + 3;
+  localparam int SUM_COPIES = (SUM_BITS + 7) / 8;
+
   logic [10:0] row [4][9];
   logic [19:0] row_term [4][19];
   logic [19:0] row_word [4][4];
   logic [7:0]  row_base [4];
+  logic [SUM_BITS-1:0] sum_data;
+  logic [SUM_BITS-1:0] sum_stage;
   logic        sum_valid;
+  logic        sum_valid_next;
   logic        sum_line;
   logic        sum_first;
   logic        sum_last;
@@ -721,40 +944,55 @@ module resampler
     end
   end
 
-  assign sum_take = window_advance && select_valid;
+  assign sum_valid_next = flush ? 1'b0 : advance ? select_valid && active_ready : sum_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_valid <= 1'b0;
-    end else if (flush) begin
-      sum_valid <= 1'b0;
-    end else if (advance) begin
-      sum_valid <= select_valid && active_ready;
+    end else begin
+      sum_valid <= sum_valid_next;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sum_line <= 1'b0;
-      sum_first <= 1'b0;
-      sum_last <= 1'b0;
-      for (int k = 0; k < 4; k++) begin
-        row_base[k] <= '0;
-        for (int w = 0; w < 4; w++) begin
-          row_word[k][w] <= '0;
-        end
-      end
-    end else if (sum_take) begin
-      sum_line <= select_line;
-      sum_first <= select_first;
-      sum_last <= select_last;
-      for (int k = 0; k < 4; k++) begin
-        row_base[k] <= active_upper_base ? select_pixel[k+2] : select_pixel[k+1];
-        for (int w = 0; w < 4; w++) begin
-          row_word[k][w] <= row_term[k][15+w];
-        end
+  // The terms of row word w can set only its WORD_BITS[w] bits from bit WORD_LOW[w],
+  // and only those bits are stored.
+  for (genvar k = 0; k < 4; k++) begin : row_store
+    for (genvar w = 0; w < 4; w++) begin : word
+      assign sum_data[ROW_BITS*k + WORD_OFFSET[w] +: WORD_BITS[w]] = row_term[k][15+w][WORD_LOW[w] +: WORD_BITS[w]];
+      assign row_word[k][w] = 20'(sum_stage[ROW_BITS*k + WORD_OFFSET[w] +: WORD_BITS[w]]) << WORD_LOW[w];
+    end
+
+    assign sum_data[ROW_BITS*4 + 8*k +: 8] = active_upper_base ? select_pixel[k+2] : select_pixel[k+1];
+    assign row_base[k] = sum_stage[ROW_BITS*4 + 8*k +: 8];
+  end
+
+  assign sum_data[SUM_BITS-1 -: 3] = {select_line, select_first, select_last};
+  assign {sum_line, sum_first, sum_last} = sum_stage[SUM_BITS-1 -: 3];
+
+  // sum copies
+  for (genvar c = 0; c < SUM_COPIES; c++) begin : sum_copy
+    localparam int LOW = 8 * c;
+    localparam int WIDTH = SUM_BITS - LOW < 8 ? SUM_BITS - LOW : 8;
+
+    logic             gated_clk;
+    logic [WIDTH-1:0] stored;
+
+    clock_gate u_sum_gate (
+      .clk         (clk),
+      .enable      (sum_take),
+      .test_enable (test_enable),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stored <= '0;
+      end else begin
+        stored <= sum_data[LOW +: WIDTH];
       end
     end
+
+    assign sum_stage[LOW +: WIDTH] = stored;
   end
 
   // FINAL SUM
@@ -773,6 +1011,12 @@ module resampler
   logic        multiply_first;
   logic        multiply_last;
 
+  localparam int MULTIPLY_BITS = 4 * 10 + 4 * 10 + 4 + 3;
+  localparam int MULTIPLY_COPIES = (MULTIPLY_BITS + 7) / 8;
+
+  logic [MULTIPLY_BITS-1:0] multiply_data;
+  logic [MULTIPLY_BITS-1:0] multiply_stage;
+
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       for (int w = 0; w < 4; w++) begin
@@ -787,8 +1031,6 @@ module resampler
     end
   end
 
-  assign multiply_take = advance && sum_valid;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       multiply_valid <= 1'b0;
@@ -799,26 +1041,48 @@ module resampler
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      multiply_line <= 1'b0;
-      multiply_first <= 1'b0;
-      multiply_last <= 1'b0;
-      for (int k = 0; k < 4; k++) begin
-        result_sum[k] <= '0;
-        result_carry[k] <= '0;
-        result_low_carry[k] <= 1'b0;
-      end
-    end else if (multiply_take) begin
-      multiply_line <= sum_line;
-      multiply_first <= sum_first;
-      multiply_last <= sum_last;
-      for (int k = 0; k < 4; k++) begin
-        result_sum[k] <= final_term[k][12][19:10];
-        result_carry[k] <= final_term[k][13][19:10];
-        result_low_carry[k] <= low_sum[k][10];
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      multiply_data[10*k +: 10] = final_term[k][12][19:10];
+      multiply_data[40 + 10*k +: 10] = final_term[k][13][19:10];
+      multiply_data[80 + k] = low_sum[k][10];
+    end
+    multiply_data[86:84] = {sum_line, sum_first, sum_last};
+  end
+
+  // multiply copies
+  for (genvar c = 0; c < MULTIPLY_COPIES; c++) begin : multiply_copy
+    localparam int LOW = 8 * c;
+    localparam int WIDTH = MULTIPLY_BITS - LOW < 8 ? MULTIPLY_BITS - LOW : 8;
+
+    logic             gated_clk;
+    logic [WIDTH-1:0] stored;
+
+    clock_gate u_multiply_gate (
+      .clk         (clk),
+      .enable      (multiply_take),
+      .test_enable (test_enable),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stored <= '0;
+      end else begin
+        stored <= multiply_data[LOW +: WIDTH];
       end
     end
+
+    assign multiply_stage[LOW +: WIDTH] = stored;
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      result_sum[k] = multiply_stage[10*k +: 10];
+      result_carry[k] = multiply_stage[40 + 10*k +: 10];
+      result_low_carry[k] = multiply_stage[80 + k];
+    end
+    {multiply_line, multiply_first, multiply_last} = multiply_stage[86:84];
   end
 
   always_comb begin
@@ -834,7 +1098,12 @@ module resampler
   // register. The frame marks are taken as a beat enters the output register, as
   // without the skid register.
   logic        output_load;
+  logic        output_enable;
+  logic        output_clk;
   logic        skid_valid;
+  logic        skid_valid_next;
+  logic        advance_next;
+  logic        window_advance_next;
   logic [31:0] skid_data;
   logic        skid_line;
   logic        skid_first;
@@ -873,18 +1142,18 @@ module resampler
     end
   end
 
+  assign skid_valid_next = !flush && !output_load && (skid_valid || multiply_valid);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       skid_valid <= 1'b0;
-    end else if (flush) begin
-      skid_valid <= 1'b0;
-    end else if (skid_valid) begin
-      skid_valid <= !output_load;
     end else begin
-      skid_valid <= multiply_valid && !output_load;
+      skid_valid <= skid_valid_next;
     end
   end
 
+  // The skid register stays on the free clock, because its hold select is the
+  // next_data select that the output register needs anyway.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       skid_data <= '0;
@@ -920,19 +1189,49 @@ module resampler
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign output_enable = output_load && next_valid;
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_enable),
+    .test_enable (test_enable),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       m_cor_tdata <= '0;
       m_cor_tlast <= 1'b0;
       output_start <= 1'b0;
       output_end <= 1'b0;
       output_line <= 1'b0;
-    end else if (output_load && next_valid) begin
+    end else begin
       m_cor_tdata <= next_data;
       m_cor_tlast <= next_last;
       output_start <= next_first && line_first[next_line];
       output_end <= next_last && end_of_frame;
       output_line <= next_line;
+    end
+  end
+
+  // STAGE ENABLES
+
+  // The enables of the window, select, sum and multiply stages are registered from
+  // the next state, so that each of their gate copies takes its enable from a flop.
+  assign advance_next = !skid_valid_next;
+  assign window_advance_next = advance_next && (!select_valid_next || active_ready_next);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_pop <= 1'b0;
+      select_take <= 1'b0;
+      sum_take <= 1'b0;
+      multiply_take <= 1'b0;
+    end else begin
+      buffer_pop <= buffer_count_next != 3'd0 && window_advance_next;
+      select_take <= window_advance_next && window_valid_next;
+      sum_take <= window_advance_next && select_valid_next;
+      multiply_take <= advance_next && sum_valid_next;
     end
   end
 

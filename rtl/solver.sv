@@ -107,6 +107,10 @@ module solver
   logic [15:0] lambda;
   logic        frame_bypass;
   logic [3:0]  frame_weight_shift;
+  logic        frame_enable;
+  logic        output_enable;
+  logic        frame_clk;
+  logic        output_clk;
 
   // WINDOW STORE
   logic                  accept;
@@ -177,6 +181,18 @@ module solver
   logic signed [21:0] right_previous;
   logic               building;
   logic               build_transfer;
+  logic               total_enable;
+  logic               diagonal_next_enable;
+  logic               build_sum_enable;
+  logic               right_next_enable;
+  logic               right_enable;
+  logic               product_clk;
+  logic               total_clk;
+  logic               diagonal_next_clk;
+  logic               build_sum_clk;
+  logic               right_next_clk;
+  logic               transfer_clk;
+  logic               right_clk;
 
   assign building = state == BUILD || state == FACTOR;
   assign build_index = state == BUILD ? 5'd0 : slot + 5'd1;
@@ -216,59 +232,137 @@ module solver
   assign rotate = (state == ALIGN && align_left != 5'd0 && slot_end)
                || (building && cycle == 5'd5 && build_valid[0]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // build register gates
+  assign total_enable = building && cycle == 5'd0;
+  assign diagonal_next_enable = building && cycle == 5'd1;
+  assign build_sum_enable = building && cycle >= 5'd2 && cycle <= 5'd5;
+  assign right_next_enable = building && cycle == 5'd6;
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (building),
+    .test_enable (test_enable),
+    .gated_clk   (product_clk)
+  );
+
+  clock_gate u_total_gate (
+    .clk         (clk),
+    .enable      (total_enable),
+    .test_enable (test_enable),
+    .gated_clk   (total_clk)
+  );
+
+  clock_gate u_diagonal_next_gate (
+    .clk         (clk),
+    .enable      (diagonal_next_enable),
+    .test_enable (test_enable),
+    .gated_clk   (diagonal_next_clk)
+  );
+
+  clock_gate u_build_sum_gate (
+    .clk         (clk),
+    .enable      (build_sum_enable),
+    .test_enable (test_enable),
+    .gated_clk   (build_sum_clk)
+  );
+
+  clock_gate u_right_next_gate (
+    .clk         (clk),
+    .enable      (right_next_enable),
+    .test_enable (test_enable),
+    .gated_clk   (right_next_clk)
+  );
+
+  // Each weight and offset is registered before its multiply, so the products follow a cycle later.
+  always_ff @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
       picked_weight <= '0;
       picked_offset <= '0;
-      weight_total <= '0;
       build_product <= '0;
-      build_sum <= '0;
-      diagonal_next <= '0;
-      band1_next <= '0;
-      band2_next <= '0;
-      right_next <= '0;
-    end else if (building) begin
-      // Each weight and offset is registered before its multiply, so the products follow a cycle later.
+    end else begin
       picked_weight <= product_weight;
       picked_offset <= product_offset;
       build_product <= $signed({1'b0, picked_weight}) * picked_offset;
+    end
+  end
 
-      if (cycle == 5'd0) begin
-        weight_total <= weight_sum;
-        band1_next <= build_weight[1];
-        band2_next <= build_weight[2];
-      end
-      if (cycle == 5'd1) begin
-        diagonal_next <= 19'(lambda) + {weight_total, 8'd0};
-      end
+  always_ff @(posedge total_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      weight_total <= '0;
+      band1_next <= '0;
+      band2_next <= '0;
+    end else begin
+      weight_total <= weight_sum;
+      band1_next <= build_weight[1];
+      band2_next <= build_weight[2];
+    end
+  end
 
-      // right side from the five products
+  always_ff @(posedge diagonal_next_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      diagonal_next <= '0;
+    end else begin
+      diagonal_next <= 19'(lambda) + {weight_total, 8'd0};
+    end
+  end
+
+  // right side from the five products
+  always_ff @(posedge build_sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      build_sum <= '0;
+    end else begin
       case (cycle)
         5'd2: build_sum <= -22'(build_product);
-        5'd3: build_sum <= build_sum - 22'(build_product);
-        5'd4: build_sum <= build_sum - 22'(build_product);
         5'd5: build_sum <= build_sum + 22'(build_product);
-        5'd6: right_next <= build_sum + 22'(build_product);
-        default: ;
+        default: build_sum <= build_sum - 22'(build_product);
       endcase
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge right_next_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      right_next <= '0;
+    end else begin
+      right_next <= build_sum + 22'(build_product);
+    end
+  end
+
+  // transfer gates
+  assign right_enable = state == ALIGN || build_transfer;
+
+  clock_gate u_transfer_gate (
+    .clk         (clk),
+    .enable      (build_transfer),
+    .test_enable (test_enable),
+    .gated_clk   (transfer_clk)
+  );
+
+  clock_gate u_right_gate (
+    .clk         (clk),
+    .enable      (right_enable),
+    .test_enable (test_enable),
+    .gated_clk   (right_clk)
+  );
+
+  always_ff @(posedge transfer_clk or negedge rst_n) begin
     if (!rst_n) begin
       diagonal <= '0;
       band1_weight <= '0;
       band2_weight <= '0;
-      right <= '0;
       right_previous <= '0;
-    end else if (state == ALIGN) begin
-      right <= '0;
-    end else if (build_transfer) begin
+    end else begin
       diagonal <= diagonal_next;
       band1_weight <= band1_next;
       band2_weight <= band2_next;
-      right <= right_next;
       right_previous <= right;
+    end
+  end
+
+  always_ff @(posedge right_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      right <= '0;
+    end else begin
+      right <= state == ALIGN ? '0 : right_next;
     end
   end
 
@@ -413,12 +507,13 @@ module solver
   end
 
   pivot_reciprocal u_reciprocal (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .start    (state == FACTOR && cycle == 5'd0 && slot <= count),
-    .pivot    (pivot_held),
-    .quotient (quotient),
-    .size     (size)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .start       (state == FACTOR && cycle == 5'd0 && slot <= count),
+    .pivot       (pivot_held),
+    .quotient    (quotient),
+    .size        (size)
   );
 
   // The shift amounts are registered copies of size, which changes at the end of cycle 8 and is read
@@ -434,7 +529,9 @@ module solver
   end
 
   // FACTORIZATION AND FORWARD SUBSTITUTION
-  logic signed [30:0] scaled_upper;
+  // The two halves of scaled_upper are on separate gated clocks. Verilator reports such a register as
+  // driven from several blocks unless it is marked for splitting.
+  logic signed [30:0] scaled_upper /* verilator split_var */;
   logic [23:0]        scaled_lower;
   logic               scaled_carry;
   logic [17:0]        scaled_low_sum;
@@ -443,6 +540,24 @@ module solver
   logic signed [39:0] forward_sum;
   logic signed [39:0] forward_term;
   logic               forward_raised;
+  logic               pivot_raw_enable;
+  logic               pivot_partial_enable;
+  logic               eliminated_enable;
+  logic               forward_enable;
+  logic               forward_sum_enable;
+  logic               scaled_upper_low_enable;
+  logic               scaled_upper_high_enable;
+  logic               scaled_lower_enable;
+  logic               scaled_shifted_enable;
+  logic               pivot_raw_clk;
+  logic               pivot_partial_clk;
+  logic               eliminated_clk;
+  logic               forward_clk;
+  logic               forward_sum_clk;
+  logic               scaled_upper_low_clk;
+  logic               scaled_upper_high_clk;
+  logic               scaled_lower_clk;
+  logic               scaled_shifted_clk;
 
   assign lower_new = saturate18(product >>> lower_shift);
   assign scaled_full = {scaled_upper, scaled_lower};
@@ -495,95 +610,343 @@ module solver
     .history     (scaled)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // factorization gates
+  assign pivot_raw_enable = state == BUILD || (state == FACTOR && cycle == 5'd15);
+  assign pivot_partial_enable = state == FACTOR && cycle == 5'd9;
+  assign eliminated_enable = state == ALIGN || (state == FACTOR && cycle == 5'd8);
+  assign forward_enable = state == ALIGN || (state == FACTOR && cycle == 5'd15);
+  assign forward_sum_enable = state == FACTOR && (cycle == 5'd9 || cycle == 5'd10 || cycle == 5'd11
+                                                  || cycle == 5'd12 || cycle == 5'd14);
+  assign scaled_upper_low_enable = state == FACTOR && (cycle == 5'd5 || cycle == 5'd6);
+  assign scaled_upper_high_enable = state == FACTOR && (cycle == 5'd5 || cycle == 5'd7);
+  assign scaled_lower_enable = state == FACTOR && cycle == 5'd6;
+  assign scaled_shifted_enable = state == FACTOR && cycle == 5'd8;
+
+  clock_gate u_pivot_raw_gate (
+    .clk         (clk),
+    .enable      (pivot_raw_enable),
+    .test_enable (test_enable),
+    .gated_clk   (pivot_raw_clk)
+  );
+
+  clock_gate u_pivot_partial_gate (
+    .clk         (clk),
+    .enable      (pivot_partial_enable),
+    .test_enable (test_enable),
+    .gated_clk   (pivot_partial_clk)
+  );
+
+  clock_gate u_eliminated_gate (
+    .clk         (clk),
+    .enable      (eliminated_enable),
+    .test_enable (test_enable),
+    .gated_clk   (eliminated_clk)
+  );
+
+  clock_gate u_forward_gate (
+    .clk         (clk),
+    .enable      (forward_enable),
+    .test_enable (test_enable),
+    .gated_clk   (forward_clk)
+  );
+
+  clock_gate u_forward_sum_gate (
+    .clk         (clk),
+    .enable      (forward_sum_enable),
+    .test_enable (test_enable),
+    .gated_clk   (forward_sum_clk)
+  );
+
+  clock_gate u_scaled_upper_low_gate (
+    .clk         (clk),
+    .enable      (scaled_upper_low_enable),
+    .test_enable (test_enable),
+    .gated_clk   (scaled_upper_low_clk)
+  );
+
+  clock_gate u_scaled_upper_high_gate (
+    .clk         (clk),
+    .enable      (scaled_upper_high_enable),
+    .test_enable (test_enable),
+    .gated_clk   (scaled_upper_high_clk)
+  );
+
+  clock_gate u_scaled_lower_gate (
+    .clk         (clk),
+    .enable      (scaled_lower_enable),
+    .test_enable (test_enable),
+    .gated_clk   (scaled_lower_clk)
+  );
+
+  clock_gate u_scaled_shifted_gate (
+    .clk         (clk),
+    .enable      (scaled_shifted_enable),
+    .test_enable (test_enable),
+    .gated_clk   (scaled_shifted_clk)
+  );
+
+  // pivot
+  always_ff @(posedge pivot_raw_clk or negedge rst_n) begin
     if (!rst_n) begin
       pivot_raw <= '0;
-      pivot_partial <= '0;
-      eliminated <= '0;
-      forward <= '0;
-      forward_previous <= '0;
-      forward_sum <= '0;
-      scaled_upper <= '0;
-      scaled_lower <= '0;
-      scaled_carry <= 1'b0;
-      scaled_shifted <= '0;
-    end else if (state == ALIGN) begin
-      eliminated <= '0;
-      forward <= '0;
-      forward_previous <= '0;
     end else if (state == BUILD) begin
       pivot_raw <= 28'(lambda);
-    end else if (state == FACTOR) begin
-      case (cycle)
-        5'd5: begin
-          scaled_upper <= 31'(product_late);
-        end
-        // y in two adds, the lower 17 bits first
-        5'd6: begin
-          scaled_upper[16:0] <= scaled_low_sum[16:0];
-          scaled_carry <= scaled_low_sum[17];
-          scaled_lower <= product_late[23:0];
-        end
-        5'd7: begin
-          scaled_upper[30:17] <= scaled_upper[30:17] + 14'(scaled_carry);
-        end
-        5'd8: begin
-          scaled_shifted <= 40'(scaled_full >>> scaled_shift);
-          eliminated <= band1 - 25'(late_scaled);
-        end
-        5'd9: begin
-          pivot_partial <= 28'(split_add(40'(diagonal), ~40'(late_scaled), 1'b1));
-          forward_sum <= 40'(right_previous) <<< 8;
-        end
-        5'd10, 5'd11, 5'd12, 5'd14: begin
-          forward_sum <= split_add(forward_sum, ~forward_term, 1'b1);
-        end
-        5'd15: begin
-          forward <= saturate36(forward_sum);
-          forward_previous <= forward;
-          pivot_raw <= 28'(split_add(40'(pivot_partial), ~40'(product_scaled), 1'b1));
-        end
-        default: ;
-      endcase
+    end else begin
+      pivot_raw <= 28'(split_add(40'(pivot_partial), ~40'(product_scaled), 1'b1));
+    end
+  end
+
+  always_ff @(posedge pivot_partial_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pivot_partial <= '0;
+    end else begin
+      pivot_partial <= 28'(split_add(40'(diagonal), ~40'(late_scaled), 1'b1));
+    end
+  end
+
+  always_ff @(posedge eliminated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      eliminated <= '0;
+    end else if (state == ALIGN) begin
+      eliminated <= '0;
+    end else begin
+      eliminated <= band1 - 25'(late_scaled);
+    end
+  end
+
+  // y in two adds, the lower 17 bits first
+  always_ff @(posedge scaled_upper_low_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scaled_upper[16:0] <= '0;
+    end else if (cycle == 5'd5) begin
+      scaled_upper[16:0] <= product_late[16:0];
+    end else begin
+      scaled_upper[16:0] <= scaled_low_sum[16:0];
+    end
+  end
+
+  always_ff @(posedge scaled_upper_high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scaled_upper[30:17] <= '0;
+    end else if (cycle == 5'd5) begin
+      scaled_upper[30:17] <= product_late[30:17];
+    end else begin
+      scaled_upper[30:17] <= scaled_upper[30:17] + 14'(scaled_carry);
+    end
+  end
+
+  always_ff @(posedge scaled_lower_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scaled_carry <= 1'b0;
+      scaled_lower <= '0;
+    end else begin
+      scaled_carry <= scaled_low_sum[17];
+      scaled_lower <= product_late[23:0];
+    end
+  end
+
+  always_ff @(posedge scaled_shifted_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scaled_shifted <= '0;
+    end else begin
+      scaled_shifted <= 40'(scaled_full >>> scaled_shift);
+    end
+  end
+
+  // forward substitution
+  always_ff @(posedge forward_sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      forward_sum <= '0;
+    end else if (cycle == 5'd9) begin
+      forward_sum <= 40'(right_previous) <<< 8;
+    end else begin
+      forward_sum <= split_add(forward_sum, ~forward_term, 1'b1);
+    end
+  end
+
+  always_ff @(posedge forward_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      forward <= '0;
+      forward_previous <= '0;
+    end else if (state == ALIGN) begin
+      forward <= '0;
+      forward_previous <= '0;
+    end else begin
+      forward <= saturate36(forward_sum);
+      forward_previous <= forward;
     end
   end
 
   // BACK SUBSTITUTION
-  logic signed [11:0] shift_store [8];
+  logic signed [11:0] shift_store [8] /* verilator split_var */;  // one gated clock for each entry
   logic signed [23:0] scaled_pick;
   logic signed [26:0] back_sum;
   logic signed [26:0] back_difference;
+  logic               shift_newest_enable;
+  logic               scaled_pick_enable;
+  logic               back_sum_enable;
+  logic               back_difference_enable;
+  logic               store_enable;
+  logic [2:0]         store_index;
+  logic signed [11:0] emit_shift;
+  logic               shift_newest_clk;
+  logic               scaled_pick_clk;
+  logic               back_sum_clk;
+  logic               back_difference_clk;
 
   assign back_last = count >= 5'd8 ? 3'd7 : 3'(count - 5'd1);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // back substitution gates
+  assign shift_newest_enable = state == BACK && (cycle == 5'd0 || cycle == 5'd5);
+  assign scaled_pick_enable = state == BACK && cycle == 5'd1;
+  assign back_sum_enable = state == BACK && cycle == 5'd3;
+  assign back_difference_enable = state == BACK && cycle == 5'd4;
+  assign store_enable = state == BACK && (cycle == 5'd1 || cycle == 5'd6);
+  assign store_index = back_step - 3'd1;
+
+  clock_gate u_shift_newest_gate (
+    .clk         (clk),
+    .enable      (shift_newest_enable),
+    .test_enable (test_enable),
+    .gated_clk   (shift_newest_clk)
+  );
+
+  clock_gate u_scaled_pick_gate (
+    .clk         (clk),
+    .enable      (scaled_pick_enable),
+    .test_enable (test_enable),
+    .gated_clk   (scaled_pick_clk)
+  );
+
+  clock_gate u_back_sum_gate (
+    .clk         (clk),
+    .enable      (back_sum_enable),
+    .test_enable (test_enable),
+    .gated_clk   (back_sum_clk)
+  );
+
+  clock_gate u_back_difference_gate (
+    .clk         (clk),
+    .enable      (back_difference_enable),
+    .test_enable (test_enable),
+    .gated_clk   (back_difference_clk)
+  );
+
+  // The l2 product of a step is issued in cycle 5 of the step before, or is zero for the first step,
+  // so it is ready in cycle 3 and the l1 product gets cycle 4 to itself.
+  always_ff @(posedge shift_newest_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift_newest <= '0;
+    end else if (cycle == 5'd0) begin
+      shift_newest <= scaled[0];
+    end else begin
+      shift_newest <= saturate24(55'(back_difference));
+    end
+  end
+
+  always_ff @(posedge scaled_pick_clk or negedge rst_n) begin
     if (!rst_n) begin
       scaled_pick <= '0;
-      back_sum <= '0;
-      back_difference <= '0;
-      shift_newest <= '0;
-      for (int i = 0; i < 8; i++) begin
-        shift_store[i] <= '0;
-      end
-    end else if (state == BACK) begin
-      // The l2 product of a step is issued in cycle 5 of the step before, or is zero for the first
-      // step, so it is ready in cycle 3 and the l1 product gets cycle 4 to itself.
-      if (cycle == 5'd0) begin
-        shift_newest <= scaled[0];
-        end else if (cycle == 5'd1) begin
-        scaled_pick <= scaled[back_step];
-      end else if (cycle == 5'd3) begin
-        back_sum <= 27'(split_add(40'(scaled_pick), ~40'(product_scaled), 1'b1));
-      end else if (cycle == 5'd4) begin
-        back_difference <= 27'(split_add(40'(back_sum), ~40'(product_scaled), 1'b1));
-      end else if (cycle == 5'd5) begin
-        shift_newest <= saturate24(55'(back_difference));
-      end
+    end else begin
+      scaled_pick <= scaled[back_step];
+    end
+  end
 
-      // Each shift is stored a cycle after it is made, which keeps the limit off the product path.
-      if (cycle == 5'd1 || cycle == 5'd6) begin
-        shift_store[back_step - 3'd1] <= limit_shift(shift_newest);
+  always_ff @(posedge back_sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      back_sum <= '0;
+    end else begin
+      back_sum <= 27'(split_add(40'(scaled_pick), ~40'(product_scaled), 1'b1));
+    end
+  end
+
+  always_ff @(posedge back_difference_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      back_difference <= '0;
+    end else begin
+      back_difference <= 27'(split_add(40'(back_sum), ~40'(product_scaled), 1'b1));
+    end
+  end
+
+  // Each shift is stored a cycle after it is made, which keeps the limit off the product path.
+  for (genvar i = 0; i < 8; i++) begin : g_store
+    logic store_clk;
+
+    clock_gate u_shift_store_gate (
+      .clk         (clk),
+      .enable      (store_enable && store_index == 3'(i)),
+      .test_enable (test_enable),
+      .gated_clk   (store_clk)
+    );
+
+    always_ff @(posedge store_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        shift_store[i] <= '0;
+      end else begin
+        shift_store[i] <= limit_shift(shift_newest);
       end
+    end
+  end
+
+  // FRAME CONFIGURATION AND OUTPUT
+  // The stored shift is selected with constant indices, because a variable index would keep the
+  // simulator from splitting the store onto its separate gated clocks.
+  always_comb begin
+    case (emit_index)
+      3'd0: emit_shift = shift_store[0];
+      3'd1: emit_shift = shift_store[1];
+      3'd2: emit_shift = shift_store[2];
+      3'd3: emit_shift = shift_store[3];
+      3'd4: emit_shift = shift_store[4];
+      3'd5: emit_shift = shift_store[5];
+      3'd6: emit_shift = shift_store[6];
+      default: emit_shift = shift_store[7];
+    endcase
+  end
+
+  assign frame_enable = accept && !frame_open && !flush;
+  assign output_enable = state == EMIT && (!shift_valid || shift_ready) && !flush;
+
+  clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (frame_enable),
+    .test_enable (test_enable),
+    .gated_clk   (frame_clk)
+  );
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_enable),
+    .test_enable (test_enable),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_lambda <= '0;
+      lambda <= 16'(LAMBDA_MIN);
+      frame_bypass <= 1'b0;
+      frame_weight_shift <= '0;
+    end else begin
+      frame_lambda <= measure_tag.lambda;
+      lambda <= measure_tag.lambda < 16'(LAMBDA_MIN) ? 16'(LAMBDA_MIN) : measure_tag.lambda;
+      frame_bypass <= measure_tag.bypass;
+      frame_weight_shift <= measure_tag.weight_shift;
+    end
+  end
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift_value <= '0;
+      shift_tag <= '0;
+    end else begin
+      shift_value <= 16'(emit_shift);
+      shift_tag.bank <= newest[emit_index][63:60];
+      shift_tag.first <= newest[emit_index][64];
+      shift_tag.last <= emit_close && emit_index == emit_stop;
+      shift_tag.bypass <= frame_bypass;
+      shift_tag.weight_shift <= frame_weight_shift;
+      shift_tag.lambda <= frame_lambda;
     end
   end
 
@@ -602,14 +965,8 @@ module solver
       emit_index <= '0;
       emit_stop <= '0;
       emit_close <= 1'b0;
-      frame_lambda <= '0;
-      lambda <= 16'(LAMBDA_MIN);
-      frame_bypass <= 1'b0;
-      frame_weight_shift <= '0;
       pivot_clamped <= 1'b0;
       shift_valid <= 1'b0;
-      shift_value <= '0;
-      shift_tag <= '0;
     end else if (flush) begin
       state <= IDLE;
       cycle <= '0;
@@ -635,12 +992,6 @@ module solver
             emit_close <= 1'b1;
             state <= EMIT;
           end else if (accept) begin
-            if (!frame_open) begin
-              frame_lambda <= measure_tag.lambda;
-              lambda <= measure_tag.lambda < 16'(LAMBDA_MIN) ? 16'(LAMBDA_MIN) : measure_tag.lambda;
-              frame_bypass <= measure_tag.bypass;
-              frame_weight_shift <= measure_tag.weight_shift;
-            end
             frame_open <= 1'b1;
             end_of_frame <= measure_tag.last;
             count <= next_count;
@@ -721,13 +1072,6 @@ module solver
         EMIT: begin
           if (!shift_valid || shift_ready) begin
             shift_valid <= 1'b1;
-            shift_value <= 16'(shift_store[emit_index]);
-            shift_tag.bank <= newest[emit_index][63:60];
-            shift_tag.first <= newest[emit_index][64];
-            shift_tag.last <= emit_close && emit_index == emit_stop;
-            shift_tag.bypass <= frame_bypass;
-            shift_tag.weight_shift <= frame_weight_shift;
-            shift_tag.lambda <= frame_lambda;
             if (emit_index == emit_stop) begin
               if (emit_close) begin
                 frame_open <= 1'b0;

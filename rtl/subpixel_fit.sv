@@ -61,11 +61,13 @@ module subpixel_fit
   logic                scan_enable;
   logic                minimum_enable;
   logic                divide_enable;
+  logic                remainder_enable;
   logic                curvature_enable;
   logic                tag_clk;
   logic                scan_clk;
   logic                minimum_clk;
   logic                divide_clk;
+  logic                remainder_clk;
   logic                curvature_clk;
 
   // CURVE SELECT
@@ -216,6 +218,7 @@ module subpixel_fit
   assign scan_enable = phase == SCAN;
   assign minimum_enable = phase == SCAN && (lag == 4'd1 || (lag != 4'd0 && above_minimum[SAD_BITS]));
   assign divide_enable = minimum_enable || phase == LEFT || phase == SUM || phase == DIVIDE;
+  assign remainder_enable = minimum_enable || phase == LEFT || (phase == SUM && right_zero) || phase == DIVIDE;
   assign curvature_enable = (phase == SCAN && right_due) || phase == RIGHT || phase == SUM;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -252,6 +255,13 @@ module subpixel_fit
     .enable      (divide_enable),
     .test_enable (test_enable),
     .gated_clk   (divide_clk)
+  );
+
+  clock_gate u_remainder_gate (
+    .clk         (clk),
+    .enable      (remainder_enable),
+    .test_enable (test_enable),
+    .gated_clk   (remainder_clk)
   );
 
   clock_gate u_curvature_gate (
@@ -291,30 +301,33 @@ module subpixel_fit
     end
   end
 
-  // The remainder holds the left neighbour of the minimum during the scan. The quotient also shifts in the
-  // scan, in LEFT and in SUM, and the first step in SUM and the eight divide steps push those bits out.
-  always_ff @(posedge divide_clk or negedge rst_n) begin
+  // The remainder holds the left neighbour of the minimum during the scan. In SUM it is cleared when dp is 0
+  // and kept otherwise, so it has a gate of its own.
+  always_ff @(posedge remainder_clk or negedge rst_n) begin
     if (!rst_n) begin
       remainder <= '0;
-      quotient <= '0;
+    end else if (phase == SCAN) begin
+      remainder <= {2'b0, previous};
+    end else if (phase == LEFT) begin
+      remainder <= {2'b0, left_difference};
+    end else if (phase == SUM) begin
+      remainder <= '0;
+    end else if (!trial[21]) begin
+      remainder <= trial[20:0];
     end else begin
-      if (phase == SCAN) begin
-        remainder <= {2'b0, previous};
-      end else if (phase == LEFT) begin
-        remainder <= {2'b0, left_difference};
-      end else if (phase == SUM) begin
-        remainder <= right_zero ? '0 : remainder;
-      end else if (!trial[21]) begin
-        remainder <= trial[20:0];
-      end else begin
-        remainder <= candidate;
-      end
+      remainder <= candidate;
+    end
+  end
 
-      if (phase == SUM) begin
-        quotient <= {quotient[7:0], right_zero};
-      end else begin
-        quotient <= {quotient[7:0], !trial[21]};
-      end
+  // The quotient also shifts in the scan, in LEFT and in SUM, and the first step in SUM and the eight divide
+  // steps push those bits out.
+  always_ff @(posedge divide_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quotient <= '0;
+    end else if (phase == SUM) begin
+      quotient <= {quotient[7:0], right_zero};
+    end else begin
+      quotient <= {quotient[7:0], !trial[21]};
     end
   end
 
