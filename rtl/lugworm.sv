@@ -95,6 +95,16 @@ module lugworm
     .bus_reset_n     (bus_reset_n)
   );
 
+  // CLOCK GATE TEST ENABLES
+  // Every clock gate is also open while its domain is in reset. A flop behind a closed gate
+  // then still sees clock edges in reset, which a simulation that starts with the reset
+  // already low needs to apply it, and each gate's latch leaves an unknown start.
+  logic core_gate_test;
+  logic bus_gate_test;
+
+  assign core_gate_test = scan_enable || !core_reset_n;
+  assign bus_gate_test = scan_enable || !bus_reset_n;
+
   // TEST ACCESS AND BIST
 
   logic        bist_start_request;
@@ -125,7 +135,7 @@ module lugworm
   mbist_controller u_bist (
     .clk                (core_clk),
     .rst_n              (core_reset_n),
-    .test_enable        (scan_enable),
+    .test_enable        (core_gate_test),
     .bist_start_request (bist_start_request),
     .hold               (hold),
     .datapath_idle      (datapath_idle),
@@ -161,7 +171,8 @@ module lugworm
     .bus_rst_n           (bus_reset_n),
     .core_clk            (core_clk),
     .core_rst_n          (core_reset_n),
-    .test_enable         (scan_enable),
+    .test_enable         (core_gate_test),
+    .bus_test_enable     (bus_gate_test),
     .s_axil_awaddr       (s_axil_awaddr),
     .s_axil_awvalid      (s_axil_awvalid),
     .s_axil_awready      (s_axil_awready),
@@ -218,7 +229,7 @@ module lugworm
     .rst_n                 (core_reset_n),
     .flush                 (flush),
     .hold                  (hold),
-    .test_enable           (scan_enable),
+    .test_enable           (core_gate_test),
     .s_pix_tdata           (s_pix_tdata),
     .s_pix_tvalid          (s_pix_tvalid),
     .s_pix_tready          (s_pix_tready),
@@ -253,7 +264,7 @@ module lugworm
     .rst_n                  (core_reset_n),
     .flush                  (flush),
     .hold                   (hold),
-    .test_enable            (scan_enable),
+    .test_enable            (core_gate_test),
     .s_ref_tdata            (s_ref_tdata),
     .s_ref_tvalid           (s_ref_tvalid),
     .s_ref_tready           (s_ref_tready),
@@ -305,7 +316,7 @@ module lugworm
     .clk                     (core_clk),
     .rst_n                   (core_reset_n),
     .flush                   (flush),
-    .test_enable             (scan_enable),
+    .test_enable             (core_gate_test),
     .line_start              (line_start),
     .bank_available          (bank_available),
     .bank_next               (bank_next),
@@ -573,7 +584,7 @@ module lugworm
     .clk             (core_clk),
     .rst_n           (core_reset_n),
     .flush           (flush),
-    .test_enable     (scan_enable),
+    .test_enable     (core_gate_test),
     .beat_valid      (correlator_valid),
     .beat_index      (correlator_index),
     .pixel_word      (correlator_pixel),
@@ -592,7 +603,7 @@ module lugworm
     .clk             (core_clk),
     .rst_n           (core_reset_n),
     .flush           (flush),
-    .test_enable     (scan_enable),
+    .test_enable     (core_gate_test),
     .sums_valid      (sums_valid),
     .sums            (sums),
     .sums_pair_valid (sums_pair_valid),
@@ -610,7 +621,7 @@ module lugworm
     .clk            (core_clk),
     .rst_n          (core_reset_n),
     .flush          (flush),
-    .test_enable    (scan_enable),
+    .test_enable    (core_gate_test),
     .measure_valid  (measure_valid),
     .measure_ready  (measure_ready),
     .measure_offset (measure_offset),
@@ -627,7 +638,7 @@ module lugworm
     .clk             (core_clk),
     .rst_n           (core_reset_n),
     .flush           (flush),
-    .test_enable     (scan_enable),
+    .test_enable     (core_gate_test),
     .shift_valid     (shift_valid),
     .shift_ready     (shift_ready),
     .shift_value     (shift_value),

@@ -7,6 +7,7 @@ module register_file #(
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        test_enable,
+  input  logic        bus_test_enable,
   input  logic [7:0]  s_axil_awaddr,
   input  logic        s_axil_awvalid,
   output logic        s_axil_awready,
@@ -140,23 +141,19 @@ module register_file #(
   assign lambda_write = write_accept && write_word == LAMBDA_WORD;
   assign lambda_floored = lambda_merged < LAMBDA_FLOOR;
   assign lambda_low_enable = lambda_write && (s_axil_wstrb[0] || lambda_floored);
-
-  // The high byte is also clocked while accepting is low, and then reloads its reset value.
-  // Its reset value is not zero, and a simulator that applies the asynchronous reset on a
-  // falling edge alone would otherwise miss the reset that is low from time zero.
-  assign lambda_high_enable = !accepting || (lambda_write && (s_axil_wstrb[1] || lambda_floored));
+  assign lambda_high_enable = lambda_write && (s_axil_wstrb[1] || lambda_floored);
 
   clock_gate u_lambda_low_gate (
     .clk         (bus_clk),
     .enable      (lambda_low_enable),
-    .test_enable (test_enable),
+    .test_enable (bus_test_enable),
     .gated_clk   (lambda_low_clk)
   );
 
   clock_gate u_lambda_high_gate (
     .clk         (bus_clk),
     .enable      (lambda_high_enable),
-    .test_enable (test_enable),
+    .test_enable (bus_test_enable),
     .gated_clk   (lambda_high_clk)
   );
 
@@ -172,13 +169,7 @@ module register_file #(
     if (!bus_rst_n) begin
       config_lambda[15:8] <= LAMBDA_DEFAULT[15:8];
     end else begin
-      if (!accepting) begin
-        config_lambda[15:8] <= LAMBDA_DEFAULT[15:8];
-      end else if (lambda_floored) begin
-        config_lambda[15:8] <= LAMBDA_FLOOR[15:8];
-      end else begin
-        config_lambda[15:8] <= s_axil_wdata[15:8];
-      end
+      config_lambda[15:8] <= lambda_floored ? LAMBDA_FLOOR[15:8] : s_axil_wdata[15:8];
     end
   end
 
@@ -342,7 +333,7 @@ module register_file #(
   clock_gate u_read_data_gate (
     .clk         (bus_clk),
     .enable      (read_accept),
-    .test_enable (test_enable),
+    .test_enable (bus_test_enable),
     .gated_clk   (read_data_clk)
   );
 
