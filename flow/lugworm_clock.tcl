@@ -3,23 +3,35 @@ set units [$block getDbUnitsPerMicron]
 
 source [file dirname [info script]]/lugworm_clock_procs.tcl
 
-# LEAVES AT CLOCK GATES
-# A leaf that also drives a clock gate drives the root of the gate's own tree, so it takes the larger buffer.
-set upsized 0
+# LEAVES
+# The builder gives a leaf under a clock gate the tree's buffer, sg13g2_buf_16, for four or five flops. A leaf
+# that drives only flops takes sg13g2_buf_8, which holds the slew for eight clock pins and 250 um of wire. A leaf
+# that also drives a clock gate drives the root of the gate's own tree, so it takes sg13g2_buf_16.
+set resized [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_buf_8" || ![string match clkbuf* [$inst getName]]} {
+  if {![string match clkbuf* [$inst getName]]} {
     continue
   }
-  set net [[$inst findITerm X] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]]} {
-      replace_cell [get_cells [$inst getName]] sg13g2_buf_16
-      incr upsized
-      break
+  set loads {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set master [[[$iterm getInst] getMaster] getName]
+      lappend loads [expr {[string match sg13g2_slgcp* $master] ? "gate" : ([string match sg13g2_buf* $master] ? "buffer" : "flop")}]
     }
   }
+  set loads [lsort -unique $loads]
+  set master [[$inst getMaster] getName]
+  if {$loads eq "flop" && $master ne "sg13g2_buf_8"} {
+    set size sg13g2_buf_8
+  } elseif {"gate" in $loads && $master eq "sg13g2_buf_8"} {
+    set size sg13g2_buf_16
+  } else {
+    continue
+  }
+  replace_cell [get_cells [$inst getName]] $size
+  dict incr resized $size
 }
-puts "Leaves at clock gates upsized: $upsized"
+puts "Clock leaves resized: $resized"
 estimate_parasitics -placement
 
 # ROOT BUFFER
