@@ -183,5 +183,47 @@ runs, the records and the notes.
      - Not fixed, since the RTL is frozen. The test engineering notes, Memories in scan, say that
        the memories hold nothing after scan and that BIST runs after the scan tests.
      - open
+   * - S1
+     - The plan's first count of the savings reached 53% only at the top of both its ranges. The
+       routed 1.9796 mm2 of release 1.0 must fall to 1.9261 mm2, and the tree had already been
+       measured in run 14 at about 28,000 um2 of savings. Tie sharing (780 ties on single macro
+       pins) was left out, and the larger leaves at gates were not charged.
+     - high
+     - The budget counts from measured runs, ties included, and the gated RTL goes through
+       synthesis, placement and the new tree as a trial that must reach 1.9205 mm2 after the tree
+       and meet setup at its routed stage before the change lands.
+     - run 16, area per cause after the tree and after routing
+   * - S2
+     - A gate on the TAP's 31-bit data register would take the internal scan enable on ``SCE``. In
+       shift ``scan_en`` arrives at 16 ns against the 8.333 ns bound from ``core_clk`` to ``tck``,
+       a slack near -8 ns on a path that does not exist today.
+     - medium
+     - Registers on ``tck`` keep the recirculating form.
+     - run 16, sign-off slack in shift and the exception coverage table
+   * - S3
+     - An exemption for enables on the last gate level of a critical path would have left
+       ``final_term`` (worst path of run 15, ``skid_valid`` to ``final_term[1083]``, +0.065 ns) on
+       its 236 muxes and enable tree.
+     - medium
+     - ``final_term`` and the other banks on the resampler's advance enable are gated in copies of
+       at most eight flops beside their flops, with the enable from a flop.
+     - run 16, the worst setup path per mode at the routed stage and at sign-off
+   * - J1
+     - Each internal reset comes from a synchronizer without a reset. When it starts at 0, the
+       reset net has no falling edge in simulation, and a flop behind a closed gate sees no clock
+       edge in reset, so it keeps its random start value. With random starts, 9 of 40 workload
+       seeds and 7 of 16 register seeds failed (``LINE_COUNT`` read 34cd4f98 for 00000028, and
+       ``s_pix_tready`` was high in reset through ``line_active``), where release 1.0 passed.
+     - high
+     - ``SCE`` of every gate takes the internal scan enable or the domain's internal reset, so
+       every gate is open in reset. Two OR cells at the roots of the two test enable trees.
+     - the bench from random starts on the RTL (run 16) and gatesim at sign-off
+   * - J2
+     - The high byte of ``config_lambda`` reloaded its reset value while the slave was not
+       accepting, a term that served only a simulation that missed the reset, and missed the low
+       byte.
+     - low
+     - Term removed once J1 opens every gate in reset.
+     - bench run registers from random starts (run 16)
 
 Every bench run passes on the current RTL.

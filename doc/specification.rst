@@ -541,6 +541,14 @@ into ``tck``, each through a two-flop ``sync_cell``. ``test_mode`` leaves the TA
 signal. The clock trees have an insertion delay of 3.0 ns at the slow corner, to match the
 neighbours, and hold buffers must stay under 8% of the cell area.
 
+The register trees are built by level. Leaves hold at most eight sinks, the kit's fanout limit, and
+are ``sg13g2_buf_8``, which drives eight clock pins and about 250 um of wire within the slew limit.
+A leaf that also drives a clock gate drives the root of the gate's own tree and is
+``sg13g2_buf_16``. The builder places a buffer every 400 um and chooses each buffer above the
+leaves from ``sg13g2_buf_8`` and ``sg13g2_buf_16`` by the wire it drives. No dummy loads are used,
+since the clock check measures the skew that they would remove. Release 1.0 used the builder's
+stock tree, all ``sg13g2_buf_16`` with 355 dummy loads (run record 14).
+
 The trees are built by ``flow/lugworm_clock_macros.tcl`` and ``flow/lugworm_clock.tcl``. The
 macros' ``A_CLK`` pins get a branch of their own from the ``core_clk`` root, so that they are
 clocked ahead of the bank registers that capture ``A_DOUT``, and a chain of delay cells at each
@@ -592,6 +600,103 @@ The routed trees are measured by ``scripts/clock_report.tcl`` (What is measured)
    * - jtag
      - ``scan_en`` low, TAP outputs free, so every TAP-driven crossing is timed as it changes
      - 120, 60, 25 MHz
+
+Clock gating
+~~~~~~~~~~~~
+
+Every ``core_clk`` and ``bus_clk`` register bank of eight or more bits that shares one enable is
+clocked through ``clock_gate`` (``sg13g2_slgcp_1``), with the enable on ``GATE`` and the internal
+scan enable on ``SCE``. A bank under eight bits keeps an enable mux in front of D, because a gate
+(30.8 um2) then costs more than the muxes it removes. The TAP's registers on ``tck`` keep the mux
+too, since a gate there would put ``scan_en`` on a ``tck`` path bounded to 8.333 ns in shift
+(design review, S2).
+
+- Gates sit at the centroid of the flops that they clock (``flow/lugworm_global_place.tcl``), and
+  the tree builder builds each gate's subtree from there.
+- A gate's clock pin is reached before its flops, so its enable has less of the cycle than a D
+  input. The resampler's four stage enables (``buffer_pop``, ``select_take``, ``sum_take``,
+  ``multiply_take``) are therefore flops loaded from the next-state values, and the banks behind
+  them, ``final_term`` among them, are gated in copies of at most eight flops (design review, S3).
+- The pixel input's and the line ring's enables come from the pixel port inputs, which arrive at
+  3.3 ns, through two or three gates. They cannot be registered a cycle earlier, so each drives one
+  gate beside its flops.
+- ``SCE`` takes the internal scan enable or the domain's internal reset, so every gate is also
+  open in reset. A flop behind a closed gate would otherwise see no clock edge in reset, and a
+  simulation that starts with the reset already low would not apply it (design review, J1).
+- In shift every gate is open through ``SCE``. In capture the gates follow their functional
+  enables, so capture covers the enable logic.
+
+Flops by unit and clocking, counted by ``scripts/gating_count.tcl`` on the floorplan of run 16
+(release 1.0 in brackets, on the placed database of run 15):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gates
+     - gated flops
+     - flops with an enable mux
+     - other flops
+   * - ``u_resampler``
+     - 100 (0)
+     - 1,258 (0)
+     - 30 (1,291)
+     - 200
+   * - ``u_solver``
+     - 38 (4)
+     - 2,048 (1,224)
+     - 35 (859)
+     - 248
+   * - ``u_correlator``
+     - 8 (8)
+     - 1,912 (1,912)
+     - 0 (0)
+     - 4
+   * - ``u_fit``
+     - 9 (8)
+     - 201 (201)
+     - 1 (1)
+     - 42
+   * - ``u_reference``
+     - 5 (0)
+     - 177 (0)
+     - 19 (196)
+     - 2
+   * - ``u_registers``
+     - 7 (0)
+     - 126 (0)
+     - 7 (133)
+     - 35
+   * - ``u_pixel``
+     - 3 (0)
+     - 61 (0)
+     - 4 (65)
+     - 47
+   * - ``u_ring``
+     - 1 (0)
+     - 34 (0)
+     - 10 (44)
+     - 448
+   * - ``u_bist``
+     - 3 (0)
+     - 37 (0)
+     - 11 (47)
+     - 62
+   * - ``u_tap``
+     - 0 (0)
+     - 0 (0)
+     - 42 (42)
+     - 10
+   * - banks, resets and top
+     - 0 (0)
+     - 0 (0)
+     - 12 (12)
+     - 602
+   * - total
+     - 174 (20)
+     - 5,854 (3,337)
+     - 171 (2,690)
+     - 1,700
 
 Resets
 ------
