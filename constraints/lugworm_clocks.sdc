@@ -24,8 +24,8 @@ set_timing_derate -late 1.05 -net_delay
 
 # TCK CROSSINGS
 # The BIST start request enters the core through a two-flop synchronizer, and test_mode, which changes only while
-# both port resets are held, reaches the core resets. It reaches no clock gate, whose test enable is scan_en gated
-# by test_mode. tck has no fixed phase to core_clk, so the path is bounded to one core_clk period and hold is not
+# both port resets are held, reaches the core resets and through them the clock gates' test enables, which are
+# open in reset. tck has no fixed phase to core_clk, so the path is bounded to one core_clk period and hold is not
 # checked.
 set_max_delay -ignore_clock_latency 8.333 -from [get_clocks tck] -to [get_clocks core_clk]
 
