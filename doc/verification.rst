@@ -406,12 +406,16 @@ mutants there.
      - after the pipeline changes and the pivots case
      - with the mission-mode ``scan_en`` check (run 07)
      - with the coupling fault in ``ring0``
+     - clock-gated banks
+     - with the extra bench
    * - all modules
      - 26 of 30
      - 21
      - 23
      - 24
      - 25
+     - 27
+     - 27
      - 27
    * - control logic
      - 14 of 20
@@ -420,6 +424,8 @@ mutants there.
      - 15
      - 15
      - 15
+     - 12
+     - 13
 
 Five checks were added for survivors:
 
@@ -453,10 +459,28 @@ the solver with ``scaled_lower`` never loaded, or loaded one cycle early or late
 fails (9, 6 and 9 wrong lines) and the other runs pass. The third draw no longer holds those two
 mutants, because the solver's timing changes moved the expressions they came from.
 
-Both draws now pass their bars, with 27 of 30 over all modules and 15 of 20 in control logic. The
-draw of run 08, with the fit's registered curve select, gives the same counts and the same survivors. The
-survivors below change nothing that the ports can show with the current vectors, and we left the
-design as it is.
+Both draws passed their bars, with 27 of 30 over all modules and 15 of 20 in control logic, before
+the register banks were clock-gated. The draw of run 08, with the fit's registered curve select,
+gave the same counts and the same survivors. The gated RTL leaves 12 of 20 control mutants caught.
+
+The extra bench (``tests/extra/lugworm_extra_tb.sv``, an ``[[extra_bench]]`` in
+``signoff/lugworm.toml``) adds one run, ``two_line_frame``. It sends one frame of two lines with
+the output always ready and checks that the first corrected beat leaves 828 cycles after the second
+line's first beat, as measured on this RTL. It catches ``frame_lines[0]`` stuck at 1
+(``pixel_input.sv:134``). That mutant gives the second line a pair with the line two back, which
+the solver never weighs, but the fit scans a third curve for it, so the frame's solve and its
+output start 11 cycles late. On a scratch copy of the RTL with the mutant the run fails with one
+error::
+
+   ERROR 24473.8 ns cycle 2937: first corrected beat 839 cycles after the second line's first beat, expected 828
+   BENCH FAIL two_line_frame: 1 errors
+
+With the extra bench the draw of the gated RTL catches 27 of 30 over all modules and 13 of 20 in
+control logic, one short of the control bar. The survivors below change nothing that the ports can
+show, and we left the design as it is. Every row is an argument from reading the RTL. The only
+simulation behind it is that each mutant passes every run of both benches. Four of them
+(``pixel_input.sv:146``, ``solver.sv:620``, ``solver.sv:970`` and ``pivot_reciprocal.sv:101``) are
+equivalent, but their proofs did not finish in time.
 
 .. list-table::
    :header-rows: 1
@@ -468,28 +492,35 @@ design as it is.
        was written. BIST drives its own address pins.
    * - ``memory_bank.sv:37``, ``ring6.request_q`` stuck at 1
      - The macro is enabled in every cycle. A write still needs ``write_q``, which only comes with a
-       request, so the extra accesses are reads that the ring's select discards. In BIST mode the
-       macro takes its BIST pins.
+       request, so the extra accesses are reads. The read network takes a bank's word only in the
+       cycle that follows a real read by the bank latency, so the extra reads are discarded. In BIST
+       mode the macro takes its BIST pins.
    * - ``memory_bank.sv:37``, ``ring0.request_q`` never reset
-     - It differs only while the core is in reset, where ``write_q`` is cleared, so at most an
-       unused read takes place.
+     - It differs only from a reset's assertion to the next clock edge, where ``write_q`` is
+       cleared, so at most an unused read takes place.
    * - ``solver_history.sv:23``, the scaled history never reset
-     - Each solve pushes one value for every line of its window before the back substitution reads
-       them, so no entry from before the reset is read.
-   * - ``pixel_input.sv:146``, frame BYPASS copied in every cycle
-     - Only the first line's tag carries BYPASS onward. The solver copies it from that line and
-       hands it to the resampler, so the copy in the tags of later lines is never read.
-   * - ``pixel_input.sv:131``, ``frame_lines[0]`` stuck at 0 in ``frame_lines + 2'd1``
-     - The count runs 0, 1, 1 instead of 0, 1, 2. Only ``frame_lines != 0`` is used, so the mutant
-       is equivalent, although its proof did not finish in time.
-   * - ``pixel_input.sv:119``, ``frame_lines[0]`` stuck at 1
-     - The second line of each frame claims a pair with the line two back, which belongs to no
-       window of this frame. The solver ties a line only to earlier lines of its window, so the
-       extra measurement is dropped. The frames run, with frames of 1 to 12 lines and a start of
-       frame in an open frame, passes with this mutant.
-   * - ``resampler.sv:293``, ``table_ready`` not cleared at line start
-     - The new line's table is written a few cycles after its start, before its first word passes
-       the bank read latency to the multiplier, so the stale ready flag is never used.
+     - Each solve pushes ``count`` + 2 values, one in every pivot slot, before the back substitution
+       reads entries 0 to ``count`` - 1, so no entry from before the reset is read.
+   * - ``clock_gate.sv:9``, core clock inverted at the ``CLK`` pin of the gate of
+       ``u_resampler.buffer_entry[0]``
+     - The entry loads on the falling edge instead of the next rising one. Its data and enable come
+       from rising-edge flops and hold through the cycle, so the entry holds the same value at every
+       rising edge where it is read.
+   * - ``pixel_input.sv:146``, ``frame_lines[0]`` stuck at 0 in ``frame_lines + 2'd1``
+     - The count runs 0, 1, 1 instead of 0, 1, 2. Only ``frame_lines != 0`` is used outside the
+       count, so the mutant is equivalent.
+   * - ``resampler.sv:395``, ``table_ready`` not cleared at line start
+     - The next line's coefficients begin at the latest in its start cycle and take six cycles, so
+       its table is written before the line's first output word passes the bank read latency and
+       the buffer to the select stage. The stale ready flag is never used.
+   * - ``solver.sv:620``, ``scaled_upper_low_enable`` open in every FACTOR cycle
+     - The extra load in cycle 7 adds the product issued in cycle 3, which is zero. Later loads
+       are overwritten in cycle 5 of the next slot before ``scaled_shifted`` reads the register in
+       cycle 8.
+   * - ``solver.sv:970``, ``emit_close`` inverted during ``flush``
+     - Flush returns the solver to IDLE, and every way into EMIT writes ``emit_close`` first.
+   * - ``pivot_reciprocal.sv:101``, ``mantissa_triple`` loaded in every busy cycle
+     - ``mantissa`` loads only with ``start``, so every extra load writes the same triple.
 
 Not checked here
 ----------------

@@ -104,6 +104,15 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "sg13g2_dllrq_1 lockup latches where a chain passes between clocks or distant branches of one tree"
 
+# EXTRA BENCH
+# The second line of a two-line frame sets the cycle of the frame's first corrected beat, which
+# the main bench does not check.
+[[extra_bench]]
+top = "lugworm_extra_tb"
+files = ["tests/extra/lugworm_extra_tb.sv"]
+plusargs = ["+test=two_line_frame"]
+timescale = "1ns/1ps"
+
 # HAND-OFF VIEWS
 # make views writes these from the final database, and views/ and doc/ hold the copies handed to integration.
 [[rebuilt]]
