@@ -1100,11 +1100,20 @@ repair. Scan replacement adds 14.51 um2 a flop (63.50 against 48.99 um2).
 The placed cells of run 04 leave 0.969 - 0.814 = 0.155 mm2, 19% of their area, for the clock tree
 and the repair after it, which is the growth that the architecture, Budgets, allows. Since then the
 stitching, the fanout buffers that the kit's limit of 8 needs and the long-wire buffers have come
-into placement. In run 13 the placed cells take 0.936 mm2, 52.1% of the core, which leaves 0.033
-mm2. The clock tree takes 0.076 mm2 and the repairs after it 0.011 mm2, so the routed block fills
-54.5% against 53%, and the floorplan check fails on the final database. Run record 14, Smaller
-clock tree, breaks the growth down by cause and gives the attempts to recover it. The item is
-open.
+into placement. In release 1.0 (runs 13 and 15) the placed cells took 0.936 mm2, the clock tree
+0.076 mm2 and the repairs after it 0.011 mm2, so the routed block filled 54.5% against 53%.
+
+Release 1.1 recovers the area at its causes, each measured on the same stage of run 15 and run 16
+by ``scripts/area_causes.tcl``:
+
+- Register-bank clock gating removes the enable muxes and their enable trees. Flops and logic
+  fall by 41,700 um2 and the fanout buffers by 5,300 um2 after placement, for 4,750 um2 of new
+  gates.
+- The tree by level (Clocks and modes) holds 56,700 um2 after the tree, against 78,700 um2 with
+  the dummy loads in run 15, while it clocks 174 gates instead of 20.
+- Shared ties on the macro pins take 1,292 um2 against 6,162 um2.
+
+Run record 16 gives the table by cause at each stage.
 
 IR drop
 ~~~~~~~

@@ -195,6 +195,16 @@ Each run starts once from each of three random states and once from all ones. Th
 among them, with its BIST on the coupling fault in ``ring0``, so every full sign-off run checks
 the faulted BIST on both netlists. In run 12 ``gatesim`` was one of the 27 checks that passed.
 
+With the register banks clock-gated, a random start showed a case that release 1.0 did not have.
+Each internal reset comes from a synchronizer without a reset, and when its flops start at 0 the
+reset net has no falling edge in simulation, so only a flop that sees a clock edge takes its reset.
+A flop behind a closed gate kept its random value. We ran the RTL bench's workload and registers
+runs with ``+verilator+rand+reset+2`` before the fix, workload with seeds 1 to 40 and registers with
+seeds 9 to 24: 9 of 40 workload seeds and 7 of 16 register seeds failed, for example ``LINE_COUNT reads 34cd4f98, expected 00000028``. Every
+gate now opens in reset (specification, Clock gating), and the same runs pass for seeds 11, 12,
+15, 17, 18, 19, 23, 27, 31, 33, 36 and 40, the failing ones among them. These runs are by hand
+on the bench binary. The sign-off's ``gatesim`` repeats the case on both netlists.
+
 ``signoff/lugworm.toml`` names the macro in a ``[[macro]]`` entry without a model, so ``gatesim``
 takes the kit's model. The check's build command (``gatesim/synth/build.log.cmd`` in the sign-off
 output) compiles the flattened netlist, the kit's behavioural core
