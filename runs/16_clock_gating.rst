@@ -81,7 +81,7 @@ utilization                            52.1%      50.8%      54.4%      52.6%   
 
 The run 15 column after routing is its final database and the run 16
 column its routed database before fill. The block is 65,000 um2 smaller
-after routing, 12,000 um2 under the 1.926 mm2 that 53% allows:
+after routing, 11,400 um2 under the 1.926 mm2 that 53% allows:
 
 - gating takes 41,600 um2 of flops and logic and 5,200 um2 of fanout
   buffers off, for 4,750 um2 of new gates;
