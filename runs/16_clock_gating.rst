@@ -150,3 +150,44 @@ stage:
   extraction and routes again until setup holds;
 - fanout buffers of at least ``sg13g2_buf_2`` on nets that the repair
   sizes on estimates.
+
+Own checks and sign-off
+-----------------------
+
+The own checks of ``make signoff`` ran on run 16's final database:
+
+=====================================  ====================================================
+check                                  result
+=====================================  ====================================================
+clock check                            7 passed, ``core_clk`` 3.024 ns and ``bus_clk``
+                                       2.955 ns at slow, gated minus free -0.028 and
+                                       -0.015 ns, hold buffers 0.71%
+scan shift, final netlist              33 passed, 16 chains
+four-state reset, final netlist        15 passed
+IR drop at 1.25 times the power        functional 0.99 and 1.02%, BIST 0.54 and 0.46%,
+                                       shift 0.19 and 0.22% (VDD and VSS)
+exception coverage                     pass
+views read-back and fault cases        pass
+=====================================  ====================================================
+
+The sustained functional power of ``scripts/ir_drop.py`` is 112.82 mW
+before its factor, against 121.5 mW in run 15.
+
+Sign-off's ``gatesim`` ran every bench run from three random starts and
+from all ones on the synthesized and the final netlists, and all 48 runs
+of each passed, so the gates' opening in reset holds on both netlists.
+The sign-off run itself had not ended when this record was written. Its
+verdict cannot pass, since the slack check reads the routed miss, the
+committed views are release 1.0's and the mutant control bar is 13 of 20.
+
+What failed or went unchecked
+-----------------------------
+
+- Setup after routing, -0.61 ns on the routed stage's last extraction.
+- The mutant control bar, 13 of 20 with the extra bench against 14, and
+  12 of 20 with the locked bench alone. Four survivors are equivalent by
+  reading, and their proofs do not finish in the check's time.
+- The buffers above the leaves are all ``sg13g2_buf_16``, as the builder
+  chose them from the two sizes. Sizing them by wire was not tried.
+- The views were not rebuilt into ``views/``, no ``--record`` run passed
+  and no release run was made.
