@@ -13,6 +13,11 @@ proc route_read_parasitics {name} {
   exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$spef openroad -exit -no_splash -threads $::env(NUM_CORES) \
     $::route_flow_dir/lugworm_extract.tcl >& $::env(LOG_DIR)/5_2_route_extract_$name.log
   file delete $odb
+
+  # Nets that the repair adds or changes have no extraction. Placement estimates for them are set first and
+  # the extraction read over them, since otherwise the resizer sizes new buffers on wire-load models
+  # (EST-0027): run 16 put sg13g2_buf_1 on 166 fF and read +0.06 ns, which the next extraction read as -0.61.
+  estimate_parasitics -placement
   foreach {corner factor} {slow 1.12 fast 0.88} {
     exec python3 $::route_flow_dir/lugworm_spef_scale.py $spef $::env(RESULTS_DIR)/${name}_$corner.spef $factor
     read_spef -corner $corner $::env(RESULTS_DIR)/${name}_$corner.spef
@@ -149,34 +154,39 @@ proc route_report {title} {
   report_check_types -max_slew -max_capacitance -violators
 }
 
+proc route_clean {} {
+  with_output_to_variable text {
+    report_check_types -max_slew -max_capacitance -violators
+  }
+  return [expr {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0
+                && ![string match *VIOLATED* $text]}]
+}
+
 # CLOCK BALANCE
 route_change_begin $block
 source $flow_dir/lugworm_clock_procs.tcl
 clock_balance none
 
-# REPAIR
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-route_upsize_drivers $block
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_iterations 2000 -skip_last_gasp -verbose
-repair_timing -hold -hold_margin 0.05 -max_iterations 2000 -verbose
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-route_upsize_drivers $block
+# REPAIR ROUNDS
+# Each round repairs on the last extraction, routes the changed nets again and extracts once more. A round
+# after the first corrects what the estimates of the previous round's new nets missed.
+for {set round 1} {$round <= 3} {incr round} {
+  if {$round > 1} {
+    if {[route_clean]} {
+      break
+    }
+    route_change_begin $block
+  }
 
-# ROUTE AGAIN
-route_change_end $block
-set_propagated_clock [all_clocks]
-route_read_parasitics 5_2_route_after
-route_report "Routed, after repair"
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  route_upsize_drivers $block
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_iterations 2000 -skip_last_gasp -verbose
+  repair_timing -hold -hold_margin 0.05 -max_iterations 2000 -verbose
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  route_upsize_drivers $block
 
-# LAST UPSIZING
-# A buffer that the repair adds is sized on estimated wires, and its routed load can exceed the limit
-# (run 11: fanout8977, 330 fF against 300 fF). Such drivers are upsized once more on the new extraction.
-route_change_begin $block
-if {[route_upsize_drivers $block] > 0} {
   route_change_end $block
   set_propagated_clock [all_clocks]
-  route_read_parasitics 5_2_route_final
-  route_report "Routed, after upsizing"
-} else {
-  global_route -end_incremental
+  route_read_parasitics 5_2_route_round$round
+  route_report "Routed, after repair round $round"
 }
