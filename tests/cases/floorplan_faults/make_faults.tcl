@@ -48,10 +48,23 @@ set middle [expr {([$die yMin] + [$die yMax]) / 2.0 / $units}]
 place_pin -pin_name s_pix_tvalid -layer Metal3 -location [list 0 $middle] -pin_size {0.6 0.3} -force_to_die_boundary
 
 # CELLS OVER THE AREA BUDGET
-# 2,700 unplaced sg13g2_buf_16 add 0.122 mm2, which takes the floorplan's 50% past the 53% limit.
+# Unplaced sg13g2_buf_16 are added until cells and macros fill 55% of the core, past the 53% limit. The count
+# follows the floorplan, since a fixed count stopped failing once clock gating made the cells smaller.
 set buffer [[ord::get_db] findMaster sg13g2_buf_16]
-for {set index 0} {$index < 2700} {incr index} {
+set buffer_area [expr {double([$buffer getWidth]) * [$buffer getHeight]}]
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy]}]
+set count [expr {int(ceil((0.55 * $core_area - $used) / $buffer_area))}]
+for {set index 0} {$index < $count} {incr index} {
   odb::dbInst_create $block $buffer area_fault_$index
 }
+puts "Area fault: $count sg13g2_buf_16 added"
 
 write_db $::env(FAULTY_ODB)
