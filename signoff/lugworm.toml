@@ -157,3 +157,8 @@ built = "build/lugworm/views/pins.rst"
 sources.VDD = [["TopMetal1", 386.0, 480.0], ["TopMetal1", 1154.0, 480.0], ["TopMetal1", 1922.0, 480.0], ["TopMetal1", 2690.0, 480.0], ["TopMetal1", 3458.0, 480.0]]
 sources.VSS = [["TopMetal1", 374.0, 480.0], ["TopMetal1", 1142.0, 480.0], ["TopMetal1", 1910.0, 480.0], ["TopMetal1", 2678.0, 480.0], ["TopMetal1", 3446.0, 480.0]]
 workload = "test=workload,case=workload"
+
+[decks]
+# The kit's extra rules take about four hours on this die (run 13: 14,622 s for 862 rules, clean on the layout
+# of release 1.0), and a release of over 10,000 cells leaves them out. The record run checks the release's rules.
+extra_rules = false
