@@ -35,13 +35,13 @@ synchronizer, so the chip must deliver both clocks from one source with their ed
 the block's pins. Inside, both trees are built to the insertion delay of the neighbours
 (specification, Clocks and modes), so the chip should balance these pins like any other leaf of its
 tree. The Liberty models give each clock port's earliest and latest arrival at a register or macro
-(Hand-off views, below). At the slow corner ``bus_clk`` reaches its registers 2.97 to 3.15 ns after
-its pin and ``core_clk`` 3.27 ns at the latest, with the macros' own branch taken off earlier, at
-2.11 ns. At the fast corner both trees are shorter and ``bus_clk`` lands within that of ``core_clk``.
+(Hand-off views, below). At the slow corner ``bus_clk`` reaches its registers 2.88 to 3.17 ns after
+its pin and ``core_clk`` 3.38 ns at the latest, with the macros' own branch taken off earlier, at
+2.10 ns (views of run 17). At the fast corner both trees are shorter and ``bus_clk`` lands within that of ``core_clk``.
 ``jtag_tck`` needs no relation to either clock.
 
 The mean arrival at the registers, midway between early and late, on the final database of
-the release run, run 15 (e8a3fa3), from ``make clock_check`` with sign-off's capacitance at each
+run 17, from ``make clock_check`` with sign-off's capacitance at each
 corner, in ns:
 
 .. list-table::
@@ -52,26 +52,26 @@ corner, in ns:
      - typical
      - fast
      - spread at slow
-   * - ``core_clk``, 7,607 registers
-     - 3.022
-     - 1.954
-     - 1.357
-     - 2.838 to 3.229
+   * - ``core_clk``, 7,611 registers
+     - 3.025
+     - 1.947
+     - 1.342
+     - 2.776 to 3.355
    * - ``core_clk``, 12 macros
-     - 2.210
-     - 1.416
-     - 0.981
-     - 2.164 to 2.245
+     - 2.194
+     - 1.403
+     - 0.971
+     - 2.158 to 2.228
    * - ``bus_clk``, 63 registers
-     - 2.995
-     - 1.887
-     - 1.286
-     - 2.990 to 3.005
+     - 2.956
+     - 1.866
+     - 1.266
+     - 2.903 to 2.980
    * - ``jtag_tck``, 52 registers
-     - 0.364
-     - 0.229
-     - 0.154
-     - 0.358 to 0.401
+     - 0.345
+     - 0.215
+     - 0.142
+     - 0.340 to 0.382
 
 Reset sequencing
 ----------------
@@ -149,7 +149,7 @@ Between the taps the current runs in a mesh of Metal4 and Metal5 straps over the
 tap. We solve the block's own drop with ``scripts/ir_drop.py`` on the final database
 (``make ir_final``), at 1.25 times each load and against 2% per rail, so the block uses the share
 of the 2% below and leaves the rest to the chip's grid up to the taps. The figures are those of
-the release run, run 15 (e8a3fa3):
+run 17:
 
 .. list-table::
    :header-rows: 1
@@ -160,28 +160,28 @@ the release run, run 15 (e8a3fa3):
      - VSS
      - share of the 2%, worse rail
    * - functional, bench run workload
-     - 151.8 mW
-     - 1.06%
+     - 141.1 mW
      - 0.99%
-     - 53%
+     - 1.02%
+     - 51%
    * - concurrent BIST
-     - 114.6 mW
-     - 0.55%
-     - 0.52%
-     - 28%
+     - 97.1 mW
+     - 0.54%
+     - 0.46%
+     - 27%
    * - shift at 50% flop toggle
-     - 38.3 mW
-     - 0.20%
+     - 35.3 mW
      - 0.19%
-     - 10%
+     - 0.22%
+     - 11%
 
 The script takes the functional activity from the RTL workload run (16,018 core cycles) and the
-macro energy per access from their Liberty. The functional load is 99.1 mW in the cells and
-22.3 mW in macro accesses before the factor, and BIST 45.3 mW and 46.4 mW. The shift load counts
+macro energy per access from their Liberty. The functional load is 90.5 mW in the cells and
+22.3 mW in macro accesses before the factor, and BIST 31.3 mW and 46.4 mW. The shift load counts
 no macro access, although the macros stay clocked and are accessed at random during shift (test
 engineering notes, Memories in scan), so its figure is low by the macros' share. At the BIST's
 macro power, 46.4 mW for twelve accesses every 8.33 ns, one access of every macro on every 40 ns
-shift edge would add at most 9.7 mW before the factor. The shift load would then be 50.4 mW at 1.25
+shift edge would add at most 9.7 mW before the factor. The shift load would then be 47.5 mW at 1.25
 times, under half of the BIST load, so the heaviest load stays the functional one. We derived
 this figure and did not solve the drop with it. Before the mesh,
 with the Metal1 rails alone, the drop at the functional load was 14.1% on VDD and 15.3% on VSS
@@ -206,16 +206,16 @@ workload run (test ``workload``, case ``workload``), over different windows:
      - 62.4 mW
      - 7.3 mW
      - 69.7 mW
-   * - ``scripts/ir_drop.py``, release run 15 (e8a3fa3)
+   * - ``scripts/ir_drop.py``, run 17
      - the sustained window, 16,018 core cycles with every unit busy
-     - 99.1 mW
+     - 90.5 mW
      - 22.3 mW
-     - 121.5 mW
+     - 112.8 mW
 
 The sign-off figure is 51.0 mW internal, 18.7 mW switching and 0.08 mW leakage, with 25.5 mW in
 the clock network. Its activity comes from a simulation without cell delays, so glitch power is
 left out. The two figures also count the macros differently, and we did not reconcile them in
-detail. The chip's supply budget should take the sustained figure, 121.5 mW, which the IR check
+detail. The chip's supply budget should take the sustained figure, 112.8 mW, which the IR check
 scales by 1.25.
 
 Hand-off views
@@ -400,9 +400,9 @@ Test engineering receives:
   global placement, the same file that the scan shift simulation reads, and traces every link
   again on the final database, from ``scan_in[i]`` through buffers, hold delay cells and the
   lockup latch to each flop's SCD pin and on to ``scan_out[i]``. A link that does not trace stops
-  the build. In the release run, run 15 (e8a3fa3), the 16 chains hold 478 to 479 flops (7,663 in all, 98 of them
+  the build. In run 17 the 16 chains hold 479 to 480 flops (7,667 in all, 82 of them
   ``sg13g2_sdfrbpq_2`` after repair) with one lockup latch, where chain 0 passes from
-  ``core_clk`` to ``bus_clk`` after position 417.
+  ``core_clk`` to ``bus_clk`` after position 418.
 - The TAP instruction table, data registers and IDCODE, in the interface specification, JTAG TAP.
 - The BIST procedure, in the same section. One run tests all twelve macros at once, and the fail
   bits name the failing macro. A run from an idle datapath takes 5,133 core cycles (bench run
