@@ -192,7 +192,8 @@ runs, the records and the notes.
      - The budget counts from measured runs, ties included, and the gated RTL goes through
        synthesis, placement and the new tree as a trial that must reach 1.9205 mm2 after the tree
        and meet setup at its routed stage before the change lands.
-     - run 16, area per cause after the tree and after routing
+     - run 16, area per cause after the tree and after routing; run 17, setup met at the routed
+       stage's last extraction
    * - S2
      - A gate on the TAP's 31-bit data register would take the internal scan enable on ``SCE``. In
        shift ``scan_en`` arrives at 16 ns against the 8.333 ns bound from ``core_clk`` to ``tck``,
