@@ -201,18 +201,18 @@ workload run (test ``workload``, case ``workload``), over different windows:
      - cells
      - macros
      - total
-   * - sign-off power check, release run 15 (e8a3fa3)
+   * - sign-off power check, run 17
      - the whole run, 237.7 us, with the pipeline filling and draining
-     - 62.4 mW
+     - 47.0 mW
      - 7.3 mW
-     - 69.7 mW
+     - 54.3 mW
    * - ``scripts/ir_drop.py``, run 17
      - the sustained window, 16,018 core cycles with every unit busy
      - 90.5 mW
      - 22.3 mW
      - 112.8 mW
 
-The sign-off figure is 51.0 mW internal, 18.7 mW switching and 0.08 mW leakage, with 25.5 mW in
+The sign-off figure is 38.3 mW internal, 15.9 mW switching and 0.08 mW leakage, with 16.7 mW in
 the clock network. Its activity comes from a simulation without cell delays, so glitch power is
 left out. The two figures also count the macros differently, and we did not reconcile them in
 detail. The chip's supply budget should take the sustained figure, 112.8 mW, which the IR check

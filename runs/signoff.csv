@@ -2,16 +2,16 @@ name,figure,value
 lugworm,bench_bist_cycles,5133
 lugworm,bench_latency_cycles,4974
 lugworm,bench_line_cycles,512
-lugworm,cell_area_um2,1.02297e+06
+lugworm,cell_area_um2,958647
 lugworm,core_area_um2,3.63421e+06
 lugworm,die_area_um2,3.6864e+06
-lugworm,excepted_endpoints,62178
+lugworm,excepted_endpoints,63644
 lugworm,exceptions,21
-lugworm,hold_slack_ns,0.048765
+lugworm,hold_slack_ns,0.050504
 lugworm,max_delays_ns,8.333
 lugworm,period_ns,8.333
-lugworm,power_mw,69.713
-lugworm,setup_slack_ns,0.064952
-lugworm,synth_cells,99535
-lugworm,timed_endpoints,129112
-lugworm,wire_length_um,3.76067e+06
+lugworm,power_mw,54.2527
+lugworm,setup_slack_ns,0.052213
+lugworm,synth_cells,88464
+lugworm,timed_endpoints,130812
+lugworm,wire_length_um,3.58867e+06
