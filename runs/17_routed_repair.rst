@@ -11,8 +11,10 @@ changes only the repair in the detailed-route stage
 Run 17 is ``make -j4 --output-sync=target signoff NUM_CORES=8`` in a clean
 clone of the branch ``gated`` with an empty build folder. It started at
 20:34 (UTC) from 66319f5, and the routed-stage change, 6777bd6, was
-committed before the stage began. Synthesis, placement, the tree and
-global routing gave the same databases as run 16, byte for byte.
+committed before the stage began. Synthesis, placement and the tree
+gave the same databases as run 16, byte for byte. The global-route
+database differs in its bytes, and the routed stage read the same slack
+as run 16 before its repair.
 
 Cause
 -----
