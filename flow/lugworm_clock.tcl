@@ -5,27 +5,42 @@ source [file dirname [info script]]/lugworm_clock_procs.tcl
 
 # LEAVES
 # The builder gives a leaf under a clock gate the tree's buffer, sg13g2_buf_16, for four or five flops. A leaf
-# that drives only flops takes sg13g2_buf_8, which holds the slew for eight clock pins and 250 um of wire. A leaf
-# that also drives a clock gate drives the root of the gate's own tree, so it takes sg13g2_buf_16.
+# that drives only flops over at most 250 um of wire (half-perimeter of its net) takes sg13g2_buf_8, which holds
+# the slew there for eight clock pins. A longer leaf, or one that also drives a clock gate and so the root of the
+# gate's own tree, takes sg13g2_buf_16.
+set short_leaf_um 250.0
 set resized [dict create]
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]]} {
     continue
   }
   set loads {}
+  set xs {}
+  set ys {}
   foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
     if {[$iterm isInputSignal]} {
       set master [[[$iterm getInst] getMaster] getName]
       lappend loads [expr {[string match sg13g2_slgcp* $master] ? "gate" : ([string match sg13g2_buf* $master] ? "buffer" : "flop")}]
     }
   }
   set loads [lsort -unique $loads]
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set span [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $units}]
   set master [[$inst getMaster] getName]
-  if {$loads eq "flop" && $master ne "sg13g2_buf_8"} {
+  if {$loads eq "flop" && $span <= $short_leaf_um} {
     set size sg13g2_buf_8
-  } elseif {"gate" in $loads && $master eq "sg13g2_buf_8"} {
+  } elseif {"gate" in $loads || $loads eq "flop"} {
     set size sg13g2_buf_16
   } else {
+    continue
+  }
+  if {$master eq $size} {
     continue
   }
   replace_cell [get_cells [$inst getName]] $size
