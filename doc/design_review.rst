@@ -66,9 +66,9 @@ runs, the records and the notes.
        the handshake, left the line without ``tlast`` and changed ``A_BIST_EN`` while banks were
        accessed.
      - medium
-     - BIST waits for the input to stop at a line boundary and the output to finish its line,
-       marked end of frame. Every macro is idle one cycle on each side of an ``A_BIST_EN``
-       change. Input is discarded until the next start of frame.
+     - BIST waits for the input to stop at a line boundary and the resampler to finish the last
+       line that it has begun, marked end of frame. Every macro is idle one cycle on each side of
+       an ``A_BIST_EN`` change. Input is discarded until the next start of frame.
      - bench run bist_traffic, and ``idle_around_bist_enable`` in ``memory_bank``, seen to fire
        in the BIST unit bench
    * - R7

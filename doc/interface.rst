@@ -639,13 +639,16 @@ Where requests meet
      - the request is held, and the run starts when the core leaves reset
    * - BIST start in mid-traffic
      - a pixel line in progress completes, and no further pixel line is taken until the run ends.
-       The output line in progress completes with ``m_cor_tuser[17]`` on its last beat, and no
-       further line of that frame leaves. The rest of the frame is discarded, the pixel input then
-       waits for a start of frame and the reference input for a marked line.
+       The last output line that the resampler has begun completes with ``m_cor_tuser[17]`` on its
+       last beat, and no later line of that frame leaves. When the start reaches the core with 13
+       or fewer beats of the line on ``m_cor`` not yet taken, that can be the next line of the
+       frame, which then follows whole while the line on ``m_cor`` ends without the mark. If the
+       resampler has begun no line, the start marks none. The rest of the frame is discarded, the
+       pixel input then waits for a start of frame and the reference input for a marked line.
    * - BIST start when an output line's last beat is already on ``m_cor``
      - known race: if that beat is already presented and waiting for ``m_cor_tready`` when the
        start reaches the core, it leaves unchanged, and the frame ends without an end of frame
-       mark
+       mark, unless the resampler had begun the next line, which then follows with the mark
    * - pixel first beat while the next bank is busy or its reference line incomplete
      - ``s_pix_tready`` stays low until both are ready, and the line then runs without a stall
    * - start of frame while the oldest stored reference line is unmarked

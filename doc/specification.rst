@@ -814,8 +814,8 @@ A run then goes through these steps:
      - what happens
    * - hold
      - at least 2
-     - pixel input finishes its line and takes no new one, the resampler finishes its output line,
-       marked end of frame, and starts no new one
+     - pixel input finishes its line and takes no new one, the resampler finishes the last line
+       that it has begun, marked end of frame, and starts no new one
    * - flush
      - 1
      - one pulse clears the ring, fit, solver and queues

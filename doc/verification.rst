@@ -106,10 +106,10 @@ and the state of both streams if the expected traffic does not finish in time.
        clears the fail bits.
      -
    * - ``+test=bist_traffic``
-     - BIST started through the TAP while an output line is stalled by ``m_cor_tready``. That
-       line must finish with end of frame on its last beat, no further line of the frame may
-       appear, no pixel line may start while BIST is pending or running, and a smoke frame after
-       BIST must match.
+     - BIST started through the TAP while an output line is stalled by ``m_cor_tready`` near
+       beat 200, so that line is the last that the resampler has begun. It must finish with end
+       of frame on its last beat, no later line of the frame may appear, no pixel line may start
+       while BIST is pending or running, and a smoke frame after BIST must match.
      - BIST started in mid-traffic
    * - ``+test=tap``
      - Capture-IR value 0101, IR length 4, IDCODE after TRST and after five TMS ones, IDCODE length
@@ -536,6 +536,9 @@ Not checked here
 ----------------
 
 * Idle macros around each change of ``A_BIST_EN``. It can only be seen inside the block.
+* A BIST start with 13 or fewer beats of the line on ``m_cor`` not yet taken, or with no output
+  line begun (interface specification, Where requests meet). The bench starts BIST only on a
+  line stalled near beat 200.
 * A STATUS bit set and cleared in the same cycle. The set cycle cannot be placed from the
   ports, so either order gives the same register value.
 * A reset landing exactly between two bits of a configuration copy. This is a timing property,
