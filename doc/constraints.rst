@@ -98,9 +98,9 @@ checked. No path runs from ``bus_clk`` to ``tck``, so that pair has no exception
 ``test_mode`` leaves the TAP with no synchronizer and is declared a static crossing in sign-off, since it
 changes only while both port resets are held.
 
-``test_mode`` reaches no clock gate through these bounds. Its path to the gates' ``SCE`` pins runs through the
-scan enable gate, which ``scan_en`` holds in jtag, and in every other mode ``test_mode`` is itself held. The
-comments above the two ``tck`` bounds in ``lugworm_clocks.sdc`` still name the clock gates.
+``test_mode`` reaches every clock gate's ``SCE`` through the internal resets, and the ``tck`` bounds cover that
+path. Its other path to ``SCE``, through the scan enable gate, is held by ``scan_en`` in jtag, and in every other
+mode ``test_mode`` is itself held.
 
 Endpoints under the exceptions
 ------------------------------
@@ -137,7 +137,9 @@ data in one clock    the same on a path launched and captured on one clock
 Data in one clock under a path exception in func or bist is a finding, and the script then fails. The table
 below is the script's ``exception_coverage.rst``, copied unchanged, from its run on the final database of run 13
 (13b699e, SHA-1 of the database a56127b1). Exceptions that cover the same endpoints in every mode
-share a row, and so do the modes in which an exception covers the same counts.
+share a row, and so do the modes in which an exception covers the same counts. Run 13 predates the internal
+resets on the gates' ``SCE`` (specification, Clock gating), so it shows no clock gate enable under the ``tck``
+bounds.
 
 .. list-table::
    :header-rows: 1

@@ -174,6 +174,8 @@ runs, the records and the notes.
      - low
      - Comments corrected. The exception coverage script counts each exception's endpoints per
        mode and fails on an exception over data in one clock (constraints notes, Endpoints under the exceptions).
+       Since J1 ``test_mode`` also reaches every gate's ``SCE`` through the internal resets
+       (constraints notes, Exceptions).
      - ``make exceptions`` on the final database of run 13, and its fault cases
    * - I
      - In shift the bank input registers are on the chains and the macros stay clocked, and one

@@ -24,7 +24,8 @@ Clocks
    * - ``bus_clk``
      - 60 MHz
      - 25 MHz from the tester
-     - same source as ``core_clk``, every rising edge on a ``core_clk`` rising edge
+     - same source as ``core_clk``, every rising edge on a ``core_clk`` rising edge, no other
+       ratio supported (interface specification, Clocks and resets)
    * - ``jtag_tck``
      - 25 MHz
      - 25 MHz

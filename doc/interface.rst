@@ -30,7 +30,8 @@ Clocks and resets
    * - ``bus_clk``
      - in
      - 1
-     - register clock, 60 MHz, from the same source as ``core_clk`` with every edge on a core edge
+     - register clock, half the ``core_clk`` frequency (60 MHz) in mission and equal to it in
+       shift, from the same source with every edge on a core edge. No other ratio is supported.
    * - ``core_rst_n``
      - in
      - 1

@@ -62,7 +62,7 @@ Shift and capture
    * - capture
      - low
      - up to 120 MHz
-     - up to 60 MHz, every edge on a core edge
+     - up to 60 MHz, half the ``core_clk`` frequency with every edge on a core edge
      - capture
 
 ``jtag_tck`` may run at 25 MHz in both phases. The internal scan enable is ``scan_en`` gated by
@@ -376,8 +376,6 @@ is derived as follows:
   up to 3 TCK cycles later, 1,073 TCK cycles after that Update-DR.
 - Step 3 and the path to Capture-DR in step 5 take 13 of those cycles, so step 4 needs at least
   1,060. We use 1,100, which leaves 40 TCK cycles for the tolerance of both clocks.
-
-At a slower core clock the wait grows with the core period.
 
 Status word
 ~~~~~~~~~~~
