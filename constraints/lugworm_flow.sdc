@@ -13,6 +13,10 @@ source $constraints/lugworm_clocks.sdc
 # MODE
 # Placement and repair see every mode at once: test_mode and scan_en are left free, so shift paths get hold repair.
 
+# test_mode switches the internal resets only while both port resets are held, so its change clears no flop, and
+# the jtag mode of sign-off leaves the reset arcs untimed for that reason.
+set_false_path -through [get_pins u_test*u_test_mode_buffer/X] -through $reset_pins -through $register_outputs
+
 source $constraints/lugworm_ports.sdc
 
 # SCAN ENABLE

@@ -8,4 +8,11 @@ source $constraints/lugworm_clocks.sdc
 # it changes only in shift, which the shift mode times at the tester's rate.
 set_case_analysis 0 [get_ports scan_en]
 
+# RESET ARCS
+# The reset arcs stay untimed here. test_mode switches the internal resets between port and synchronizer only while
+# both port resets are held, so both sides of the switch are low and a change clears no flop. Timed through the
+# reset arcs, the change would start paths far over the tck bounds into every register. The func, bist and
+# capture modes time the reset arcs of both domains.
+set ::sta_preset_clear_arcs_enabled 0
+
 source $constraints/lugworm_ports.sdc
