@@ -26,7 +26,7 @@ FLOORPLAN_INPUTS = flow/config.mk constraints/*.sdc flow/lugworm_keep.tcl flow/l
                    flow/lugworm_macros.tcl flow/lugworm_ties.tcl flow/lugworm_scan_replace.tcl flow/lugworm_grid.tcl flow/lugworm_tracks.tcl \
                    flow/lugworm_route_layers.tcl flow/lugworm_supply.tcl flow/lugworm_scan_stitch.tcl flow/lugworm_rc.tcl flow/lugworm_global_place.tcl
 CTS_INPUTS       = flow/lugworm_clock_macros.tcl flow/lugworm_clock.tcl flow/lugworm_clock_procs.tcl
-ROUTE_INPUTS     = flow/lugworm_global_route.tcl flow/lugworm_clock_procs.tcl flow/lugworm_detail_route.tcl flow/lugworm_extract.tcl \
+ROUTE_INPUTS     = constraints/lugworm_reset_arcs.sdc flow/lugworm_global_route.tcl flow/lugworm_clock_procs.tcl flow/lugworm_detail_route.tcl flow/lugworm_extract.tcl \
                    flow/lugworm_spef_scale.py
 
 define stage_guard

@@ -13,9 +13,8 @@ source $constraints/lugworm_clocks.sdc
 # MODE
 # Placement and repair see every mode at once: test_mode and scan_en are left free, so shift paths get hold repair.
 
-# test_mode switches the internal resets only while both port resets are held, so its change clears no flop, and
-# the jtag mode of sign-off leaves the reset arcs untimed for that reason.
-set_false_path -through [get_pins u_test*u_test_mode_buffer/X] -through $reset_pins -through $register_outputs
+# The reset arcs are timed only in the routed stage (lugworm_reset_arcs.sdc). Their exceptions name flop pins, which
+# the flow deletes when it swaps or resizes a flop, and write_sdc then writes them with empty lists.
 
 source $constraints/lugworm_ports.sdc
 

@@ -2,6 +2,7 @@ set core_period 8.333
 set bus_period 16.666
 set constraints [file dirname [info script]]
 source $constraints/lugworm_clocks.sdc
+source $constraints/lugworm_reset_arcs.sdc
 
 # MODE
 # The TAP is out of SCAN_MODE, so the port resets reach only their synchronizers and no clock gate is forced on.

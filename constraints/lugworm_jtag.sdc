@@ -9,10 +9,9 @@ source $constraints/lugworm_clocks.sdc
 set_case_analysis 0 [get_ports scan_en]
 
 # RESET ARCS
-# The reset arcs stay untimed here. test_mode switches the internal resets between port and synchronizer only while
-# both port resets are held, so both sides of the switch are low and a change clears no flop. Timed through the
-# reset arcs, the change would start paths far over the tck bounds into every register. The func, bist and
-# capture modes time the reset arcs of both domains.
-set ::sta_preset_clear_arcs_enabled 0
+# This mode leaves the reset arcs untimed and does not read lugworm_reset_arcs.sdc. test_mode switches the internal
+# resets between port and synchronizer only while both port resets are held, so both sides of the switch are low
+# and a change clears no flop. Timed through the reset arcs, the change would start paths far over the tck bounds
+# into every register. The func, bist and capture modes time the reset arcs of both domains.
 
 source $constraints/lugworm_ports.sdc

@@ -25,6 +25,16 @@ proc route_read_parasitics {name} {
 }
 set ::route_flow_dir $flow_dir
 
+# RESET ARCS
+# The routed stage times the paths through the flops' reset arcs as sign-off does. Their exceptions name flop
+# pins, which a resized flop loses, so they are read again before each round. test_mode is free here and switches
+# the internal resets only while both port resets are held, so the paths behind it clear nothing and are cut.
+proc route_reset_arcs {} {
+  uplevel #0 [list source $::route_flow_dir/../constraints/lugworm_reset_arcs.sdc]
+  set_false_path -through [get_pins u_test*u_test_mode_buffer/X] -through $::reset_pins -through $::flop_outputs
+}
+route_reset_arcs
+
 set_propagated_clock [all_clocks]
 route_read_parasitics 5_2_route_before
 puts "Routed, before repair"
@@ -176,6 +186,7 @@ for {set round 1} {$round <= 3} {incr round} {
       break
     }
     route_change_begin $block
+    route_reset_arcs
   }
 
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
