@@ -2,9 +2,9 @@ Constraints
 ===========
 
 Lugworm is timed in five modes, each with its own SDC in ``constraints/``. A mode file sets the two clock
-periods, sources ``lugworm_clocks.sdc``, holds its mode by case analysis and then sources
-``lugworm_ports.sdc``. The common files are arranged by clock and by interface, so a budget or an exception
-is written once and every mode reads the same text. Sign-off reads the mode files as listed in
+periods, sources ``lugworm_clocks.sdc`` and, in every mode but jtag, ``lugworm_reset_arcs.sdc``, holds its
+mode by case analysis and then sources ``lugworm_ports.sdc``. The common files are arranged by clock and by
+interface, so a budget or an exception is written once and every mode reads the same text. Sign-off reads the mode files as listed in
 ``signoff/lugworm.toml``, and the flow reads ``lugworm_flow.sdc``.
 
 Clocks
@@ -74,9 +74,10 @@ before and after stitching.
 Exceptions
 ----------
 
-Every exception bounds a crossing or an asynchronous input to one ``core_clk`` period (8.333 ns, with
-``-ignore_clock_latency``) and removes its hold check. There is no false path or multicycle path within a
-clock, which ``scripts/exception_coverage.tcl`` checks (see Endpoints under the exceptions).
+Every exception but those of the reset arcs (below) bounds a crossing or an asynchronous input to one
+``core_clk`` period (8.333 ns, with ``-ignore_clock_latency``) and removes its hold check. No other false path
+or multicycle path lies within a clock, which ``scripts/exception_coverage.tcl`` checks (see Endpoints under
+the exceptions).
 
 =============================== ================== ===========================================================
 exception                       modes with paths   reason
@@ -101,6 +102,49 @@ changes only while both port resets are held.
 ``test_mode`` reaches every clock gate's ``SCE`` through the internal resets, and the ``tck`` bounds cover that
 path. Its other path to ``SCE``, through the scan enable gate, is held by ``scan_en`` in jtag, and in every other
 mode ``test_mode`` is itself held.
+
+Reset arcs
+----------
+
+OpenSTA times no path through a flop's asynchronous reset-to-output arc unless
+``sta_preset_clear_arcs_enabled`` is set. ``lugworm_reset_arcs.sdc`` sets it with the exceptions below. The
+func, shift, capture and bist modes read it, and so does the routed stage of the flow before its repair and
+again before each later round. The earlier stages leave the arcs untimed, because the exceptions name flop pins,
+which the flow deletes when it swaps or resizes a flop, and ``write_sdc`` then writes them with empty lists
+that the next stage cannot read. Each internal reset falls on its own clock edge (specification, Resets), so a register that it
+clears starts a timed path. Between the domains these paths keep the one-period timing of any other path:
+
+- the bus reset through ``config_lambda``, ``config_weight_shift``, ``config_bypass`` and the STATUS clear
+  request into ``core_clk``,
+- the core reset through STATUS, the counters and the BIST status to ``s_axil_rdata``, and under the
+  ``core_clk`` to ``tck`` bound to the TAP's capture.
+
+Inside one domain the same arcs start paths from the reset synchronizer through a cleared register into the
+datapath, the macros and the ports. We give these two periods, with hold on the launch edge. They are the only
+multicycle paths, and the reason holds by construction:
+
+- ``reset_sync`` is two flops without reset, the second taking the first, so the internal reset equals the port
+  two edges earlier and stays low for as many edges as the port, at least four (specification, Resets).
+- A register of the domain that takes a value derived from cleared registers at the first edge after the fall
+  takes the settled value at the second, which the multicycle path times, and keeps it to the release. A
+  register that the same reset clears ignores both edges.
+- Macro contents are not used after a core reset, which empties the ring and the reference banks.
+- The stream readies and valids and the AXI4-Lite readies settle by the second edge after the internal reset
+  falls (interface, Resets at the ports).
+
+Two kinds of reset path are cut after the reset arc:
+
+- A port reset that clears flops directly changes their outputs at no clock edge, so nothing after the arc
+  can be timed. That is ``jtag_trst_n`` always, and ``core_rst_n`` and ``bus_rst_n`` in test mode. Their bounds
+  to the reset pins stay.
+- ``test_mode`` switches the internal resets between port and synchronizer only while both port resets are
+  held, so both sides of the switch are low and a change clears no flop. The jtag mode, where ``test_mode``
+  is free, leaves the arcs untimed for this reason, and the routed stage, where it is free too, cuts the
+  paths behind ``test_mode``. The func, bist and capture modes time the arcs of both domains.
+
+``scripts/exception_coverage.tcl`` counts the data endpoints in one clock under the reset-arc multicycle paths
+as "data after reset" and does not take them as findings. An exception through a reset pin and a data pin
+together still is one (``tests/cases/exception_faults/reset_and_data.sdc``).
 
 Endpoints under the exceptions
 ------------------------------

@@ -588,7 +588,9 @@ While a domain's internal reset is asserted, its ports take nothing and send not
 ``s_pix_tready``, ``s_ref_tready`` and ``m_cor_tvalid`` are low in a core reset, and the AXI4-Lite
 readies, ``s_axil_bvalid`` and ``s_axil_rvalid`` are low in a bus reset. The internal reset follows
 the port two rising edges later, so a transfer can still complete at the first two edges after the
-port falls. After the port rises, the readies come up at the third edge and the first transfer is
+port falls. The ports are timed to settle by the second edge after the internal reset falls, so at
+the third edge they may still show their old values, and a beat that a source or sink completes
+there is dropped by the block or is not a beat of its output. After the port rises, the readies come up at the third edge and the first transfer is
 taken at the fourth rising edge of that domain's clock. The minimum reset lengths are given in the
 specification, Resets.
 

@@ -542,7 +542,7 @@ Not checked here
 * A STATUS bit set and cleared in the same cycle. The set cycle cannot be placed from the
   ports, so either order gives the same register value.
 * A reset landing exactly between two bits of a configuration copy. This is a timing property,
-  and static timing covers it.
+  and static timing covers it through the reset arcs (constraints notes, Reset arcs).
 * ``STATUS.PIVOT_CLAMP``. No test sets it, because the clamp cannot be reached from the ports at
   any legal LAMBDA. The model's worst pivot error is 29 LSB against at least 51.2 of headroom at
   LAMBDA 64 (specification, Pivot clamp and LAMBDA_MIN). The bit is a safety flag, and the limits

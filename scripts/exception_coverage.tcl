@@ -4,7 +4,7 @@ set database [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$root/build/lugwor
 set config [expr {[info exists ::env(SIGNOFF_CONFIG)] ? $::env(SIGNOFF_CONFIG) : "signoff/lugworm.toml"}]
 set out [expr {[info exists ::env(OUT)] ? $::env(OUT) : "$root/build/lugworm/exceptions"}]
 set kinds {reset clock_gate_enable synchronizer_input scan_enable held_input data_between_clocks
-  data_in_one_clock}
+  data_after_reset data_in_one_clock}
 
 # A same-clock data path under an exception is a finding in the modes that carry mission traffic.
 set mission_modes {func bist}
@@ -356,6 +356,27 @@ if {[info exists ::env(EXCEPTION_MODE)]} {
     return $text
   }
 
+  # An exception whose first through is only flops' reset pins covers paths that a reset starts, through the
+  # reset arc. Its data endpoints in one clock are counted apart and are no finding (constraints notes, Reset arcs).
+  proc after_reset {type filters} {
+    if {$type eq "set_case_analysis"} {
+      return 0
+    }
+    foreach {key objects} $filters {
+      if {$key ne "-through"} {
+        continue
+      }
+      foreach object $objects {
+        if {[string match *_p_Clock $object] || [get_property $object is_port] ||
+            [get_property $object lib_pin_name] ni {RESET_B SET_B}} {
+          return 0
+        }
+      }
+      return 1
+    }
+    return 0
+  }
+
   set channel [open $out/$mode.tsv w]
   set coverage [dict create]
   set findings 0
@@ -397,8 +418,12 @@ if {[info exists ::env(EXCEPTION_MODE)]} {
     }
 
     set counts [dict create]
+    set reset_started [after_reset $type $filters]
     dict for {pin entry} $covered {
       lassign $entry kind launch capture
+      if {$reset_started && $kind eq "data_in_one_clock"} {
+        set kind data_after_reset
+      }
       dict incr counts $kind
       puts $channel [join [list $id $kind $launch $capture $pin] \t]
       if {$type ne "set_case_analysis" && $kind eq "data_in_one_clock" && $mode in $mission_modes} {
