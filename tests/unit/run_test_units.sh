@@ -55,7 +55,7 @@ run_bench tap_tb
 
 # BIST AND BANKS
 compile mbist_tb "$sram"/RM_IHPSG13_1P_core_behavioral_bm_bist.v "$sram"/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
-  rtl/sync_cell.sv rtl/sram_512x32.sv rtl/memory_bank.sv rtl/mbist_controller.sv
+  "$cells"/sg13g2_udp.v "$cells"/sg13g2_stdcell.v rtl/clock_gate.sv rtl/sync_cell.sv rtl/sram_512x32.sv rtl/memory_bank.sv rtl/mbist_controller.sv
 run_bench mbist_tb
 
 # A request on a bank next to the A_BIST_EN change must trip the bank's assertion.
@@ -68,7 +68,7 @@ else
 fi
 
 # REGISTERS
-compile register_tb rtl/register_file.sv
+compile register_tb "$cells"/sg13g2_udp.v "$cells"/sg13g2_stdcell.v rtl/clock_gate.sv rtl/register_file.sv
 run_bench register_tb
 
 exit $failed
