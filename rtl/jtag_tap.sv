@@ -44,6 +44,9 @@ module jtag_tap (
   logic [31:0] data_shift;
   logic        long_register;
   logic [1:0]  status_sync;
+  logic [1:0]  done_history;
+  logic        done_seen;
+  logic [27:0] status_copy;
   logic [31:0] status_capture;
 
   // STATE MACHINE
@@ -103,33 +106,29 @@ module jtag_tap (
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       instruction_shift <= IDCODE;
+    end else if (tap_state == CAPTURE_IR) begin
+      instruction_shift <= IR_CAPTURE;
+    end else if (tap_state == SHIFT_IR) begin
+      instruction_shift <= {tdi, instruction_shift[3:1]};
+    end
+  end
+
+  // The current instruction and test_mode change on the falling edge in Update-IR and
+  // Test-Logic-Reset, as IEEE 1149.1 asks, so they hold even when TCK stops at 0 there.
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
       instruction <= IDCODE;
       test_mode <= 1'b0;
-    end else begin
-      case (tap_state)
-        TEST_LOGIC_RESET: begin
-          instruction <= IDCODE;
-          test_mode <= 1'b0;
-        end
-        CAPTURE_IR: begin
-          instruction_shift <= IR_CAPTURE;
-        end
-        SHIFT_IR: begin
-          instruction_shift <= {tdi, instruction_shift[3:1]};
-        end
-        UPDATE_IR: begin
-          instruction <= instruction_shift;
-          test_mode <= (instruction_shift == SCAN_MODE);
-        end
-        default: begin
-        end
-      endcase
+    end else if (tap_state == TEST_LOGIC_RESET) begin
+      instruction <= IDCODE;
+      test_mode <= 1'b0;
+    end else if (tap_state == UPDATE_IR) begin
+      instruction <= instruction_shift;
+      test_mode <= (instruction_shift == SCAN_MODE);
     end
   end
 
   // BIST STATUS INTO TCK
-  // Fail and cycle bits are stable whenever done is set, so they are taken
-  // as they stand and only done and running are synchronized.
   sync_cell #(
     .WIDTH (2)
   ) u_status_sync (
@@ -139,11 +138,31 @@ module jtag_tap (
     .q     (status_sync)
   );
 
+  // A core reset or a start clears done, fail and cycles at one core edge, which the TAP sees
+  // up to two tck edges later. The copy therefore follows fail and cycles only while the
+  // synchronized done is low and holds from the edge at which it rises. Done is shown only once
+  // two later samples still find it set, so the copy was taken between two samples of done.
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      done_history <= '0;
+      status_copy <= '0;
+    end else begin
+      done_history <= {done_history[0], status_sync[0]};
+      if (!status_sync[0]) begin
+        status_copy <= bist_status[29:2];
+      end
+    end
+  end
+
+  assign done_seen = status_sync[0] & (&done_history);
+
+  // Only words that the core held are shown. Running reads 0 beside done, and a done that is
+  // not yet shown still reads as running.
   always_comb begin
-    status_capture = '0;
-    status_capture[1:0] = status_sync;
-    if (status_sync[0]) begin
-      status_capture[31:2] = bist_status[31:2];
+    if (done_seen) begin
+      status_capture = {2'b00, status_copy, 2'b01};
+    end else begin
+      status_capture = {30'd0, status_sync[1] | status_sync[0], 1'b0};
     end
   end
 
@@ -169,13 +188,19 @@ module jtag_tap (
   end
 
   // BIST START
-  // The request is held until the synchronized running bit shows that the core has taken it, so a
-  // TAP reset can only drop a request and never makes an edge that the core would take as a start.
-  always_ff @(posedge tck or negedge trst_n) begin
+  // The request rises on the falling edge in Update-DR. Capture-DR under BIST_CONTROL drops it,
+  // so every start gives the core a new rising edge even after a run that TCK did not see. The
+  // synchronized running bit, Test-Logic-Reset and jtag_trst_n also clear it, so a TAP reset
+  // never makes an edge that the core would take as a start.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
+      bist_start_request <= 1'b0;
+    end else if (tap_state == TEST_LOGIC_RESET) begin
       bist_start_request <= 1'b0;
     end else if (tap_state == UPDATE_DR && instruction == BIST_CONTROL && data_shift[0]) begin
       bist_start_request <= 1'b1;
+    end else if (tap_state == CAPTURE_DR && instruction == BIST_CONTROL) begin
+      bist_start_request <= 1'b0;
     end else if (status_sync[1]) begin
       bist_start_request <= 1'b0;
     end

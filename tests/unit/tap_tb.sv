@@ -41,8 +41,19 @@ module tap_tb;
   int          failures = 0;
   logic        shift_seen_enable;
   logic        other_seen_enable;
+  logic        tck_stopped = 1'b0;
+  realtime     request_fell = 0;
+  realtime     request_rose = 0;
 
-  always #(TCK_HALF) tck = ~tck;
+  // TCK stops at 0 while tck_stopped is set
+  always #(TCK_HALF) begin
+    if (tck || !tck_stopped) begin
+      tck = ~tck;
+    end
+  end
+
+  always @(negedge bist_start_request) request_fell = $realtime;
+  always @(posedge bist_start_request) request_rose = $realtime;
   always #(CORE_HALF) core_clk = ~core_clk;
   always #(2 * CORE_HALF) bus_clk = ~bus_clk;
   always @(posedge gated_clk) gated_edges++;
@@ -151,6 +162,14 @@ module tap_tb;
     clock_tap(tms_value, 1'b0, unused);
   endtask
 
+  // Finish a cycle whose falling edge has passed
+  task automatic move_from_falling_edge(logic tms_value);
+    tms = tms_value;
+    tdi = 1'b0;
+    @(posedge tck);
+    #1;
+  endtask
+
   task automatic reset_by_tms();
     repeat (5) move(1'b1);
     move(1'b0);
@@ -190,6 +209,50 @@ module tap_tb;
     shift_dr('0, 32, status);
   endtask
 
+  // From Run-Test/Idle through Capture-DR and a one-bit shift into Update-DR
+  task automatic enter_update_dr(logic value);
+    logic unused;
+    move(1'b1);
+    move(1'b0);
+    move(1'b0);
+    clock_tap(1'b1, value, unused);
+    move(1'b1);
+  endtask
+
+  task automatic enter_update_ir(logic [3:0] value);
+    logic unused;
+    move(1'b1);
+    move(1'b1);
+    move(1'b0);
+    move(1'b0);
+    for (int i = 0; i < 4; i++) begin
+      clock_tap(i == 3, value[i], unused);
+    end
+    move(1'b1);
+  endtask
+
+  task automatic wait_core_done();
+    int waited;
+    waited = 0;
+    while (!bist_status[0] && waited < 8000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+  endtask
+
+  // A passed run, started and seen to end through the TAP
+  task automatic passed_run(output logic [31:0] word);
+    logic [31:0] captured;
+    int polls;
+    load_instruction(4'b0011);
+    shift_dr(32'h1, 1, captured);
+    polls = 0;
+    do begin
+      read_status(word);
+      polls++;
+    end while (!word[0] && polls < 100);
+  endtask
+
   // SEQUENCE
   initial begin
     logic [3:0]  captured_ir;
@@ -197,6 +260,8 @@ module tap_tb;
     logic [31:0] status;
     logic        seen_running;
     int          polls;
+    logic [31:0] old_word;
+    int          bad_words;
 
     void'($value$plusargs("break=%s", broken));
     shift_seen_enable = 1'b1;
@@ -387,6 +452,169 @@ module tap_tb;
     #1;
     check("functional_reset_from_sync", {31'b0, core_reset_n}, 32'h0);
 
+    // UPDATE EDGES
+    // test_mode and the start request act on the falling edge in the Update state, so they
+    // act with TCK stopped at 0 there.
+    bank_fail = '0;
+    core_rst_n = 1'b0;
+    bus_rst_n = 1'b0;
+    enter_update_ir(4'b0010);
+    @(negedge tck);
+    #1;
+    check("test_mode_at_update_ir_falling_edge", {31'b0, test_mode}, 32'h1);
+    move_from_falling_edge(1'b0);
+    load_instruction(4'b0001);
+    core_rst_n = 1'b1;
+    bus_rst_n = 1'b1;
+    repeat (4) @(posedge core_clk);
+
+    load_instruction(4'b0011);
+    enter_update_dr(1'b1);
+    @(negedge tck);
+    tck_stopped = 1'b1;
+    #1;
+    check("start_request_at_update_dr_falling_edge", {31'b0, bist_start_request}, 32'h1);
+    repeat (200) @(posedge core_clk);
+    #1;
+    check("bist_runs_with_tck_stopped_in_update_dr", {30'b0, bist_status[1:0]}, 32'h2);
+    tms = 1'b0;
+    tck_stopped = 1'b0;
+    move_from_falling_edge(1'b0);
+    wait_core_done();
+
+    // START AFTER A RUN THAT TCK DID NOT SEE
+    load_instruction(4'b0011);
+    shift_dr(32'h1, 1, captured);
+    tck_stopped = 1'b1;
+    repeat (100) @(posedge core_clk);
+    wait_core_done();
+    #1000;
+    tck_stopped = 1'b0;
+    read_status(status);
+    check("status_after_unseen_run", {30'b0, status[1:0]}, 32'h1);
+    load_instruction(4'b0011);
+    shift_dr(32'h1, 1, captured);
+    check("start_request_low_three_tck", int'(request_rose - request_fell), 32'd120);
+    seen_running = 1'b0;
+    polls = 0;
+    do begin
+      read_status(status);
+      seen_running = seen_running | status[1];
+      polls++;
+    end while (!status[0] && polls < 100);
+    check("second_start_after_unseen_run", {31'b0, seen_running}, 32'h1);
+
+    // REQUEST DROPPED BY CAPTURE-DR AND TEST-LOGIC-RESET
+    core_rst_n = 1'b0;
+    repeat (4) @(posedge core_clk);
+    load_instruction(4'b0011);
+    shift_dr(32'h1, 1, captured);
+    check("request_held_in_core_reset", {31'b0, bist_start_request}, 32'h1);
+    move(1'b1);
+    move(1'b0);
+    @(negedge tck);
+    #1;
+    check("capture_dr_drops_start_request", {31'b0, bist_start_request}, 32'h0);
+    move_from_falling_edge(1'b0);
+    begin
+      logic unused;
+      clock_tap(1'b1, 1'b1, unused);
+    end
+    move(1'b1);
+    move(1'b0);
+    reset_by_tms();
+    check("tms_reset_clears_start_request", {31'b0, bist_start_request}, 32'h0);
+    core_rst_n = 1'b1;
+    repeat (200) @(posedge core_clk);
+    #1;
+    check("tms_reset_request_starts_nothing", {30'b0, bist_status[1:0]}, 32'h0);
+
+    // STATUS CAPTURE ACROSS A CORE RESET
+    // Every capture gives the last word of a passed run or 0, whatever the reset's offset.
+    bad_words = 0;
+    for (int offset = 0; offset < 25; offset++) begin
+      passed_run(old_word);
+      fork
+        shift_dr('0, 32, captured);
+        begin
+          @(negedge tck);
+          @(posedge tck);
+          repeat (offset) @(posedge core_clk);
+          #1;
+          core_rst_n = 1'b0;
+          repeat (4 + offset % 5) @(posedge core_clk);
+          #1;
+          core_rst_n = 1'b1;
+        end
+      join
+      if (!old_word[0] || (captured !== old_word && captured !== 32'h0)) begin
+        $display("     core reset %0d core cycles into the scan: read %h after %h", offset, captured, old_word);
+        bad_words++;
+      end
+    end
+    check("status_capture_across_core_reset", bad_words, 32'd0);
+
+    // A reset just after done rises clears the bits while done is still on its way to the TAP.
+    // The scan starts a few core cycles before done, so that its capture falls in that window.
+    bad_words = 0;
+    for (int lead = 1; lead < 5; lead++) begin
+      for (int offset = 0; offset < 9; offset++) begin
+        load_instruction(4'b0011);
+        shift_dr(32'h1, 1, captured);
+        load_instruction(4'b0100);
+        @(posedge core_clk iff bist_status[29:14] == 16'(5133 - 4 * lead));
+        fork
+          shift_dr('0, 32, captured);
+          begin
+            @(posedge bist_status[0]);
+            old_word = bist_status;
+            repeat (offset) @(posedge core_clk);
+            #1;
+            core_rst_n = 1'b0;
+            repeat (4) @(posedge core_clk);
+            #1;
+            core_rst_n = 1'b1;
+          end
+        join
+        if (captured !== old_word && captured !== 32'h2 && captured !== 32'h0) begin
+          $display("     core reset %0d core cycles after done: read %h after %h", offset, captured, old_word);
+          bad_words++;
+        end
+      end
+    end
+    check("status_capture_across_core_reset_at_done", bad_words, 32'd0);
+
+    // STATUS CAPTURE ACROSS A START
+    // The start is forced at the core, since no TAP sequence can place one this close to a capture.
+    bad_words = 0;
+    load_instruction(4'b0011);
+    shift_dr(32'h1, 1, captured);
+    for (int offset = 0; offset < 25; offset++) begin
+      polls = 0;
+      do begin
+        read_status(old_word);
+        polls++;
+      end while (!old_word[0] && polls < 100);
+      fork
+        shift_dr('0, 32, captured);
+        begin
+          @(negedge tck);
+          @(posedge tck);
+          repeat (offset) @(posedge core_clk);
+          #1;
+          force u_tap.bist_start_request = 1'b1;
+          repeat (8) @(posedge core_clk);
+          #1;
+          release u_tap.bist_start_request;
+        end
+      join
+      if (!old_word[0] || (captured !== old_word && captured !== 32'h2 && captured !== 32'h0)) begin
+        $display("     start %0d core cycles into the scan: read %h after %h", offset, captured, old_word);
+        bad_words++;
+      end
+    end
+    check("status_capture_across_start", bad_words, 32'd0);
+
     if (failures == 0) begin
       $display("PASS tap_tb");
     end else begin
@@ -396,7 +624,7 @@ module tap_tb;
   end
 
   initial begin
-    #5ms;
+    #10ms;
     $display("FAIL timeout");
     $finish;
   end
