@@ -217,6 +217,7 @@ module lugworm_tb;
   // CLOCKS
   real core_period = 8.333;
   real tck_period = 40.0;
+  bit tck_stopped = 0;
 
   // The bus clock toggles on every core rising edge, so each bus edge is a core edge.
   initial begin
@@ -231,10 +232,12 @@ module lugworm_tb;
     end
   end
 
+  // TCK stops at 0 while tck_stopped is set
   initial begin
     #3.1;
     forever begin
       #(tck_period / 2.0);
+      while (tck_stopped) #(tck_period / 2.0);
       jtag_tck = 1;
       #(tck_period / 2.0);
       jtag_tck = 0;
@@ -923,19 +926,23 @@ module lugworm_tb;
   always @(posedge jtag_tck or negedge jtag_trst_n) begin
     if (!jtag_trst_n) begin
       tap_state <= TEST_LOGIC_RESET;
-      tap_instruction <= IR_IDCODE;
-      test_mode_model <= 0;
     end else begin
       if (tap_state == SHIFT_IR) tap_instruction_shift <= {jtag_tdi, tap_instruction_shift[3:1]};
-      if (tap_state == UPDATE_IR) begin
-        tap_instruction <= tap_instruction_shift;
-        test_mode_model <= tap_instruction_shift == IR_SCAN_MODE;
-      end
-      if (tap_state == TEST_LOGIC_RESET) begin
-        tap_instruction <= IR_IDCODE;
-        test_mode_model <= 0;
-      end
       tap_state <= tap_next(tap_state, jtag_tms);
+    end
+  end
+
+  // The instruction becomes current on the falling edge in Update-IR, as IEEE 1149.1 has it.
+  always @(negedge jtag_tck or negedge jtag_trst_n) begin
+    if (!jtag_trst_n) begin
+      tap_instruction <= IR_IDCODE;
+      test_mode_model <= 0;
+    end else if (tap_state == UPDATE_IR) begin
+      tap_instruction <= tap_instruction_shift;
+      test_mode_model <= tap_instruction_shift == IR_SCAN_MODE;
+    end else if (tap_state == TEST_LOGIC_RESET) begin
+      tap_instruction <= IR_IDCODE;
+      test_mode_model <= 0;
     end
   end
 
@@ -1062,6 +1069,38 @@ module lugworm_tb;
       fail($sformatf("%s: BIST status %h (done %b, fail %b, %0d cycles), expected %h (fail %b, %0d cycles)", what, status,
                      status[0], status[13:2], status[29:14], want, want[13:2], BIST_IDLE_CYCLES));
     end
+  endtask
+
+  // From Run-Test/Idle into Update-DR of BIST_CONTROL with a 1 shifted in, then TCK stops at 0
+  // after the falling edge there
+  task automatic bist_start_stopped_in_update_dr();
+    logic tdo;
+    tap_instruction_load(IR_BIST_CONTROL);
+    tap_clock(1, 0, tdo);
+    tap_clock(0, 0, tdo);
+    tap_clock(0, 0, tdo);
+    tap_clock(1, 1, tdo);
+    tap_clock(1, 0, tdo);
+    @(negedge jtag_tck);
+    tck_stopped = 1;
+  endtask
+
+  // TCK starts again with TMS low, so the TAP moves on to Run-Test/Idle
+  task automatic tck_restart();
+    #1;
+    jtag_tms = 0;
+    jtag_tdi = 0;
+    tck_stopped = 0;
+    @(posedge jtag_tck);
+  endtask
+
+  task automatic bist_wait_by_bus(output logic [31:0] status);
+    status = 0;
+    for (int poll = 0; poll < 100 && !status[0]; poll++) begin
+      wait_cycles(100);
+      axi_read(ADDRESS_BIST_STATUS, status);
+    end
+    if (!status[0]) fail($sformatf("BIST not done on AXI4-Lite after 10,000 cycles, status %h", status));
   endtask
 
   // RESETS
@@ -1657,6 +1696,54 @@ module lugworm_tb;
     bist_start_by_tap();
     bist_wait_by_tap(status);
     check_bist_result(status, "BIST after the fault is removed");
+
+    // A start after a run that TCK did not see
+    // TCK stops at 0 after the Update-DR of a start and runs again after done, so the TAP never
+    // sees running. The next start must still run the March.
+    bist_start_by_tap();
+    tck_stopped = 1;
+    bist_wait_by_bus(data);
+    check_bist_result(data, "BIST_STATUS on AXI4-Lite after a run with TCK stopped");
+    tck_restart();
+    bist_wait_by_tap(status);
+    if (status !== data) fail($sformatf("TAP reads %h after a run with TCK stopped, AXI4-Lite %h", status, data));
+    bist_start_by_tap();
+    wait_cycles(20);
+    axi_read(ADDRESS_BIST_STATUS, data);
+    if (data[1:0] !== 2'b10) fail($sformatf("BIST_STATUS %h after a start that follows a run with TCK stopped", data));
+    bist_wait_by_tap(status);
+    check_bist_result(status, "BIST after a run with TCK stopped");
+
+    // Update-DR acts on its falling edge, so a run starts with TCK stopped at 0 there
+    bist_start_stopped_in_update_dr();
+    wait_cycles(200);
+    axi_read(ADDRESS_BIST_STATUS, data);
+    if (data[1:0] !== 2'b10) fail($sformatf("BIST_STATUS %h with TCK stopped in Update-DR of a start", data));
+    bist_wait_by_bus(data);
+    tck_restart();
+    bist_wait_by_tap(status);
+    check_bist_result(status, "BIST started with TCK stopped in Update-DR");
+
+    // A core reset during a scan of BIST_STATUS
+    // The capture gives the last word of the passed run or 0, never a mix of the two.
+    for (int offset = 0; offset < 25; offset += 2) begin
+      logic [63:0] captured;
+      bist_start_by_tap();
+      bist_wait_by_tap(status);
+      check_bist_result(status, "BIST before a core reset in a scan");
+      fork
+        tap_scan(0, 32, 0, captured);
+        begin
+          @(negedge jtag_tck);
+          @(posedge jtag_tck);
+          repeat (offset) core_drive_step();
+          core_reset_pulse(4 + offset % 5);
+        end
+      join
+      if (captured[31:0] !== status && captured[31:0] !== 0) begin
+        fail($sformatf("BIST_STATUS on the TAP %h with a core reset %0d core cycles into the scan, after %h", captured[31:0], offset, status));
+      end
+    end
   endtask
 
   task automatic test_bist_traffic(input int smoke);
@@ -1785,6 +1872,44 @@ module lugworm_tb;
     wait_quiet(2000);
     core_drive_step();
     scan_en = 0;
+
+    // SCAN_MODE is current from the falling edge in Update-IR
+    // With TCK stopped at 0 there, the port reset already reaches the flops directly.
+    begin
+      logic tdo;
+      core_drive_step();
+      core_rst_n = 0;
+      bus_rst_n = 0;
+      wait_cycles(8);
+      tap_clock(1, 0, tdo);
+      tap_clock(1, 0, tdo);
+      tap_clock(0, 0, tdo);
+      tap_clock(0, 0, tdo);
+      for (int bit_index = 0; bit_index < 4; bit_index++) tap_clock(bit_index == 3, IR_SCAN_MODE[bit_index], tdo);
+      tap_clock(1, 0, tdo);
+      @(negedge jtag_tck);
+      tck_stopped = 1;
+      bus_drive_step();
+      bus_rst_n = 1;
+      core_drive_step();
+      core_rst_n = 1;
+      wait_cycles(6);
+      if (!s_ref_tready) fail("s_ref_tready low 6 cycles after the core reset ended in SCAN_MODE");
+      core_rst_n = 0;
+      #1;
+      if (s_ref_tready) fail("s_ref_tready high after core_rst_n fell with TCK stopped in Update-IR of SCAN_MODE");
+      bus_rst_n = 0;
+      wait_cycles(8);
+      tck_restart();
+      tap_reset_by_tms();
+      wait_cycles(8);
+      bus_drive_step();
+      bus_rst_n = 1;
+      core_drive_step();
+      core_rst_n = 1;
+      wait_cycles(8);
+      tap_read_idcode("after SCAN_MODE with TCK stopped in Update-IR");
+    end
   endtask
 
   // MAIN
