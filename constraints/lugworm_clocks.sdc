@@ -32,8 +32,10 @@ set_max_delay -ignore_clock_latency 8.333 -from [get_clocks tck] -to [get_clocks
 # Hold of the tck to core_clk crossing has no meaning between clocks without a fixed phase.
 set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk]
 
-# The BIST status enters tck with done and running through two-flop synchronizers, and fail and cycle bits that
-# are stable while the synchronized done qualifies them. The path is bounded to one core_clk period.
+# The BIST status enters tck with done and running through two-flop synchronizers. Fail and cycle bits load a tck
+# copy while the synchronized done is low, and the copy holds from its rise. The TAP shows the copy only once two
+# later samples still find done set, so a clear by a core reset or a start never reaches it. The path is bounded
+# to one core_clk period, so the bits have settled at the copy's last load, a tck period after done was sampled.
 set_max_delay -ignore_clock_latency 8.333 -from [get_clocks core_clk] -to [get_clocks tck]
 
 # Hold of the core_clk to tck crossing has no meaning between clocks without a fixed phase.

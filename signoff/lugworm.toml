@@ -58,7 +58,7 @@ reason = "IEEE 1149.1 TAP reset, asynchronous to the TAP flops by the standard a
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tap*bist_start_request*"]
-reason = "BIST start request into core_clk, held by the TAP until its synchronized running bit acknowledges it"
+reason = "BIST start request into core_clk, a level that the TAP raises at Update-DR and holds until its synchronized running bit, the next Capture-DR under BIST_CONTROL or a TAP reset"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -68,7 +68,7 @@ reason = "BIST done and running into tck"
 [[crossing]]
 scheme = "qualified"
 from = ["u_bist*fail[*", "u_bist*cycles*"]
-reason = "BIST fail and cycle bits are stable while done is set, and the TAP captures them only when its synchronized done is set"
+reason = "BIST fail and cycle bits load a tck copy only while the TAP's synchronized done is low, and the copy holds from its rise. The TAP shows the copy only once two later samples still find done set, so the copy was taken after the bits settled and before any core reset or start cleared them"
 
 [[crossing]]
 scheme = "static"
