@@ -561,13 +561,19 @@ bit first. ``jtag_trst_n`` and Test-Logic-Reset select IDCODE.
      - 0
      - nothing
 
-``test_mode`` rises at the Update-IR that makes SCAN_MODE current and falls at the next Update-IR,
-in Test-Logic-Reset or on ``jtag_trst_n``. It may change only while both ``core_rst_n`` and
-``bus_rst_n`` are held low.
+As IEEE 1149.1 has it, the instruction becomes current on the falling ``tck`` edge in Update-IR,
+and Update-DR acts on the falling edge in Update-DR. Both take effect even if TCK stops at 0 in
+that state. ``test_mode`` rises on the falling edge in the Update-IR that makes SCAN_MODE current.
+It falls on the falling edge in the next Update-IR or in Test-Logic-Reset, and on ``jtag_trst_n``.
+It may change only while both ``core_rst_n`` and ``bus_rst_n`` are held low.
 
-The BIST status word reaches ``tck`` with done and running through two-flop synchronizers. The TAP
-captures the fail and cycle fields only while its synchronized done is set, and reads them as 0
-otherwise.
+The BIST status word reaches ``tck`` with done and running through two-flop synchronizers. Fail
+and cycles load a ``tck`` copy while the synchronized done is low, and the copy holds from its
+rise. The TAP shows done with the copy once two further ``tck`` edges still find the synchronized
+done set, up to five ``tck`` cycles after done is set in the core. Until then it reads fail and
+cycles as 0, and a synchronized done reads as running. So every capture gives a word that the
+core held. A core reset or a start during a scan of BIST_STATUS gives the word from before the
+clear, the running word or 0, never a mix of old and cleared bits.
 
 A BIST run through the TAP goes as follows:
 
@@ -575,9 +581,42 @@ A BIST run through the TAP goes as follows:
 2. Load BIST_STATUS and repeat Capture-DR and Shift-DR until bit 0 (done) reads 1.
 3. Read bits 13:2 for failing macros and bits 29:14 for the cycle count.
 
-The start request raised in step 1 is a level, held until the TAP's synchronized running bit is
-set and cleared by ``jtag_trst_n``. The core starts a run on the rising edge of its synchronized
-copy of the request. A BIST run starts only from step 1. It ends the current frame, and the
+The start request is a level on a falling-edge ``tck`` flop, and it holds its level between the
+events below. The core starts a run on the rising edge of its synchronized copy of the request,
+while no run is in progress.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - request
+   * - falling ``tck`` edge in Update-DR, with BIST_CONTROL current and a 1 in its register
+     - rises
+   * - falling ``tck`` edge in Capture-DR, with BIST_CONTROL current
+     - falls
+   * - falling ``tck`` edge with the TAP's synchronized running bit set, other than the one on
+       which it rises
+     - falls
+   * - falling ``tck`` edge in Test-Logic-Reset, also when reached with TMS
+     - falls
+   * - ``jtag_trst_n`` low
+     - falls at once
+
+Step 1 thus always makes a new rising edge, even when TCK stopped at 0 through the previous run and
+the TAP never saw it running. The shortest low is from the falling edge in Capture-DR to the one
+in Update-DR, through Shift-DR and Exit1-DR, which is three TCK periods, 120 ns at 25 MHz. The core
+sees the rising edge only if the first flop of its synchronizer samples that low at least once,
+so the core clock period must be shorter than three TCK periods less the flop's setup and hold
+and the difference of the request's rise and fall delays. With TCK at 25 MHz we allow 9 ns for
+these, so the core clock must be at least 9 MHz (111 ns), against its 120 MHz.
+
+A start given while the TAP still sees running, during a run or up to three TCK cycles after it
+ends, is high for one TCK period only. It is ignored during a run. After the run it starts a run
+only if the core samples that high, which a core clock of 120 MHz always does and one below
+25 MHz may not. A tester that reads done through the TAP before the next start never meets this
+case.
+
+A BIST run starts only from step 1. It ends the current frame, and the
 streams start again at the next frame.
 
 Resets at the ports
@@ -630,9 +669,10 @@ Where requests meet
    * - read of LINE_COUNT, FRAME_COUNT or LAST_SHIFT at the edge at which they change
      - the read returns the value before the change
    * - TAP and AXI4-Lite both reading the BIST status
-     - the order is free. Both read the same core-domain word, but the TAP sees done and running
-       through its synchronizers, up to three ``tck`` cycles after AXI4-Lite, and reads fail and
-       cycles as 0 until then. AXI4-Lite sees the cycle count rise during a run.
+     - the order is free. Both read the same core-domain word, but the TAP sees running up to
+       three ``tck`` cycles and done up to five ``tck`` cycles after AXI4-Lite, and reads fail and
+       cycles as 0 until it shows done (JTAG TAP). AXI4-Lite sees the cycle count rise during a
+       run.
    * - BIST start while a run is in progress
      - ignored
    * - BIST start while the core is in reset

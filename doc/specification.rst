@@ -792,11 +792,15 @@ cycle:
 bit to every bank through two register stages. Each bank compares all 32 bits of a read with the
 expected word and keeps a sticky fail bit.
 
-The TAP raises a start request at Update-DR of BIST_CONTROL with a 1 shifted in. The request is
-a level on ``tck``. It is held until the TAP's synchronized copy of the running bit is set, and
-``jtag_trst_n`` clears it. The core synchronizes the request and starts on its rising edge, while
-the sequencer is idle. It follows that:
+The TAP raises a start request on the falling ``tck`` edge in Update-DR of BIST_CONTROL with a 1
+shifted in. The request is a level on ``tck``. It is held until the TAP's synchronized copy of the
+running bit is set, and it falls on the falling edge in Capture-DR under BIST_CONTROL, in
+Test-Logic-Reset and on ``jtag_trst_n`` (interface specification, JTAG TAP). The core synchronizes
+the request and starts on its rising edge, while the sequencer is idle. It follows that:
 
+- Every start through the TAP makes a new rising edge, also after a run that the TAP never saw
+  running because TCK stopped. The request is then low for three TCK periods at the least, which
+  sets the slowest core clock at 9 MHz with TCK at 25 MHz.
 - A TAP reset never starts a run. It can only drop a request that the core has not yet taken.
 - A request made while the core is in reset is still held when the core leaves reset, and the
   run starts then.
@@ -851,9 +855,13 @@ JTAG TAP
 ``jtag_tap`` is an IEEE 1149.1 TAP on ``tck`` with a 4-bit instruction register and five
 instructions (IDCODE, SCAN_MODE, BIST_CONTROL, BIST_STATUS and BYPASS). Their codes and data
 registers are tabulated in the interface specification. TDO and its enable leave flops on the
-falling ``tck`` edge. ``test_mode`` is a flop of the TAP, set at Update-IR while SCAN_MODE is the
-instruction, and it drives ``u_test/u_test_mode_buffer`` with no synchronizer. The BIST start
-request is a flop on ``tck`` that holds its level until the core reports running (BIST, above).
+falling ``tck`` edge. The current instruction and ``test_mode`` are falling-edge flops that load
+in Update-IR and Test-Logic-Reset, as IEEE 1149.1 has it. ``test_mode`` is set while SCAN_MODE is
+the instruction, and it drives ``u_test/u_test_mode_buffer`` with no synchronizer. The BIST start
+request is a falling-edge flop on ``tck`` (BIST, above). Fail and cycles of the BIST status load a
+``tck`` copy while the TAP's synchronized done is low. The copy holds from its rise, and the TAP
+shows it with done only after two more ``tck`` edges still find done set, so no capture mixes the
+bits from before and after a core reset or a start.
 
 Scan
 ----

@@ -29,7 +29,7 @@ both port resets are held low (interface specification, JTAG TAP). A scan test g
 1. Hold ``core_rst_n`` and ``bus_rst_n`` low. Reset the TAP with ``jtag_trst_n`` or with five TCK
    cycles of TMS high, then go to Run-Test/Idle.
 2. Load SCAN_MODE (0010). TDI takes 0, 1, 0, 0 and TDO gives the capture value 0101 as 1, 0, 1,
-   0. ``test_mode`` rises at Update-IR.
+   0. ``test_mode`` rises on the falling TCK edge in Update-IR.
 3. Keep the TAP in Run-Test/Idle with TMS low for the whole test. TCK may run or stop. Any
    Update-IR, Test-Logic-Reset or ``jtag_trst_n`` drops ``test_mode``.
 4. Release both port resets. In test mode they bypass their synchronizers and reach the flops
@@ -321,7 +321,9 @@ The run needs mission mode and an idle datapath:
 - no stream traffic, so that the hold step takes its minimum of two cycles.
 
 A start while the core is in reset is held and runs when the core leaves reset. A TAP reset never
-starts a run and does not stop one.
+starts a run and does not stop one. TCK may stop at 0 in any state, also through a whole run, and
+the next start still runs, because its Capture-DR drops a request still held and its Update-DR
+raises it again. The core clock must then be at least 9 MHz (interface specification, JTAG TAP).
 
 TAP sequence
 ~~~~~~~~~~~~
@@ -339,14 +341,14 @@ scan of n bits takes n + 5.
      - load BIST_CONTROL (0011), TDI 1, 1, 0, 0
      - 10
    * - 2
-     - scan one data bit with TDI 1. Update-DR raises the start request.
+     - scan one data bit with TDI 1. The falling TCK edge in Update-DR raises the start request.
      - 6
    * - 3
      - load BIST_STATUS (0100), TDI 0, 0, 1, 0
      - 10
    * - 4
      - wait in Run-Test/Idle
-     - 1,100 (at least 1,060)
+     - 1,100 (at least 1,062)
    * - 5
      - scan 32 data bits and read the status word from TDO, bit 0 first
      - 37
@@ -372,10 +374,10 @@ is derived as follows:
 - The start request reaches the sequencer through two flops on ``core_clk``, up to 3 core cycles,
   so done rises at most (3 + 5,133) x 8.333 ns = 42.80 us, or 1,070 TCK cycles, after the
   Update-DR of step 2.
-- Done reaches the TAP through two flops on ``jtag_tck``, and the Capture-DR that sees it comes
-  up to 3 TCK cycles later, 1,073 TCK cycles after that Update-DR.
+- Done reaches the TAP through two flops on ``jtag_tck`` and is shown after two more samples, so
+  the Capture-DR that sees it comes up to 5 TCK cycles later, 1,075 TCK cycles after that Update-DR.
 - Step 3 and the path to Capture-DR in step 5 take 13 of those cycles, so step 4 needs at least
-  1,060. We use 1,100, which leaves 40 TCK cycles for the tolerance of both clocks.
+  1,062. We use 1,100, which leaves 38 TCK cycles for the tolerance of both clocks.
 
 At a slower core clock the wait grows with the core period.
 
@@ -383,7 +385,9 @@ Status word
 ~~~~~~~~~~~
 
 The status word is specified with BIST_STATUS in the interface specification, Registers. On the
-TAP, fail and cycles read 0 until the synchronized done is set.
+TAP, fail and cycles read 0, and done reads as running, until the TAP shows done. The TAP keeps its
+own copy of fail and cycles from then on, so a core reset or a start during a scan gives the word
+before the clear, the running word or 0 (interface specification, JTAG TAP).
 
 .. list-table::
    :header-rows: 1
@@ -443,7 +447,8 @@ TAP
 ---
 
 The instruction codes, data registers, their lengths and the IDCODE are in the interface
-specification, JTAG TAP. The TAP follows IEEE 1149.1 in its controller and instruction register.
+specification, JTAG TAP. The TAP follows IEEE 1149.1 in its controller and instruction register,
+with Update-IR and Update-DR acting on the falling TCK edge.
 It has a 4-bit instruction register that captures 0101, IDCODE after a reset, BYPASS at 1111 and
 TDO changing on the falling TCK edge.
 

@@ -103,7 +103,10 @@ and the state of both streams if the expected traffic does not finish in time.
        start clears done, then a smoke frame. Then a BIST with the coupling fault in ``ring0``,
        which must read done, the fail bit of ``ring0`` alone and the 5133 cycles of a run from an
        idle datapath, also on AXI4-Lite. A last BIST without the fault must pass, so a start
-       clears the fail bits.
+       clears the fail bits. A start with TCK stopped at 0 through its run must be followed by a
+       start that runs, and a start with TCK stopped at 0 in Update-DR must run. A core reset at
+       every second core cycle from 0 to 24 into a scan of BIST_STATUS must give the passed word
+       or 0 on the TAP.
      -
    * - ``+test=bist_traffic``
      - BIST started through the TAP while an output line is stalled by ``m_cor_tready``. That
@@ -117,7 +120,8 @@ and the state of both streams if the expected traffic does not finish in time.
        bit, TRST in mid-scan. Update-DR with TDI held at 1 in IDCODE, BYPASS, an unused code and
        BIST_STATUS must start nothing, so BIST_STATUS still reads 0 on the TAP and on AXI4-Lite.
        A smoke frame runs in SCAN_MODE with ``scan_en`` low and both resets released, and must
-       leave as in mission mode.
+       leave as in mission mode. With TCK stopped at 0 in Update-IR of SCAN_MODE, a fall of
+       ``core_rst_n`` must drop ``s_ref_tready`` without a clock edge.
      -
 
 Every run passes on the RTL at the current commit, with the default ``WINDOW`` of 12 and the
@@ -292,6 +296,26 @@ The TAP and BIST benches check the start request:
    * - ``request_acknowledged``
      - ``mbist_tb``
      - the request of that run is dropped once running is seen
+   * - ``start_request_at_update_dr_falling_edge``, ``bist_runs_with_tck_stopped_in_update_dr``
+     - ``tap_tb``
+     - the request rises on the falling edge in Update-DR and starts a run with TCK stopped there
+   * - ``test_mode_at_update_ir_falling_edge``
+     - ``tap_tb``
+     - SCAN_MODE is current from the falling edge in Update-IR
+   * - ``second_start_after_unseen_run``, ``start_request_low_three_tck``
+     - ``tap_tb``
+     - after a run with TCK stopped, the next start drops the request for three TCK periods and
+       runs
+   * - ``capture_dr_drops_start_request``, ``tms_reset_clears_start_request``,
+       ``tms_reset_request_starts_nothing``
+     - ``tap_tb``
+     - Capture-DR under BIST_CONTROL and Test-Logic-Reset reached with TMS drop a request held
+       through a core reset, and the dropped request starts nothing
+   * - ``status_capture_across_core_reset``, ``status_capture_across_core_reset_at_done``,
+       ``status_capture_across_start``
+     - ``tap_tb``
+     - a core reset during a scan of BIST_STATUS, also just after done rises, and a start during
+       such a scan give the old word, the running word or 0, never a mix
 
 ``mbist_tb`` also checks that ``idle_around_bist_enable`` fires on a bank request next to an
 ``A_BIST_EN`` change.
