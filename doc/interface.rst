@@ -603,7 +603,9 @@ while no run is in progress.
      - falls at once
 
 Step 1 thus always makes a new rising edge, even when TCK stopped at 0 through the previous run and
-the TAP never saw it running. The shortest low is from the falling edge in Capture-DR to the one
+the TAP never saw it running. Such a request stays high after its run until one of the events
+above, and a core reset in that time starts another run when the core leaves reset, as for any
+held request. A tester therefore ends a BIST session in Test-Logic-Reset. The shortest low is from the falling edge in Capture-DR to the one
 in Update-DR, through Shift-DR and Exit1-DR, which is three TCK periods, 120 ns at 25 MHz. The core
 sees the rising edge only if the first flop of its synchronizer samples that low at least once,
 so the core clock period must be shorter than three TCK periods less the flop's setup and hold

@@ -324,6 +324,8 @@ A start while the core is in reset is held and runs when the core leaves reset. 
 starts a run and does not stop one. TCK may stop at 0 in any state, also through a whole run, and
 the next start still runs, because its Capture-DR drops a request still held and its Update-DR
 raises it again. The core clock must then be at least 9 MHz (interface specification, JTAG TAP).
+A request that the TAP never saw taken stays high after its run, and a core reset would start
+another run, so we end every BIST session in Test-Logic-Reset.
 
 TAP sequence
 ~~~~~~~~~~~~
