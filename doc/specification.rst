@@ -800,7 +800,7 @@ the request and starts on its rising edge, while the sequencer is idle. It follo
 
 - Every start through the TAP makes a new rising edge, also after a run that the TAP never saw
   running because TCK stopped. The request is then low for three TCK periods at the least, which
-  sets the slowest core clock at 9 MHz with TCK at 25 MHz.
+  sets the slowest core clock given in the interface specification, JTAG TAP.
 - A TAP reset never starts a run. It can only drop a request that the core has not yet taken.
 - A request made while the core is in reset is still held when the core leaves reset, and the
   run starts then.

@@ -323,7 +323,7 @@ The run needs mission mode and an idle datapath:
 A start while the core is in reset is held and runs when the core leaves reset. A TAP reset never
 starts a run and does not stop one. TCK may stop at 0 in any state, also through a whole run, and
 the next start still runs, because its Capture-DR drops a request still held and its Update-DR
-raises it again. The core clock must then be at least 9 MHz (interface specification, JTAG TAP).
+raises it again. This sets a slowest core clock (interface specification, JTAG TAP).
 A request that the TAP never saw taken stays high after its run, and a core reset would start
 another run, so we end every BIST session in Test-Logic-Reset.
 
@@ -387,9 +387,8 @@ Status word
 ~~~~~~~~~~~
 
 The status word is specified with BIST_STATUS in the interface specification, Registers. On the
-TAP, fail and cycles read 0, and done reads as running, until the TAP shows done. The TAP keeps its
-own copy of fail and cycles from then on, so a core reset or a start during a scan gives the word
-before the clear, the running word or 0 (interface specification, JTAG TAP).
+TAP, fail and cycles read 0 until the TAP shows done (interface specification, JTAG TAP). A core
+reset or a start during a scan gives the word before the clear, the running word or 0.
 
 .. list-table::
    :header-rows: 1
