@@ -164,12 +164,31 @@ def case_pivots():
     return textured_frame(rng, 40, 3.0, spread=24.0, flat_reference=128, lam=model.LAMBDA_MIN, weight_shift=14)
 
 
+def case_realign():
+    rng = np.random.default_rng(1006)
+    lines = []
+    for _ in range(6):
+        lines += textured_frame(rng, 6, 3.0)
+    return lines
+
+
+def case_realign_no_reference():
+    # The same lines for a frame that runs without its reference lines, because its marked
+    # reference line was lost in a core reset or a BIST run.
+    lines = case_realign()
+    for line in lines:
+        line["referenced"] = False
+    return lines
+
+
 CASES = {
     "smoke": case_smoke,
     "workload": case_workload,
     "frames": case_frames,
     "limits": case_limits,
     "pivots": case_pivots,
+    "realign": case_realign,
+    "realign_no_reference": case_realign_no_reference,
 }
 
 

@@ -253,7 +253,8 @@ def simulate(lines, window=WINDOW, trace=None):
         pixels = list(line["pixels"])
         number = len(frame.pixels)
         previous = [frame.pixels[number - back] if number >= back else None for back in (1, 2)]
-        sums = [correlate(pixels, line["reference"])]
+        referenced = line.get("referenced", True)
+        sums = [correlate(pixels, line["reference"]) if referenced else None]
         sums += [correlate(pixels, other) if other is not None else None for other in previous]
         measured = [fit(curve, curve is not None, frame.weight_shift) for curve in sums]
         entry = (measured[0][1], measured[1][1], measured[2][1],

@@ -132,6 +132,22 @@ def test_frame_marks():
     assert [pixels[0] for pixels, _, _, _ in outputs] == [line["pixels"][0] for line in lines]
 
 
+
+def test_frame_without_reference():
+    lines = []
+    for m in range(3):
+        line = flat_line(0, sof=(m == 0), eof=(m == 2))
+        line["pixels"] = random_line(40 + m)
+        line["reference"] = random_line(50 + m)
+        line["referenced"] = False
+        lines.append(line)
+    trace = []
+    outputs, _ = model.simulate(lines, trace=trace)
+    assert all(step["sums"][0] is None and step["entry"][0] == 0 and step["entry"][3] == 0 for step in trace)
+    other = [dict(line, reference=random_line(60 + number)) for number, line in enumerate(lines)]
+    assert model.run(other) == outputs
+
+
 def main():
     tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
     passed = 0
