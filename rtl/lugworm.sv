@@ -13,13 +13,13 @@ module lugworm
   input  logic        s_pix_tvalid,
   output logic        s_pix_tready,
   input  logic        s_pix_tlast,
-  input  logic [1:0]  s_pix_tuser,
+  input  logic [FRAME_NUMBER_BITS+1:0] s_pix_tuser,
 
   input  logic [31:0] s_ref_tdata,
   input  logic        s_ref_tvalid,
   output logic        s_ref_tready,
   input  logic        s_ref_tlast,
-  input  logic [0:0]  s_ref_tuser,
+  input  logic [FRAME_NUMBER_BITS:0]   s_ref_tuser,
 
   output logic [31:0] m_cor_tdata,
   output logic        m_cor_tvalid,
@@ -205,6 +205,7 @@ module lugworm
 
   logic        reference_ready;
   logic        reference_marked;
+  logic [FRAME_NUMBER_BITS-1:0] reference_frame;
   logic        reference_bank;
   logic        reference_take;
   logic        reference_drop;
@@ -240,6 +241,7 @@ module lugworm
     .config_weight_shift   (config_weight_shift),
     .reference_ready       (reference_ready),
     .reference_marked      (reference_marked),
+    .reference_frame       (reference_frame),
     .reference_bank        (reference_bank),
     .reference_take        (reference_take),
     .reference_drop        (reference_drop),
@@ -274,6 +276,7 @@ module lugworm
     .drop                   (reference_drop),
     .line_ready             (reference_ready),
     .line_marked            (reference_marked),
+    .line_frame             (reference_frame),
     .line_bank              (reference_bank),
     .read_active            (reference_read_active),
     .read_address           (beat_index),

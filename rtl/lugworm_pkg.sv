@@ -9,6 +9,7 @@ package lugworm_pkg;
   localparam int LAMBDA_MIN   = 64;
   localparam int SHIFT_LIMIT  = 1024;
   localparam int BANK_LATENCY = 3;    // input register, macro, output register
+  localparam int FRAME_NUMBER_BITS = 4;
 
   typedef struct packed {
     logic [3:0]  bank;          // ring bank holding the line

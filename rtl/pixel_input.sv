@@ -12,7 +12,7 @@ module pixel_input
   input  logic        s_pix_tvalid,
   output logic        s_pix_tready,
   input  logic        s_pix_tlast,
-  input  logic [1:0]  s_pix_tuser,
+  input  logic [FRAME_NUMBER_BITS+1:0] s_pix_tuser,
 
   input  logic        config_bypass,
   input  logic [15:0] config_lambda,
@@ -20,6 +20,7 @@ module pixel_input
 
   input  logic        reference_ready,
   input  logic        reference_marked,
+  input  logic [FRAME_NUMBER_BITS-1:0] reference_frame,
   input  logic        reference_bank,
   output logic        reference_take,
   output logic        reference_drop,
@@ -51,6 +52,9 @@ module pixel_input
   logic       frame_bypass;
   logic [15:0] frame_lambda;
   logic [3:0] frame_weight_shift;
+  logic       frame_referenced;
+  logic [FRAME_NUMBER_BITS-1:0] frame_number;
+  logic       reference_stale;
 
   // LINE START DECISION
 
@@ -69,10 +73,14 @@ module pixel_input
   logic last_beat;
   logic start_of_frame;
   logic keep_line;
+  logic stale_line;
+  logic current_frame;
 
   assign start_allowed = running && !hold && !flush;
-  assign start_frame = !line_active && start_allowed && bank_available && reference_ready && reference_marked;
-  assign start_line = !line_active && start_allowed && frame_open && bank_available && reference_ready;
+  assign start_frame = !line_active && start_allowed && bank_available && reference_ready && reference_marked
+                       && !stale_line;
+  assign start_line = !line_active && start_allowed && frame_open && bank_available
+                      && (reference_ready || !frame_referenced);
   assign ready_frame = line_active || start_frame;
   assign ready_line = line_active || start_line || (start_allowed && !frame_open);
   assign drop_allowed = !line_active && start_allowed && reference_ready && !reference_marked;
@@ -86,8 +94,44 @@ module pixel_input
   assign keep_line = start_of_frame || frame_open;
 
   assign line_start = s_pix_tvalid && (s_pix_tuser[0] ? start_frame : start_line);
-  assign reference_take = line_start;
-  assign reference_drop = s_pix_tvalid && s_pix_tuser[0] && drop_allowed;
+  assign reference_take = line_start && (start_of_frame ? current_frame : frame_referenced);
+  assign reference_drop = (s_pix_tvalid && s_pix_tuser[0] && drop_allowed) || stale_line;
+
+  // FRAME NUMBERS
+
+  // A frame's first line pairs only with a marked line of its own frame number, and a frame
+  // that finds another number runs without reference lines. The numbers are compared on the
+  // taken beat, so s_pix_tready stays a choice between two prepared values.
+  logic [FRAME_NUMBER_BITS-1:0] distance;
+  logic [FRAME_NUMBER_BITS-1:0] stale_distance;
+  logic behind;
+  logic later;
+
+  assign distance = reference_frame - s_pix_tuser[FRAME_NUMBER_BITS+1:2];
+  assign current_frame = distance == '0;
+  assign behind = distance[FRAME_NUMBER_BITS-1];
+
+  // After a frame met an older reference frame, stored lines are dropped up to and including
+  // that frame's own, until a marked line of a later frame is oldest.
+  assign stale_distance = reference_frame - frame_number;
+  assign later = stale_distance != '0 && !stale_distance[FRAME_NUMBER_BITS-1];
+  assign stale_line = reference_stale && reference_ready && !(reference_marked && later);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_referenced <= 1'b0;
+      frame_number <= '0;
+      reference_stale <= 1'b0;
+    end else if (flush) begin
+      reference_stale <= 1'b0;
+    end else if (line_start && start_of_frame) begin
+      frame_referenced <= current_frame;
+      frame_number <= s_pix_tuser[FRAME_NUMBER_BITS+1:2];
+      reference_stale <= behind;
+    end else if (reference_ready && reference_marked && later) begin
+      reference_stale <= 1'b0;
+    end
+  end
 
   // BEAT COUNT AND FRAMING
 
@@ -208,12 +252,12 @@ module pixel_input
       line_tag.first <= start_of_frame;
       line_tag.last <= 1'b0;
       if (start_of_frame) begin
-        line_pair_valid <= 3'b001;
+        line_pair_valid <= {2'b00, current_frame};
         line_tag.bypass <= config_bypass;
         line_tag.weight_shift <= config_weight_shift;
         line_tag.lambda <= config_lambda;
       end else begin
-        line_pair_valid <= {frame_lines != 2'd0, 1'b1, 1'b1};
+        line_pair_valid <= {frame_lines != 2'd0, 1'b1, frame_referenced};
         line_tag.bypass <= frame_bypass;
         line_tag.weight_shift <= frame_weight_shift;
         line_tag.lambda <= frame_lambda;
@@ -261,7 +305,9 @@ module pixel_input
       event_frame_start <= line_start && start_of_frame;
       event_sof_in_frame <= line_start && start_of_frame && frame_open;
       event_pixel_length <= handshake && (s_pix_tlast != last_beat);
-      event_reference_align <= reference_drop || (line_start && !start_of_frame && reference_marked);
+      event_reference_align <= reference_drop
+                               || (line_start && (start_of_frame ? !current_frame
+                                                                 : frame_referenced && reference_marked));
     end
   end
 

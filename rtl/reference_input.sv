@@ -1,5 +1,7 @@
 // Reference stream slave that fills the two reference banks alternately through a short FIFO.
-module reference_input (
+module reference_input
+  import lugworm_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        flush,
@@ -10,12 +12,13 @@ module reference_input (
   input  logic        s_ref_tvalid,
   output logic        s_ref_tready,
   input  logic        s_ref_tlast,
-  input  logic [0:0]  s_ref_tuser,
+  input  logic [FRAME_NUMBER_BITS:0] s_ref_tuser,
 
   input  logic        take,
   input  logic        drop,
   output logic        line_ready,
   output logic        line_marked,
+  output logic [FRAME_NUMBER_BITS-1:0] line_frame,
   output logic        line_bank,
 
   input  logic [1:0]  read_active,
@@ -35,10 +38,12 @@ module reference_input (
   logic [8:0] beat_count;
   logic       aligned;
   logic       incoming_mark;
+  logic [FRAME_NUMBER_BITS-1:0] incoming_frame;
   logic       fill_bank;
   logic [1:0] stored_count;
   logic       oldest_bank;
   logic [1:0] marked;
+  logic [FRAME_NUMBER_BITS-1:0] frame_number [2];
   logic [1:0] busy;
   logic [1:0] filled;
 
@@ -69,12 +74,13 @@ module reference_input (
   logic       beat_clk;
 
   // While unaligned, a marked beat is beat 0 of a line wherever the count stands, because a
-  // core reset or a BIST run may have cut the source's line.
-  assign s_ref_tready = running && fifo_count != 3'(FIFO_DEPTH);
+  // core reset may have cut the source's line. Through a BIST run the input takes nothing, so
+  // the source keeps its place and its count.
+  assign s_ref_tready = running && !hold && fifo_count != 3'(FIFO_DEPTH);
   assign handshake = s_ref_tvalid && s_ref_tready;
-  assign realign = !aligned && s_ref_tuser[0] && !hold;
+  assign realign = !aligned && s_ref_tuser[0];
   assign store_aligned = s_ref_tready && !flush && aligned;
-  assign store_marked = s_ref_tready && !flush && !aligned && !hold;
+  assign store_marked = s_ref_tready && !flush && !aligned;
   assign count_at_start = beat_count == 9'd0;
   assign count_at_end = beat_count == 9'd511;
   assign beat_following = beat_count + 9'd1;
@@ -111,12 +117,14 @@ module reference_input (
     if (!rst_n) begin
       aligned <= 1'b0;
       incoming_mark <= 1'b0;
+      incoming_frame <= '0;
     end else if (flush) begin
       aligned <= 1'b0;
       incoming_mark <= 1'b0;
     end else if (store_beat && first_beat) begin
       aligned <= 1'b1;
       incoming_mark <= s_ref_tuser[0];
+      incoming_frame <= s_ref_tuser[FRAME_NUMBER_BITS:1];
     end
   end
 
@@ -258,6 +266,16 @@ module reference_input (
     end
   end
 
+  // A stored frame number is read only with its line's mark, so a flush leaves it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_number[0] <= '0;
+      frame_number[1] <= '0;
+    end else if (line_complete) begin
+      frame_number[fill_bank] <= incoming_frame;
+    end
+  end
+
   // A line is offered once its last beat has been taken and at most its last word still
   // waits in the FIFO. That word is written in the accepting cycle, one cycle before the
   // correlator's first read of the bank.
@@ -265,6 +283,7 @@ module reference_input (
                       && (filled[oldest_bank]
                           || (head_valid && head_bank == oldest_bank && head_address == 9'd511));
   assign line_marked = marked[oldest_bank];
+  assign line_frame = frame_number[oldest_bank];
   assign line_bank = oldest_bank;
 
   // EVENTS

@@ -95,6 +95,7 @@ module lugworm_tb;
   localparam int BIST_LIMIT = 5999;
   localparam int BIST_OPERATIONS = 5120;
   localparam int BIST_IDLE_CYCLES = 5133;
+  localparam int FRAME_BITS = 4;
   localparam logic [31:0] IDCODE_VALUE = 32'h0C57_A0C5;
 
   localparam logic [7:0] ADDRESS_ID = 8'h00;
@@ -128,12 +129,12 @@ module lugworm_tb;
   logic        s_pix_tvalid = 0;
   wire         s_pix_tready;
   logic        s_pix_tlast = 0;
-  logic [1:0]  s_pix_tuser = 0;
+  logic [FRAME_BITS+1:0] s_pix_tuser = 0;
   logic [31:0] s_ref_tdata = 0;
   logic        s_ref_tvalid = 0;
   wire         s_ref_tready;
   logic        s_ref_tlast = 0;
-  logic [0:0]  s_ref_tuser = 0;
+  logic [FRAME_BITS:0]   s_ref_tuser = 0;
   wire  [31:0] m_cor_tdata;
   wire         m_cor_tvalid;
   logic        m_cor_tready = 0;
@@ -313,6 +314,17 @@ module lugworm_tb;
     return int'(random_word() % 100) < percent;
   endfunction
 
+  // Frame number bits on beats that do not carry them come from a generator of their own, so
+  // that they leave the timing of every run unchanged.
+  int unsigned unread_state = 32'h0BAD_F00D;
+
+  function automatic logic [FRAME_BITS-1:0] unread_bits();
+    unread_state ^= unread_state << 13;
+    unread_state ^= unread_state >> 17;
+    unread_state ^= unread_state << 5;
+    return unread_state[FRAME_BITS-1:0];
+  endfunction
+
   // RESET MODELS
   // Each port reset passes two flops of its own clock, so the internal reset is
   // asserted and released two edges after the port changes.
@@ -437,6 +449,7 @@ module lugworm_tb;
 
   typedef struct {
     int  line;            // vector line, -1 for filler
+    int  frame;           // bench frame number, -1 for filler
     bit  mark;
     bit  drop_tlast;
     int  stray_mark_beat;  // a later beat with s_ref_tuser[0] set, -1 for none
@@ -459,6 +472,7 @@ module lugworm_tb;
   configuration_job_t configuration_jobs [$];
 
   bit frame_start_passed [MAX_FRAMES];
+  bit reference_mark_taken [MAX_FRAMES];
   bit configuration_written [MAX_FRAMES];
   int frames_played = 0;
 
@@ -516,7 +530,8 @@ module lugworm_tb;
         s_pix_tvalid = holding;
         s_pix_tdata = job.line >= 0 ? pixel_word[job.line * BEATS + beat] : random_word();
         s_pix_tlast = beat == BEATS - 1 || beat == job.tlast_error_beat;
-        s_pix_tuser = {job.finish && beat == BEATS - 1, job.start && beat == 0};
+        s_pix_tuser = {job.start && beat == 0 ? FRAME_BITS'(job.frame) : unread_bits(),
+                       job.finish && beat == BEATS - 1, job.start && beat == 0};
         core_sample();
         fired = s_pix_tvalid && s_pix_tready;
         core_drive_step();
@@ -569,11 +584,13 @@ module lugworm_tb;
         s_ref_tvalid = holding;
         s_ref_tdata = job.line >= 0 ? reference_word[job.line * BEATS + beat] : random_word();
         s_ref_tlast = beat == BEATS - 1 && !job.drop_tlast;
-        s_ref_tuser = (job.mark && beat == 0) || beat == job.stray_mark_beat;
+        s_ref_tuser = {job.mark && beat == 0 ? FRAME_BITS'(job.frame) : unread_bits(),
+                       (job.mark && beat == 0) || beat == job.stray_mark_beat};
         core_sample();
         fired = s_ref_tvalid && s_ref_tready;
         core_drive_step();
         if (fired) begin
+          if (job.mark && beat == 0) reference_mark_taken[job.frame] = 1;
           beat++;
           holding = 0;
         end
@@ -1121,6 +1138,7 @@ module lugworm_tb;
     configuration_job_t configuration_job;
     frames_played++;
     frame_start_passed[serial] = 0;
+    reference_mark_taken[serial] = 0;
     configuration_written[serial] = 0;
     configuration_job.frame = serial;
     configuration_job.after_frame = serial > 0 ? serial - 1 : -1;
@@ -1137,6 +1155,7 @@ module lugworm_tb;
       pixel_job.tlast_error_beat = index == pixel_tlast_error_line ? 100 : -1;
       pixel_jobs.push_back(pixel_job);
       reference_job.line = first + index;
+      reference_job.frame = serial;
       reference_job.mark = index == 0;
       reference_job.drop_tlast = index == reference_tlast_error_line;
       reference_job.stray_mark_beat = index == 0 ? -1 : stray_mark_beat;
@@ -1164,6 +1183,7 @@ module lugworm_tb;
   task automatic play_filler_reference_line();
     reference_job_t reference_job;
     reference_job.line = -1;
+    reference_job.frame = -1;
     reference_job.mark = 0;
     reference_job.drop_tlast = 0;
     reference_job.stray_mark_beat = -1;
@@ -1485,7 +1505,7 @@ module lugworm_tb;
     check_counters(flagged & ~STATUS_PIXEL_LENGTH, "registers");
   endtask
 
-  task automatic test_resets(input int smoke, input int frames);
+  task automatic test_resets(input int smoke, input int frames, input int realign, input int no_reference);
     logic [31:0] data;
     int other_frame = -1;
     int short_frame = -1;
@@ -1606,6 +1626,12 @@ module lugworm_tb;
       end
     end
 
+    // Core reset with the next frame's marked reference line taken
+    test_reference_loss(realign, no_reference, 0, 5, 0, 1, "frames after a core reset in frame 0's last line");
+
+    // Core reset after which the pixel source skips two frames
+    test_reference_loss(realign, no_reference, 0, 2, 2, 0, "frames after a core reset and two skipped pixel frames");
+
     // Final smoke frame
     pixel_idle_percent = 10;
     reference_idle_percent = 10;
@@ -1659,9 +1685,78 @@ module lugworm_tb;
     check_bist_result(status, "BIST after the fault is removed");
   endtask
 
-  task automatic test_bist_traffic(input int smoke);
+  // Six frames of six lines at full rate, with a core reset or a BIST start in line event_line
+  // of the first frame. The reference source then stands one line ahead, so frame 1's marked
+  // line is already taken only in line 5. After a reset the pixel source may skip frames. Every
+  // later frame must leave bit for bit as corrected against its own reference lines, except
+  // the first one after a lost mark or a skip, which must leave as corrected without reference
+  // and set REFERENCE_ALIGN.
+  task automatic test_reference_loss(input int realign, input int no_reference, input bit bist, input int event_line,
+                                     input int skip, input bit expect_lost, input string what);
+    int frames = case_frames(realign);
+    int first_serial = frames_played;
+    int lines_before = pixel_lines_sent;
+    int without_reference;
+    bit lost;
+    bit reference_cut;
+    logic [31:0] status;
+    logic [31:0] want;
+    logic [63:0] captured;
+    output_job_t output_job;
+    pixel_job_t kept [$];
+
+    pixel_idle_percent = 0;
+    reference_idle_percent = 0;
+    output_stall_percent = 0;
+    if (bist) tap_instruction_load(IR_BIST_CONTROL);
+    for (int frame = 0; frame < frames; frame++) play_frame(realign, frame, 0, 0, -1, -1, 1, 0, 0);
+    while (!pixel_busy || pixel_lines_sent - lines_before != event_line || pixel_job_beat < 100 || pixel_job_beat > 300) begin
+      core_drive_step();
+    end
+    lost = reference_mark_taken[first_serial + 1];
+    if (lost != expect_lost) fail($sformatf("%s: frame 1's marked reference beat %s taken at the event", what, lost ? "already" : "not yet"));
+
+    // Event
+    if (bist) begin
+      tap_scan(0, 1, 1, captured);
+      wait_cycles(10);
+      if (reference_mark_taken[first_serial + 1] != lost) fail({what, ": frame 1's marked reference beat taken while the BIST start was on its way"});
+    end else begin
+      foreach (pixel_jobs[index]) if (pixel_jobs[index].frame > first_serial + skip) kept.push_back(pixel_jobs[index]);
+      pixel_jobs = kept;
+      core_reset_pulse(6);
+    end
+    reference_cut = reference_busy && reference_job_beat != 0;
+
+    // Expected lines
+    without_reference = lost || skip > 0 ? skip + 1 : -1;
+    expected.delete();
+    for (int frame = skip + 1; frame < frames; frame++) begin
+      int id = frame == without_reference ? no_reference : realign;
+      for (int index = 0; index < frame_length(id, frame); index++) begin
+        output_job.line = frame_first_line(id, frame) + index;
+        output_job.force_finish = 0;
+        expected.push_back(output_job);
+      end
+    end
+
+    if (bist) begin
+      bist_wait_by_tap(status);
+      if (status[1:0] !== 2'b01 || status[13:2] !== 12'd0) fail($sformatf("%s: BIST status %h", what, status));
+    end
+    wait_traffic_done(frames * 6 * 2000 + 20000, what);
+    wait_quiet(3000);
+    want = without_reference >= 0 ? STATUS_REFERENCE_ALIGN : 0;
+    if (!bist && reference_cut) want |= STATUS_REFERENCE_LENGTH;
+    if (without_reference >= 0) $display("%s: frame %0d runs without reference", what, without_reference);
+    else $display("%s: every frame paired", what);
+    check_counters(want, what);
+  endtask
+
+  task automatic test_bist_traffic(input int smoke, input int realign, input int no_reference);
     logic [31:0] status;
     int hold_cycle;
+    int line;
     output_stall_percent = 30;
     write_configuration(input_line_word[case_base[smoke]]);
     tap_instruction_load(IR_BIST_CONTROL);
@@ -1692,6 +1787,14 @@ module lugworm_tb;
     play_frame(smoke, 0);
     wait_traffic_done(40000, "smoke frame after BIST in traffic");
     wait_quiet(2000);
+    check_counters(0, "BIST in traffic");
+
+    // BIST start with the next frame's marked reference line taken, then with the reference
+    // source held through the run before it reaches that line
+    output_stall_percent = 0;
+    test_reference_loss(realign, no_reference, 1, 5, 0, 1, "frames after a BIST start in frame 0's last line");
+    line = random_range(1, 4);
+    test_reference_loss(realign, no_reference, 1, line, 0, 0, $sformatf("frames after a BIST start in frame 0's line %0d", line));
   endtask
 
   task automatic test_tap(input int smoke);
@@ -1803,6 +1906,8 @@ module lugworm_tb;
     int main_case;
     int smoke;
     int frames;
+    int realign;
+    int no_reference;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case=%s", case_wanted));
     void'($value$plusargs("seed=%d", seed));
@@ -1835,18 +1940,23 @@ module lugworm_tb;
         test_registers(smoke);
       end
       "resets": begin
-        watchdog_cycles = 400000;
+        watchdog_cycles = 450000;
         load_case("smoke", smoke);
         load_case("frames", frames);
-        test_resets(smoke, frames);
+        load_case("realign", realign);
+        load_case("realign_no_reference", no_reference);
+        test_resets(smoke, frames, realign, no_reference);
       end
       "bist": begin
         load_case("smoke", smoke);
         test_bist(smoke);
       end
       "bist_traffic": begin
+        watchdog_cycles = 250000;
         load_case("smoke", smoke);
-        test_bist_traffic(smoke);
+        load_case("realign", realign);
+        load_case("realign_no_reference", no_reference);
+        test_bist_traffic(smoke, realign, no_reference);
       end
       "tap": begin
         load_case("smoke", smoke);

@@ -19,12 +19,12 @@ module lugworm_extra_tb;
   logic        s_pix_tvalid = 0;
   wire         s_pix_tready;
   logic        s_pix_tlast = 0;
-  logic [1:0]  s_pix_tuser = 0;
+  logic [5:0]  s_pix_tuser = 0;
   logic [31:0] s_ref_tdata = 0;
   logic        s_ref_tvalid = 0;
   wire         s_ref_tready;
   logic        s_ref_tlast = 0;
-  logic [0:0]  s_ref_tuser = 0;
+  logic [4:0]  s_ref_tuser = 0;
   wire  [31:0] m_cor_tdata;
   wire         m_cor_tvalid;
   logic        m_cor_tready = 1;
@@ -189,7 +189,7 @@ module lugworm_extra_tb;
       s_ref_tvalid = 1;
       s_ref_tdata = random_word();
       s_ref_tlast = beat == BEATS - 1;
-      s_ref_tuser = mark && beat == 0;
+      s_ref_tuser = {4'd0, mark && beat == 0};
       core_sample();
       if (s_ref_tready) begin
         beat++;
@@ -212,7 +212,7 @@ module lugworm_extra_tb;
       s_pix_tvalid = 1;
       s_pix_tdata = word;
       s_pix_tlast = beat == BEATS - 1;
-      s_pix_tuser = {finish && beat == BEATS - 1, start && beat == 0};
+      s_pix_tuser = {4'd0, finish && beat == BEATS - 1, start && beat == 0};
       core_sample();
       if (s_pix_tready) begin
         if (beat == 0) begin

@@ -24,13 +24,13 @@ module reset_tb;
   logic        s_pix_tvalid = 1'b0;
   wire         s_pix_tready;
   logic        s_pix_tlast = 1'b0;
-  logic [1:0]  s_pix_tuser = '0;
+  logic [5:0]  s_pix_tuser = '0;
 
   logic [31:0] s_ref_tdata = '0;
   logic        s_ref_tvalid = 1'b0;
   wire         s_ref_tready;
   logic        s_ref_tlast = 1'b0;
-  logic        s_ref_tuser = 1'b0;
+  logic [4:0]  s_ref_tuser = '0;
 
   wire  [31:0] m_cor_tdata;
   wire         m_cor_tvalid;
