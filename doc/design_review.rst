@@ -122,11 +122,15 @@ runs, the records and the notes.
      - After a core reset or a BIST run the block could not tell which reference line belongs to
        which pixel line, so every later frame was paired with the wrong reference.
      - high
-     - ``s_ref_tuser[0]`` marks a frame's first reference line, and a frame's first pixel line
-       pairs only with a marked line. While unaligned, the reference input takes the first marked
-       beat as beat 0 of a line wherever it falls.
-     - bench run resets, which passes, with the reference stream stopped in mid-line across a
-       core reset
+     - ``s_ref_tuser[0]`` marks a frame's first reference line, and both streams carry a frame
+       number modulo 16 with their marks. A frame's first pixel line pairs only with a marked line
+       of its own number. While unaligned, the reference input takes the first marked beat as beat
+       0 of a line wherever it falls. A frame whose marked line was lost in a reset or a run runs
+       without reference lines and sets REFERENCE_ALIGN, and the next pairs again. The reference
+       input takes no beat during a BIST run.
+     - bench runs resets and bist_traffic, with the reference stream stopped in mid-line across a
+       core reset, and frame 1's marked line lost in a core reset, lost in a BIST run, or kept
+       through a run
    * - C
      - A frame's last lines, solved and resampled during the next frame, used the registers already
        written for that next frame.

@@ -103,13 +103,29 @@ At power-up we expect all three held low together with the clocks running, and r
 any order. Each reset may also be used alone in mission, and the interface specification, Resets
 at the ports, says when the ports take their first transfer.
 
+Both stream sources number their frames modulo 16 on a frame's first beat, the pixel source on
+``s_pix_tuser[5:2]`` and the reference source on ``s_ref_tuser[4:1]``, with one number for a frame's
+pixel and reference lines. The block pairs by these numbers, so it finds the right reference lines
+again after a core reset or a BIST run (interface specification, Frame numbers). Sources that drive
+one constant on both fields still pair in steady traffic, but a lost marked line then puts every
+later frame on the next frame's reference lines.
+
 The neighbours should share ``core_rst_n``, or at least follow these rules after a core reset:
 
-- The pixel source starts again at beat 0 of a line. The block counts pixel beats from its reset.
+- The pixel source starts again at beat 0 of the line that it was sending or of a later one. The
+  block counts pixel beats from its reset. It may skip up to eight frames that the reference
+  source still sends.
 - The reference source may keep its place. The block takes the next beat marked with
-  ``s_ref_tuser[0]`` as beat 0 of a line, wherever the source's line was cut.
+  ``s_ref_tuser[0]`` as beat 0 of a line, wherever the source's line was cut. A frame whose
+  marked reference line was taken before the reset runs without reference lines and sets
+  ``STATUS.REFERENCE_ALIGN``, and the streams pair again from the next frame.
 - The compare engine discards a line cut short without ``m_cor_tlast``, since a core reset ends the
   output at once.
+
+A BIST run needs nothing from the sources. ``s_ref_tready`` stays low from the start until done, so
+the reference source waits in place, and the pixel source waits at its next line. The reference
+lines that the block held are lost with the run, without a STATUS bit. A frame whose marked line
+was among them runs without reference lines, as after a reset.
 
 Scan is entered with both ``core_rst_n`` and ``bus_rst_n`` held low. The tester then loads
 SCAN_MODE through the TAP, after which the port resets reach the flops directly and the tester

@@ -68,8 +68,9 @@ Pixel input
      - expected on beat 511, checked but not used for framing
    * - ``s_pix_tuser``
      - in
-     - 2
-     - [0] start of frame, read on beat 0 only, [1] end of frame, read on beat 511 only
+     - 6
+     - [0] start of frame, read on beat 0 only, [1] end of frame, read on beat 511 only, [5:2]
+       frame number, read with the start of frame only
 
 Reference input
 ~~~~~~~~~~~~~~~
@@ -99,8 +100,9 @@ Reference input
      - expected on beat 511, checked but not used for framing
    * - ``s_ref_tuser``
      - in
-     - 1
-     - [0] this is the first reference line of a frame, set on beat 0 only
+     - 5
+     - [0] this is the first reference line of a frame, set on beat 0 only, [4:1] frame number,
+       read with [0] only
 
 Corrected output
 ~~~~~~~~~~~~~~~~
@@ -260,12 +262,12 @@ never stalled inside. The block decides on each line at its first beat:
      - ``s_pix_tready`` is high when
      - the line is
    * - ``s_pix_tuser[0]`` = 1
-     - the next ring bank is free, the oldest stored reference line is complete and marked, and no
-       BIST is pending or running
+     - the next ring bank is free, the oldest stored reference line is complete and marked and is
+       not being dropped (Frame numbers), and no BIST is pending or running
      - the first line of a new frame
    * - ``s_pix_tuser[0]`` = 0, frame open
-     - the next ring bank is free, the oldest stored reference line is complete, and no BIST is
-       pending or running
+     - the next ring bank is free, the oldest stored reference line is complete unless the frame
+       runs without reference lines, and no BIST is pending or running
      - the next line of the frame
    * - ``s_pix_tuser[0]`` = 0, no frame open
      - no BIST is pending or running
@@ -273,30 +275,72 @@ never stalled inside. The block decides on each line at its first beat:
 
 A reference line is complete once its last beat has been taken. Before a first beat,
 ``s_pix_tready`` is a function of ``s_pix_tuser[0]`` within the cycle, so ``s_pix_tuser`` must be
-valid whenever ``s_pix_tvalid`` is high, as AXI4-Stream requires.
+valid whenever ``s_pix_tvalid`` is high, as AXI4-Stream requires. The frame number is compared
+only once the beat is taken and never changes ``s_pix_tready``.
 
 The block runs at full rate, one line every 512 cycles, when pixel lines arrive back to back, each
 reference line is complete before its pixel line's first beat, and ``m_cor_tready`` stays high. An
 idle reference beat that delays reference line m+1 past the end of pixel line m stalls pixel line
 m+1 at its first beat.
 
-After a core reset the pixel source must start with beat 0 of a line, because the block counts
-pixel beats from its reset.
+After a core reset the pixel source must start with beat 0 of the line that it was sending or of a
+later line, because the block counts pixel beats from its reset.
 
 Reference input
 ~~~~~~~~~~~~~~~
 
 The block holds two reference lines in its banks and four more beats in a FIFO, so the reference
 source may run up to two lines and four beats ahead of the pixel lines that use them.
-``s_ref_tready`` is low when the FIFO is full behind two stored lines, and in reset. In steady
-traffic the reference never waits for a bank.
+``s_ref_tready`` is low when the FIFO is full behind two stored lines, from a BIST start until the
+run is done, and in reset. In steady traffic the reference never waits for a bank.
 
-Each stored line keeps the ``s_ref_tuser[0]`` of its beat 0. After a core reset, and after a BIST
-run, the reference input is unaligned. It discards reference beats with ``s_ref_tready`` high until
-it takes the first beat with ``s_ref_tuser[0]`` set, and it stores that beat as beat 0 of a marked
-line, wherever its beat count stands. The count goes on from that beat. The reference source
-therefore need not restart at a line boundary after a reset. While the reference input is aligned,
-``s_ref_tuser[0]`` is read on beat 0 only.
+Each stored line keeps the ``s_ref_tuser[0]`` mark and the frame number of its beat 0. After a core
+reset, and after a BIST run, the reference input is unaligned. It discards reference beats with
+``s_ref_tready`` high until it takes the first beat with ``s_ref_tuser[0]`` set, and it stores that
+beat as beat 0 of a marked line, wherever its beat count stands. The count goes on from that beat.
+The reference source therefore need not restart at a line boundary after a reset. While the
+reference input is aligned, ``s_ref_tuser[0]`` is read on beat 0 only.
+
+A BIST run takes no reference beat, so the source keeps its place and the beat count stays in step
+with it. The run clears the banks and the FIFO, and the lines that they held are lost without a
+STATUS bit. If a marked line was among them, its frame runs without reference lines (Frame
+numbers).
+
+Frame numbers
+~~~~~~~~~~~~~
+
+Both sources number their frames modulo 16, with the same number on a frame's pixel lines and on
+its reference lines. The pixel source gives the number in ``s_pix_tuser[5:2]`` with the start of
+frame, and the reference source in ``s_ref_tuser[4:1]`` with the mark. When a frame's first beat is
+taken, the oldest stored reference line is complete and marked, and the block takes d, that line's
+number less the frame's, modulo 16:
+
+.. list-table::
+   :header-rows: 1
+
+   * - d
+     - the reference line is
+     - outcome
+   * - 0
+     - the frame's own
+     - paired
+   * - 1 to 7
+     - ahead, because the frame's marked line was lost
+     - the frame runs without reference lines, and the reference line stays for its own frame
+   * - 8 to 15
+     - behind, because the pixel source skipped frames
+     - the frame runs without reference lines, and the block drops stored reference lines up to
+       and including those of the frame's number, one a cycle as each becomes complete, until a
+       marked line of a later frame is oldest
+
+A frame without reference lines sets ``STATUS.REFERENCE_ALIGN``. Each of its lines is measured
+against the two lines before it only, with curve 0 invalid (specification, Sub-pixel fit), and it
+leaves like any other frame. The streams pair again from the next frame.
+
+After a core reset or a BIST run the reference leads the next pixel frame by at most four frames
+(specification, Frames and reference pairing). After a core reset the pixel source may skip up to
+eight frames that the reference source still sends. Beyond a lead of seven or a lag of eight the
+numbers alias, and a frame can pair with another frame's reference lines.
 
 Corrected output
 ~~~~~~~~~~~~~~~~
@@ -343,22 +387,30 @@ Reference pairing
      - oldest stored reference line
      - outcome
    * - first of a frame
-     - marked
+     - marked with the frame's number
      - paired
+   * - first of a frame
+     - marked with another number
+     - the frame runs without reference lines and ``STATUS.REFERENCE_ALIGN`` is set, as in Frame
+       numbers
    * - first of a frame
      - unmarked
      - the reference line is dropped and ``STATUS.REFERENCE_ALIGN`` set, then the next is tried
-   * - later line of a frame
+   * - later line of a frame with reference lines
      - unmarked
      - paired
-   * - later line of a frame
+   * - later line of a frame with reference lines
      - marked
      - paired, and ``STATUS.REFERENCE_ALIGN`` set
+   * - later line of a frame without reference lines
+     - any
+     - no reference line used
    * - outside a frame
      - any
      - no reference line used
 
-Unmarked reference lines are dropped one a cycle while the frame's first beat is presented.
+Unmarked reference lines are dropped one a cycle while the frame's first beat is presented. Every
+dropped line sets ``STATUS.REFERENCE_ALIGN``.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -446,7 +498,8 @@ ports:
 - FRAME_COUNT changes at the second core edge after the edge that takes a frame's first beat.
 - SOF_IN_FRAME, PIXEL_LENGTH and REFERENCE_LENGTH are set at the second core edge after the edge
   that takes the beat that causes them, and REFERENCE_ALIGN at the second core edge after the edge
-  at which its reference line is dropped or paired.
+  at which its reference line is dropped or paired, or at which the first beat of a frame without
+  reference lines is taken.
 
 .. list-table::
    :header-rows: 1
@@ -465,7 +518,8 @@ ports:
      - a reference beat is taken with ``s_ref_tlast`` wrong for its count
    * - 3
      - REFERENCE_ALIGN
-     - a reference line is dropped or a marked one is paired with a later line
+     - a reference line is dropped, a marked one is paired with a later line, or a frame runs
+       without reference lines
    * - 4
      - PIVOT_CLAMP
      - a solve clamped a pivot, which no legal LAMBDA can cause
@@ -640,8 +694,9 @@ Where requests meet
    * - BIST start in mid-traffic
      - a pixel line in progress completes, and no further pixel line is taken until the run ends.
        The output line in progress completes with ``m_cor_tuser[17]`` on its last beat, and no
-       further line of that frame leaves. The rest of the frame is discarded, the pixel input then
-       waits for a start of frame and the reference input for a marked line.
+       further line of that frame leaves. The reference input takes no beat until the run is done,
+       and the reference lines that it held are lost. The rest of the frame is discarded, the pixel
+       input then waits for a start of frame and the reference input for a marked line.
    * - BIST start when an output line's last beat is already on ``m_cor``
      - known race: if that beat is already presented and waiting for ``m_cor_tready`` when the
        start reaches the core, it leaves unchanged, and the frame ends without an end of frame
@@ -650,6 +705,8 @@ Where requests meet
      - ``s_pix_tready`` stays low until both are ready, and the line then runs without a stall
    * - start of frame while the oldest stored reference line is unmarked
      - the unmarked lines are dropped until a marked one is oldest, then the frame starts
+   * - start of frame while the oldest stored reference line is marked with another frame number
+     - the frame starts without reference lines, as in Frame numbers
    * - reference source more than two lines and four beats ahead
      - ``s_ref_tready`` is low until the older stored line has been read
    * - output backpressure

@@ -492,17 +492,35 @@ of frame mark, and sets ``STATUS.SOF_IN_FRAME``. The window restarts with the fi
 the new frame, so the old frame's last solve is never disturbed by it.
 
 Each stored reference line keeps its ``s_ref_tuser[0]`` mark, which the source sets on the first
-reference line of a frame. A frame's first pixel line pairs with the oldest stored reference line
-only if that line is marked. Unmarked ones are dropped first, each setting
-``STATUS.REFERENCE_ALIGN``. Any other pixel line of a frame pairs with the oldest stored line, and
-if that is marked the block sets ``STATUS.REFERENCE_ALIGN`` and uses it anyway.
+reference line of a frame, and the frame number beside it. Both sources number frames modulo 16. A
+frame's first pixel line pairs with the oldest stored reference line only if that line is marked
+with the frame's number. Unmarked ones are dropped first, each setting ``STATUS.REFERENCE_ALIGN``.
+Any other pixel line of a frame pairs with the oldest stored line, and if that is marked the block
+sets ``STATUS.REFERENCE_ALIGN`` and uses it anyway.
+
+A frame that finds a marked line of another number runs without reference lines. Its lines carry
+curve 0 as invalid, so the solve rests on the pairs with the previous lines and on LAMBDA, and the
+frame sets ``STATUS.REFERENCE_ALIGN``. A reference number ahead of the frame's means that the
+frame's own marked line was lost, and the line waits for its frame. A number behind means that the
+pixel source skipped frames, and the pixel input drops stored lines up to and including those of
+the frame's number. The interface specification, Frame numbers, gives the rule.
 
 After a core reset or a BIST run the reference input is unaligned. It discards beats until the
 first beat with ``s_ref_tuser[0]`` set and takes that beat as beat 0 of a marked line, wherever its
-own beat count stands, so a reset or BIST run that cuts the source's line leaves the count in step
-with the source. The pixel input discards lines until the next start of frame,
-so the two streams line up again at the next frame. The interface specification gives the exact
-rules.
+own beat count stands, so a reset that cuts the source's line leaves the count in step with the
+source. A BIST run takes no reference beat from its start to done, so the source keeps its place.
+The pixel input discards lines until the next start of frame, and the frame numbers pair the two
+streams again from the first frame whose marked line survived.
+
+The frame number has four bits, sized as follows:
+
+- A reset or run loses at most what the banks and the FIFO hold, two lines and four beats, which
+  carry three marked lines if every frame has one line.
+- The pixel source goes on with the line that it was sending or a later one. If that line starts
+  a frame and the next three reference lines lost their marks, the first marked line that the block
+  takes belongs to the fourth frame after it, so the reference leads by at most four frames.
+- Four bits tell a lead of 1 to 7 frames from a lag of 1 to 8, which leaves a margin of three
+  frames for the lead and lets the pixel source skip up to eight frames after a reset.
 
 Per-frame configuration
 -----------------------
@@ -814,8 +832,8 @@ A run then goes through these steps:
      - what happens
    * - hold
      - at least 2
-     - pixel input finishes its line and takes no new one, the resampler finishes its output line,
-       marked end of frame, and starts no new one
+     - pixel input finishes its line and takes no new one, the reference input takes no beat, the
+       resampler finishes its output line, marked end of frame, and starts no new one
    * - flush
      - 1
      - one pulse clears the ring, fit, solver and queues
@@ -1063,7 +1081,8 @@ budgets and the uncertainty:
   16.666 - 0.5 - 7.5 - 7.5 = 1.17 ns.
 
 The pixel and reference inputs prepare their decisions in flops, so about 1.2 ns of logic follows
-each input port. ``s_pix_tuser[0]`` only selects between two prepared values of ``s_pix_tready``.
+each input port. ``s_pix_tuser[0]`` only selects between two prepared values of ``s_pix_tready``,
+and the frame numbers on ``s_pix_tuser[5:2]`` and ``s_ref_tuser[4:1]`` reach flops only.
 
 TDO leaves on the falling edge and is sampled outside on the next rising edge, which leaves
 20 - 16 - 1.2 = 2.8 ns for the flop and the output buffer.

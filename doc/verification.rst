@@ -95,8 +95,13 @@ and the state of both streams if the expected traffic does not finish in time.
    * - ``+test=resets +seed=1``, ``+seed=2``
      - each reset alone in mid-traffic, an access in the first cycle after each reset, the
        minimum lengths alone and together, and the resets swept over each cycle of a LAMBDA write
-       made as a one-line frame starts. A smoke frame follows each disturbance.
-     - reset of one domain alone
+       made as a one-line frame starts. A smoke frame follows each disturbance. Then the realign
+       frames (six of six lines) with a core reset in the last line of frame 0, once the reference
+       source has passed frame 1's marked beat, and again in line 2 with the pixel source skipping
+       frames 1 and 2 afterwards. The reference source keeps its place. The first frame after the
+       reset or the skip must leave bit for bit as ``realign_no_reference``, every later frame as
+       ``realign``, and STATUS must read REFERENCE_ALIGN, with REFERENCE_LENGTH from the cut line.
+     - reset of one domain alone, B
    * - ``+test=bist``
      - BIST started and read through the TAP only. Prints ``FIGURE bist_cycles``, checks done, no
        fail and 5120 to 5999 cycles, compares BIST_STATUS on AXI4-Lite, checks that a second
@@ -109,8 +114,12 @@ and the state of both streams if the expected traffic does not finish in time.
      - BIST started through the TAP while an output line is stalled by ``m_cor_tready``. That
        line must finish with end of frame on its last beat, no further line of the frame may
        appear, no pixel line may start while BIST is pending or running, and a smoke frame after
-       BIST must match.
-     - BIST started in mid-traffic
+       BIST must match, with STATUS 0. Then the realign frames at full rate with a BIST start in
+       the last line of frame 0, after frame 1's marked reference beat, and in one of lines 1 to
+       4, before it, while both sources go on as their readies allow. After the first, frame 1
+       must leave as ``realign_no_reference`` and STATUS read REFERENCE_ALIGN. After the second,
+       every frame from 1 on must leave as ``realign`` and STATUS read 0.
+     - BIST started in mid-traffic, B
    * - ``+test=tap``
      - Capture-IR value 0101, IR length 4, IDCODE after TRST and after five TMS ones, IDCODE length
        32, BYPASS and every unused code as a one-bit register, BIST_CONTROL and SCAN_MODE as one
@@ -477,7 +486,7 @@ The extra bench (``tests/extra/lugworm_extra_tb.sv``, an ``[[extra_bench]]`` in
 ``signoff/lugworm.toml``) adds one run, ``two_line_frame``. It sends one frame of two lines with
 the output always ready and checks that the first corrected beat leaves 828 cycles after the second
 line's first beat, as measured on this RTL. It catches ``frame_lines[0]`` stuck at 1
-(``pixel_input.sv:134``). That mutant gives the second line a pair with the line two back, which
+(``pixel_input.sv:178``). That mutant gives the second line a pair with the line two back, which
 the solver never weighs, but the fit scans a third curve for it, so the frame's solve and its
 output start 11 cycles late. On a scratch copy of the RTL with the mutant the run fails with one
 error::
@@ -489,7 +498,7 @@ With the extra bench the draw of the gated RTL catches 27 of 30 over all modules
 control logic, one short of the control bar. The survivors below change nothing that the ports can
 show, and we left the design as it is. Every row is an argument from reading the RTL. The only
 simulation behind it is that each mutant passes every run of both benches. Four of them
-(``pixel_input.sv:146``, ``solver.sv:620``, ``solver.sv:970`` and ``pivot_reciprocal.sv:101``) are
+(``pixel_input.sv:190``, ``solver.sv:620``, ``solver.sv:970`` and ``pivot_reciprocal.sv:101``) are
 equivalent, but their proofs did not finish in time.
 
 .. list-table::
@@ -516,7 +525,7 @@ equivalent, but their proofs did not finish in time.
      - The entry loads on the falling edge instead of the next rising one. Its data and enable come
        from rising-edge flops and hold through the cycle, so the entry holds the same value at every
        rising edge where it is read.
-   * - ``pixel_input.sv:146``, ``frame_lines[0]`` stuck at 0 in ``frame_lines + 2'd1``
+   * - ``pixel_input.sv:190``, ``frame_lines[0]`` stuck at 0 in ``frame_lines + 2'd1``
      - The count runs 0, 1, 1 instead of 0, 1, 2. Only ``frame_lines != 0`` is used outside the
        count, so the mutant is equivalent.
    * - ``resampler.sv:395``, ``table_ready`` not cleared at line start
