@@ -7,8 +7,8 @@ module register_tb;
 
   logic        core_clk = 1'b0;
   logic        bus_clk = 1'b0;
-  logic        core_rst_n = 1'b0;
-  logic        bus_rst_n = 1'b0;
+  logic        core_rst_n = 1'b1;
+  logic        bus_rst_n = 1'b1;
   logic [7:0]  awaddr = '0;
   logic        awvalid = 1'b0;
   logic        awready;
@@ -222,6 +222,12 @@ module register_tb;
     bit          accepted;
 
     void'($value$plusargs("break=%s", broken));
+
+    // Both resets fall after time 0, since a flop with an asynchronous reset sees no edge on a reset that
+    // starts low.
+    #1;
+    core_rst_n = 1'b0;
+    bus_rst_n = 1'b0;
     repeat (4) bus_cycle();
     core_rst_n = 1'b1;
     bus_rst_n = 1'b1;
