@@ -452,14 +452,12 @@ mutants there.
      - with the coupling fault in ``ring0``
      - clock-gated banks
      - with the extra bench
-     - frame numbers and TAP repairs
    * - all modules
      - 26 of 30
      - 21
      - 23
      - 24
      - 25
-     - 27
      - 27
      - 27
      - 27
@@ -472,7 +470,6 @@ mutants there.
      - 15
      - 12
      - 13
-     - 15
 
 Five checks were added for survivors:
 
@@ -522,36 +519,40 @@ error::
    ERROR 24473.8 ns cycle 2937: first corrected beat 839 cycles after the second line's first beat, expected 828
    BENCH FAIL two_line_frame: 1 errors
 
-With the extra bench the draw of the gated RTL caught 27 of 30 over all modules and 13 of 20 in
-control logic, one short of the control bar. The frame numbers on the streams and the TAP repairs
-changed the text of ``pixel_input``, ``reference_input`` and ``jtag_tap`` and so the draw. The top-level
-bench checks the pairing after a core reset and a BIST run, the start request after a run that TCK
-did not see and the TAP's status capture across a core reset. The new draw catches 27 of 30 over all
-modules and 15 of 20 in control logic with both benches, and 27 and 14 with the top-level bench
-alone, which is what a release counts. Both bars are met.
-
-The survivors below change nothing that the ports can show. Every row is an argument from reading
-the RTL. The only simulation behind it is that each mutant passes every run of both benches. The
-proofs of the equivalent ones did not finish in time.
+With the extra bench the draw of the gated RTL catches 27 of 30 over all modules and 13 of 20 in
+control logic, one short of the control bar. The survivors below change nothing that the ports can
+show, and we left the design as it is. Every row is an argument from reading the RTL. The only
+simulation behind it is that each mutant passes every run of both benches. Four of them
+(``pixel_input.sv:190``, ``solver.sv:620``, ``solver.sv:970`` and ``pivot_reciprocal.sv:101``) are
+equivalent, but their proofs did not finish in time.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - why no port test catches it
-   * - ``jtag_tap.sv:202``, ``tap_state[2]`` stuck at 0 in ``tap_state == CAPTURE_DR``
-     - The compare also matches Exit2-DR, so the mutant drops the start request there too. The
-       request rises only in Update-DR, and every way from Update-DR to Exit2-DR passes Capture-DR
-       of the same scan, which drops it already. The mutant is equivalent.
    * - ``sram_512x32.sv:18``, ``ring5.address_q[3]`` inverted at ``A_ADDR``
      - Every functional access to the bank moves by the same 8 rows, so each line reads back what
        was written. BIST drives its own address pins.
+   * - ``memory_bank.sv:37``, ``ring6.request_q`` stuck at 1
+     - The macro is enabled in every cycle. A write still needs ``write_q``, which only comes with a
+       request, so the extra accesses are reads. The read network takes a bank's word only in the
+       cycle that follows a real read by the bank latency, so the extra reads are discarded. In BIST
+       mode the macro takes its BIST pins.
    * - ``memory_bank.sv:37``, ``ring0.request_q`` never reset
      - It differs only from a reset's assertion to the next clock edge, where ``write_q`` is
        cleared, so at most an unused read takes place.
    * - ``solver_history.sv:23``, the scaled history never reset
      - Each solve pushes ``count`` + 2 values, one in every pivot slot, before the back substitution
        reads entries 0 to ``count`` - 1, so no entry from before the reset is read.
+   * - ``clock_gate.sv:9``, core clock inverted at the ``CLK`` pin of the gate of
+       ``u_resampler.buffer_entry[0]``
+     - The entry loads on the falling edge instead of the next rising one. Its data and enable come
+       from rising-edge flops and hold through the cycle, so the entry holds the same value at every
+       rising edge where it is read.
+   * - ``pixel_input.sv:190``, ``frame_lines[0]`` stuck at 0 in ``frame_lines + 2'd1``
+     - The count runs 0, 1, 1 instead of 0, 1, 2. Only ``frame_lines != 0`` is used outside the
+       count, so the mutant is equivalent.
    * - ``resampler.sv:395``, ``table_ready`` not cleared at line start
      - The next line's coefficients begin at the latest in its start cycle and take six cycles, so
        its table is written before the line's first output word passes the bank read latency and
