@@ -452,6 +452,7 @@ mutants there.
      - with the coupling fault in ``ring0``
      - clock-gated banks
      - with the extra bench
+     - frame numbers and TAP repairs
    * - all modules
      - 26 of 30
      - 21
@@ -461,6 +462,7 @@ mutants there.
      - 27
      - 27
      - 27
+     - 26
    * - control logic
      - 14 of 20
      - 13
@@ -469,6 +471,7 @@ mutants there.
      - 15
      - 15
      - 12
+     - 13
      - 13
 
 Five checks were added for survivors:
@@ -519,18 +522,30 @@ error::
    ERROR 24473.8 ns cycle 2937: first corrected beat 839 cycles after the second line's first beat, expected 828
    BENCH FAIL two_line_frame: 1 errors
 
-With the extra bench the draw of the gated RTL catches 27 of 30 over all modules and 13 of 20 in
-control logic, one short of the control bar. The survivors below change nothing that the ports can
+With the extra bench the draw of the gated RTL caught 27 of 30 over all modules and 13 of 20 in
+control logic, one short of the control bar. The frame numbers on the streams and the TAP repairs
+changed the text of ``pixel_input``, ``reference_input`` and ``jtag_tap`` and so the draw over all
+modules. ``make ci`` on a clean clone of 4dee63d gave 26 of 30 over all modules and again 13 of 20 in
+control logic with both benches, 12 with the top-level bench alone. One survivor is new, in the TAP.
+
+A mutant run on a more loaded machine, beside run 18's flow, counted two of the control survivors
+below (``pixel_input.sv:190`` and ``memory_bank.sv:37``, ``ring6.request_q`` stuck at 1) as hung,
+which the check takes as caught, and read 14 of 20. A hang there is the load and not the mutant,
+so we take the lower count. The survivors below change nothing that the ports can
 show, and we left the design as it is. Every row is an argument from reading the RTL. The only
-simulation behind it is that each mutant passes every run of both benches. Four of them
-(``pixel_input.sv:190``, ``solver.sv:620``, ``solver.sv:970`` and ``pivot_reciprocal.sv:101``) are
-equivalent, but their proofs did not finish in time.
+simulation behind it is that each mutant passes every run of both benches. Five of them
+(``jtag_tap.sv:202``, ``pixel_input.sv:190``, ``solver.sv:620``, ``solver.sv:970`` and
+``pivot_reciprocal.sv:101``) are equivalent, but their proofs did not finish in time.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - why no port test catches it
+   * - ``jtag_tap.sv:202``, ``tap_state[2]`` stuck at 0 in ``tap_state == CAPTURE_DR``
+     - The compare also matches Exit2-DR, so the mutant drops the start request there too. The
+       request rises only in Update-DR, and every way from Update-DR to Exit2-DR passes Capture-DR
+       of the same scan, which drops it already. The mutant is equivalent.
    * - ``sram_512x32.sv:18``, ``ring5.address_q[3]`` inverted at ``A_ADDR``
      - Every functional access to the bank moves by the same 8 rows, so each line reads back what
        was written. BIST drives its own address pins.
