@@ -11,7 +11,7 @@ ORFS_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/lugworm/base
 ORFS         = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
                WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all model synth floorplan place cts route eco final views views_update model_check bench early floorplan_check floorplan_faults floorplan_final placed_netlist scan_placed scan_final reset_placed reset_final placed_timing picture picture_final ir_drop clock_check ir_final exceptions exception_faults ci signoff clean
+.PHONY: all model synth floorplan place cts route eco final views views_update model_check bench early floorplan_check floorplan_faults floorplan_final placed_netlist scan_placed scan_final reset_placed reset_final placed_timing picture picture_final ir_drop clock_check ir_final exceptions reset_arcs exception_faults ci signoff clean
 
 all: final
 
@@ -202,6 +202,9 @@ ir_final: final
 exceptions: final
 	ODB=$(BUILD)/final.odb openroad -exit -no_init -no_splash -threads 1 scripts/exception_coverage.tcl
 
+reset_arcs: views
+	openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/reset_arc_timing.tcl
+
 exception_faults: place
 	scripts/exception_coverage_faults.sh $(BUILD)/placed.odb
 
@@ -211,7 +214,7 @@ ci: bench early floorplan_check floorplan_faults scan_placed reset_placed
 
 # The routed floorplan check runs after the sign-off run, so that a utilization above its limit still leaves
 # the sign-off's verdict.
-signoff: final views clock_check scan_final reset_final ir_final exceptions
+signoff: final views clock_check scan_final reset_final ir_final exceptions reset_arcs
 	$(SIGNOFF) $(SIGNOFF_FLAGS) -j $(NUM_CORES)
 	$(MAKE) --no-print-directory floorplan_final
 
