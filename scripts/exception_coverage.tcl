@@ -356,23 +356,40 @@ if {[info exists ::env(EXCEPTION_MODE)]} {
     return $text
   }
 
-  # An exception whose first through is only flops' reset pins covers paths that a reset starts, through the
-  # reset arc. Its data endpoints in one clock are counted apart and are no finding (constraints notes, Reset arcs).
+  # An exception covers only paths through a flop's reset arc when its first through is only reset pins, or
+  # when it starts only at input ports and its first through is only flop outputs, since a port reaches a flop
+  # output through no other arc. Its data endpoints in one clock are counted apart and are no finding
+  # (constraints notes, Reset arcs).
+  proc only_pins {objects names} {
+    foreach object $objects {
+      if {![string match *_p_Pin $object] || [get_property $object is_port] ||
+          [get_property $object lib_pin_name] ni $names} {
+        return 0
+      }
+    }
+    return 1
+  }
+
   proc after_reset {type filters} {
     if {$type eq "set_case_analysis"} {
       return 0
+    }
+    set from_ports 0
+    foreach {key objects} $filters {
+      if {$key eq "-from"} {
+        set from_ports 1
+        foreach object $objects {
+          if {![string match *_p_Port $object]} {
+            set from_ports 0
+          }
+        }
+      }
     }
     foreach {key objects} $filters {
       if {$key ne "-through"} {
         continue
       }
-      foreach object $objects {
-        if {[string match *_p_Clock $object] || [get_property $object is_port] ||
-            [get_property $object lib_pin_name] ni {RESET_B SET_B}} {
-          return 0
-        }
-      }
-      return 1
+      return [expr {[only_pins $objects {RESET_B SET_B}] || ($from_ports && [only_pins $objects {Q}])}]
     }
     return 0
   }
