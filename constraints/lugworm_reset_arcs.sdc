@@ -25,4 +25,4 @@ set_multicycle_path 1 -hold -from [get_cells u_bus_reset*reset_out_n*] -through 
 # flop's output at no clock edge, so nothing that follows can be timed. The ports' own bounds to the reset pins
 # stay, and a pattern changes these resets only with the clocks stopped or midway between two shift edges (test
 # engineering notes, Entering and leaving scan).
-set_false_path -from [get_ports {core_rst_n bus_rst_n jtag_trst_n}] -through $reset_pins -through $flop_outputs
+set_false_path -from [get_ports {core_rst_n bus_rst_n jtag_trst_n}] -through $flop_outputs
