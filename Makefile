@@ -11,7 +11,7 @@ ORFS_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/lugworm/base
 ORFS         = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
                WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all model synth floorplan place cts route final views views_update model_check bench early floorplan_check floorplan_faults floorplan_final placed_netlist scan_placed scan_final reset_placed reset_final placed_timing picture picture_final ir_drop clock_check ir_final exceptions exception_faults ci signoff clean
+.PHONY: all model synth floorplan place cts route eco final views views_update model_check bench early floorplan_check floorplan_faults floorplan_final placed_netlist scan_placed scan_final reset_placed reset_final placed_timing picture picture_final ir_drop clock_check ir_final exceptions exception_faults ci signoff clean
 
 all: final
 
@@ -66,9 +66,29 @@ route: cts
 	$(call stage_guard,route,$(ROUTE_INPUTS),clean_route clean_finish)
 	$(ORFS) route
 	mv $(BUILD)/route.digest.next $(BUILD)/route.digest
-	cp $(ORFS_RESULTS)/5_route.odb $(BUILD)/routed.odb
+	cp $(ORFS_RESULTS)/5_3_fillcell.odb $(BUILD)/routed.odb
 
-final: route
+# ECO
+# flow/lugworm_eco.tcl mends what the routed stage leaves on its database (5_3_fillcell.odb) and writes the
+# finish stage's input, 5_route.odb. It runs again when its inputs or the routed database change.
+ECO_INPUTS = flow/lugworm_eco.tcl flow/lugworm_extract.tcl flow/lugworm_spef_scale.py flow/lugworm_route_layers.tcl \
+             constraints/lugworm_reset_arcs.sdc
+
+eco: route
+	@digest=$$(cat $(ECO_INPUTS) $(ORFS_RESULTS)/5_3_fillcell.odb | sha1sum | cut -c1-40); \
+	if [ "$$(cat $(BUILD)/eco.digest 2>/dev/null)" = "$$digest" ]; then \
+	  echo "eco: up to date"; \
+	else \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lugworm_eco.tcl RUN_LOG_NAME_STEM=5_4_eco > $(BUILD)/eco.log 2>&1 \
+	    && grep -q "^ECO, after" $(BUILD)/eco.log \
+	    || { tail -20 $(BUILD)/eco.log; echo "FAIL eco, see $(BUILD)/eco.log"; exit 1; }; \
+	  echo $$digest > $(BUILD)/eco.digest; \
+	fi
+	@grep -E -A3 "^ECO, (before|after)" $(BUILD)/eco.log
+	@grep -E "^ECO (leaf buffers|cells upsized|nets routed)" $(BUILD)/eco.log
+	cp $(ORFS_RESULTS)/5_route.odb $(BUILD)/eco.odb
+
+final: eco
 	$(ORFS) finish
 	cp $(ORFS_RESULTS)/6_final.odb $(BUILD)/final.odb
 	cp $(ORFS_RESULTS)/6_final.gds $(BUILD)/final.gds

@@ -1,0 +1,196 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set flow_dir [file dirname [file normalize [info script]]]
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+source $flow_dir/lugworm_route_layers.tcl
+
+# RESET ARCS
+# As in the routed stage, with the paths behind the free test_mode cut.
+source $flow_dir/../constraints/lugworm_reset_arcs.sdc
+set_false_path -through [get_pins u_test*u_test_mode_buffer/X] -through $reset_pins -through $flop_outputs
+
+# EXTRACTION
+# As in the routed stage: a session of its own on a copy of the database, scaled for the slow and fast corners,
+# over placement estimates for the nets that the ECO adds.
+proc eco_read_parasitics {name} {
+  set odb $::env(RESULTS_DIR)/${name}_extract.odb
+  set spef $::env(RESULTS_DIR)/$name.spef
+  write_db $odb
+  exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$spef openroad -exit -no_splash -threads $::env(NUM_CORES) \
+    $::flow_dir/lugworm_extract.tcl >& $::env(LOG_DIR)/5_4_eco_extract_$name.log
+  file delete $odb
+  estimate_parasitics -placement
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    exec python3 $::flow_dir/lugworm_spef_scale.py $spef $::env(RESULTS_DIR)/${name}_$corner.spef $factor
+    read_spef -corner $corner $::env(RESULTS_DIR)/${name}_$corner.spef
+  }
+}
+
+proc eco_report {title} {
+  puts $title
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+set_propagated_clock [all_clocks]
+eco_read_parasitics 5_4_eco_before
+eco_report "ECO, before"
+
+# CONNECTION SNAPSHOT
+proc eco_connections {block} {
+  set connections [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    dict set connections [$net getName] [lsort $pins]
+  }
+  return $connections
+}
+
+remove_fillers
+set before [eco_connections $block]
+set unchanged [dict create]
+foreach inst [$block getInsts] {
+  dict set unchanged [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+
+# LONG CLOCK LEAVES
+# A leaf of sg13g2_buf_16 whose flops lie on both sides of it, up to 780 um away, still gave 151 ps of clock
+# slew at the typical corner in run 18. The flops of a leaf that lie more than 500 um from its driver get a
+# sg13g2_buf_8 at their centre, one for each side of the driver, so that the long wire drives one buffer input.
+set far_um 500.0
+set leaf_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  lassign [$inst getLocation] driver_x driver_y
+  set sides [dict create]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {![string match sg13g2_*df* [[$load getMaster] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($units)}]
+    if {$distance > $far_um} {
+      dict lappend sides [expr {$x < $driver_x ? "left" : "right"}] [list $iterm $x $y]
+    }
+  }
+  dict for {side loads} $sides {
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      lassign $load iterm x y
+      lappend pins [get_pins [$iterm getName]]
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set location [list [expr {$sum_x / double([llength $loads]) / $units}] [expr {$sum_y / double([llength $loads]) / $units}]]
+    set name eco_leaf_${leaf_buffers}
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins $pins -location $location \
+      -buffer_name $name -net_name $name
+    puts "ECO leaf buffer $name on [$net getName], [llength $loads] flops $side of the driver, at $location"
+    incr leaf_buffers
+  }
+}
+puts "ECO leaf buffers: $leaf_buffers"
+
+# PATHS SHORT ON THE EXTRACTION
+# repair_timing read run 18's worst path at +0.120 ns where the extraction read -0.026, and left it. Each logic
+# cell on a path with less than 0.05 ns of slack on the extraction therefore takes the next drive strength first.
+set upsized 0
+foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0.05] {
+  puts "ECO path to [get_full_name [get_property $path endpoint]], slack [get_property $path slack]"
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[string match sg13g2_*df* $master] || ![regexp {^(sg13g2_.*)_([0-9]+)$} $master -> family size]} {
+      continue
+    }
+    foreach larger {2 4 8 16} {
+      if {$larger > $size && [[ord::get_db] findMaster ${family}_$larger] ne "NULL"} {
+        replace_cell $cell ${family}_$larger
+        incr upsized
+        break
+      }
+    }
+  }
+}
+puts "ECO cells upsized on short paths: $upsized"
+
+# SETUP AND HOLD
+# The routed stage's repair reads its own rounds 0.05 to 0.08 ns better than the extraction after them, so the ECO
+# repairs setup to a margin of 0.15 ns.
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_iterations 1000 -skip_last_gasp -verbose
+repair_timing -hold -hold_margin 0.05 -max_iterations 1000 -verbose
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+# LEGALIZE
+# Cells that the ECO leaves alone are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $unchanged $name] && [dict get $unchanged $name] eq [[$inst getMaster] getName] \
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# ROUTE THE CHANGED NETS
+set touched 0
+dict for {name pins} [eco_connections $block] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+    continue
+  }
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
+}
+puts "ECO nets routed again: $touched"
+global_route -end_incremental
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1]
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+detailed_route {*}$route_args
+if {[repair_antennas]} {
+  detailed_route {*}$route_args
+}
+
+# FILL AND RESULT
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+set_propagated_clock [all_clocks]
+eco_read_parasitics 5_4_eco_after
+eco_report "ECO, after"
+write_db $::env(RESULTS_DIR)/5_route.odb
