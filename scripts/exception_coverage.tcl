@@ -4,7 +4,7 @@ set database [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$root/build/lugwor
 set config [expr {[info exists ::env(SIGNOFF_CONFIG)] ? $::env(SIGNOFF_CONFIG) : "signoff/lugworm.toml"}]
 set out [expr {[info exists ::env(OUT)] ? $::env(OUT) : "$root/build/lugworm/exceptions"}]
 set kinds {reset clock_gate_enable synchronizer_input scan_enable held_input data_between_clocks
-  data_in_one_clock}
+  data_after_reset data_in_one_clock}
 
 # A same-clock data path under an exception is a finding in the modes that carry mission traffic.
 set mission_modes {func bist}
@@ -356,6 +356,44 @@ if {[info exists ::env(EXCEPTION_MODE)]} {
     return $text
   }
 
+  # An exception covers only paths through a flop's reset arc when its first through is only reset pins, or
+  # when it starts only at input ports and its first through is only flop outputs, since a port reaches a flop
+  # output through no other arc. Its data endpoints in one clock are counted apart and are no finding
+  # (constraints notes, Reset arcs).
+  proc only_pins {objects names} {
+    foreach object $objects {
+      if {![string match *_p_Pin $object] || [get_property $object is_port] ||
+          [get_property $object lib_pin_name] ni $names} {
+        return 0
+      }
+    }
+    return 1
+  }
+
+  proc after_reset {type filters} {
+    if {$type eq "set_case_analysis"} {
+      return 0
+    }
+    set from_ports 0
+    foreach {key objects} $filters {
+      if {$key eq "-from"} {
+        set from_ports 1
+        foreach object $objects {
+          if {![string match *_p_Port $object]} {
+            set from_ports 0
+          }
+        }
+      }
+    }
+    foreach {key objects} $filters {
+      if {$key ne "-through"} {
+        continue
+      }
+      return [expr {[only_pins $objects {RESET_B SET_B}] || ($from_ports && [only_pins $objects {Q}])}]
+    }
+    return 0
+  }
+
   set channel [open $out/$mode.tsv w]
   set coverage [dict create]
   set findings 0
@@ -397,8 +435,12 @@ if {[info exists ::env(EXCEPTION_MODE)]} {
     }
 
     set counts [dict create]
+    set reset_started [after_reset $type $filters]
     dict for {pin entry} $covered {
       lassign $entry kind launch capture
+      if {$reset_started && $kind eq "data_in_one_clock"} {
+        set kind data_after_reset
+      }
       dict incr counts $kind
       puts $channel [join [list $id $kind $launch $capture $pin] \t]
       if {$type ne "set_case_analysis" && $kind eq "data_in_one_clock" && $mode in $mission_modes} {
