@@ -182,9 +182,15 @@ append_env_var route_args OR_K -or_k 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 detailed_route {*}$route_args
-if {[repair_antennas]} {
+
+# ANTENNAS
+# A single repair after the route left one violation on a rerouted clock leaf in run 18 (ratio 376 on Metal3),
+# so repair and route again while the check finds any, as the flow's route stage does, up to three times.
+for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
+  repair_antennas
   detailed_route {*}$route_args
 }
+puts "ECO antenna passes: [expr {$pass - 1}], violations left: [check_antennas]"
 
 # FILL AND RESULT
 filler_placement $::env(FILL_CELLS)
