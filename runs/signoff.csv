@@ -2,16 +2,17 @@ name,figure,value
 lugworm,bench_bist_cycles,5133
 lugworm,bench_latency_cycles,4974
 lugworm,bench_line_cycles,512
-lugworm,cell_area_um2,958647
+lugworm,cell_area_um2,961236
 lugworm,core_area_um2,3.63421e+06
 lugworm,die_area_um2,3.6864e+06
-lugworm,excepted_endpoints,63644
-lugworm,exceptions,21
-lugworm,hold_slack_ns,0.050504
+lugworm,excepted_endpoints,226610
+lugworm,exceptions,26
+lugworm,hold_slack_ns,0.039669
 lugworm,max_delays_ns,8.333
+lugworm,multicycles,3
 lugworm,period_ns,8.333
-lugworm,power_mw,54.2527
-lugworm,setup_slack_ns,0.052213
+lugworm,power_mw,54.3433
+lugworm,setup_slack_ns,0.15106
 lugworm,synth_cells,88464
-lugworm,timed_endpoints,130812
-lugworm,wire_length_um,3.58867e+06
+lugworm,timed_endpoints,130791
+lugworm,wire_length_um,3.58889e+06
