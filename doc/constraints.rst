@@ -149,7 +149,8 @@ together still is one (``tests/cases/exception_faults/reset_and_data.sdc``).
 Endpoints under the exceptions
 ------------------------------
 
-Sign-off reports 62,178 excepted endpoints out of 129,112 timed ones over the five modes. We count them per
+Run 13's sign-off reported 62,178 excepted endpoints out of 129,112 timed ones over the five modes, and run
+18's, with the reset arcs, 226,610 out of 130,791. We count them per
 exception, per mode and per kind of endpoint with ``make exceptions``, which runs
 ``scripts/exception_coverage.tcl`` on ``build/lugworm/final.odb``. The script reads each mode's files from
 ``signoff/lugworm.toml`` in an OpenROAD process of its own, from the project's root with
