@@ -739,13 +739,13 @@ Where requests meet
    * - BIST start in mid-traffic
      - a pixel line in progress completes, and no further pixel line is taken until the run ends.
        The last output line that the resampler has begun completes with ``m_cor_tuser[17]`` on its
-       last beat, and no later line of that frame leaves. When the start reaches the core with 13
-       or fewer beats of the line on ``m_cor`` not yet taken, that can be the next line of the
-       frame, which then follows whole while the line on ``m_cor`` ends without the mark. If the
-       resampler has begun no line, the start marks none. The reference input takes no beat until
-       the run is done, and the reference lines that it held are lost. The rest of the frame is
-       discarded, the pixel input then waits for a start of frame and the reference input for a
-       marked line.
+       last beat, and no later line of that frame leaves. When 13 or fewer beats of the line on
+       ``m_cor`` are not yet taken after the core edge at which the BIST cycle count reaches 1,
+       that can be the next line of the frame, which then follows whole while the line on
+       ``m_cor`` ends without the mark. If the resampler has begun no line, the start marks none.
+       The reference input takes no beat until the run is done, and the reference lines that it
+       held are lost. The rest of the frame is discarded, the pixel input then waits for a start
+       of frame and the reference input for a marked line.
    * - BIST start when an output line's last beat is already on ``m_cor``
      - known race: if that beat is already presented and waiting for ``m_cor_tready`` when the
        start reaches the core, it leaves unchanged, and the frame ends without an end of frame

@@ -585,9 +585,9 @@ Not checked here
 ----------------
 
 * Idle macros around each change of ``A_BIST_EN``. It can only be seen inside the block.
-* A BIST start with 13 or fewer beats of the line on ``m_cor`` not yet taken, or with no output
-  line begun (interface specification, Where requests meet). The bench starts BIST only on a
-  line stalled near beat 200.
+* A BIST start with 13 or fewer beats of the line on ``m_cor`` not yet taken after the edge at
+  which the BIST cycle count reaches 1, or with no output line begun (interface specification,
+  Where requests meet). The bench starts BIST only on a line stalled near beat 200.
 * A STATUS bit set and cleared in the same cycle. The set cycle cannot be placed from the
   ports, so either order gives the same register value.
 * A reset landing exactly between two bits of a configuration copy. This is a timing property,
