@@ -69,17 +69,20 @@ module lugworm
   logic scan_enable;
   logic core_reset_n;
   logic bus_reset_n;
+  logic core_ports_closed;
 
   reset_sync u_core_reset (
     .clk         (core_clk),
-    .reset_in_n  (core_rst_n),
-    .reset_out_n (core_rst_sync_n)
+    .reset_in_n   (core_rst_n),
+    .reset_out_n  (core_rst_sync_n),
+    .ports_closed (core_ports_closed)
   );
 
   reset_sync u_bus_reset (
     .clk         (bus_clk),
-    .reset_in_n  (bus_rst_n),
-    .reset_out_n (bus_rst_sync_n)
+    .reset_in_n   (bus_rst_n),
+    .reset_out_n  (bus_rst_sync_n),
+    .ports_closed ()
   );
 
   test_control u_test (
@@ -209,6 +212,11 @@ module lugworm
   logic        reference_bank;
   logic        reference_take;
   logic        reference_drop;
+  logic        reference_head_known;
+  logic        reference_head_marked;
+  logic [FRAME_NUMBER_BITS-1:0] reference_head_frame;
+  logic        pixel_next_known;
+  logic [FRAME_NUMBER_BITS-1:0] pixel_next_frame;
   logic        reference_write_valid;
   logic        reference_write_bank;
   logic [8:0]  reference_write_address;
@@ -228,6 +236,7 @@ module lugworm
   pixel_input u_pixel (
     .clk                   (core_clk),
     .rst_n                 (core_reset_n),
+    .ports_closed          (core_ports_closed),
     .flush                 (flush),
     .hold                  (hold),
     .test_enable           (core_gate_test),
@@ -245,6 +254,11 @@ module lugworm
     .reference_bank        (reference_bank),
     .reference_take        (reference_take),
     .reference_drop        (reference_drop),
+    .head_known            (reference_head_known),
+    .head_marked           (reference_head_marked),
+    .head_frame            (reference_head_frame),
+    .next_known            (pixel_next_known),
+    .next_frame            (pixel_next_frame),
     .bank_available        (bank_available),
     .bank_next             (bank_next),
     .line_start            (line_start),
@@ -264,6 +278,7 @@ module lugworm
   reference_input u_reference (
     .clk                    (core_clk),
     .rst_n                  (core_reset_n),
+    .ports_closed           (core_ports_closed),
     .flush                  (flush),
     .hold                   (hold),
     .test_enable            (core_gate_test),
@@ -278,6 +293,11 @@ module lugworm
     .line_marked            (reference_marked),
     .line_frame             (reference_frame),
     .line_bank              (reference_bank),
+    .head_known             (reference_head_known),
+    .head_marked            (reference_head_marked),
+    .head_frame             (reference_head_frame),
+    .next_known             (pixel_next_known),
+    .next_frame             (pixel_next_frame),
     .read_active            (reference_read_active),
     .read_address           (beat_index),
     .write_valid            (reference_write_valid),

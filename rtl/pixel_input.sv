@@ -4,6 +4,7 @@ module pixel_input
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        ports_closed,
   input  logic        flush,
   input  logic        hold,
   input  logic        test_enable,
@@ -24,6 +25,11 @@ module pixel_input
   input  logic        reference_bank,
   output logic        reference_take,
   output logic        reference_drop,
+  input  logic        head_known,
+  input  logic        head_marked,
+  input  logic [FRAME_NUMBER_BITS-1:0] head_frame,
+  output logic        next_known,
+  output logic [FRAME_NUMBER_BITS-1:0] next_frame,
 
   input  logic        bank_available,
   input  logic [3:0]  bank_next,
@@ -54,14 +60,18 @@ module pixel_input
   logic [3:0] frame_weight_shift;
   logic       frame_referenced;
   logic [FRAME_NUMBER_BITS-1:0] frame_number;
+  logic       frame_started;
   logic       reference_stale;
+  logic       unpaired_start;
+  logic       behind_drop;
 
   // LINE START DECISION
 
   // s_pix_tready depends on s_pix_tuser[0] of a waiting first beat, because a start of
   // frame may need a reference line dropped before it, and a registered ready would cost
   // a cycle at every line turn. Both outcomes are prepared from internal state, so the
-  // input ports only select between them.
+  // input ports only select between them. A decision that needs the frame number of a
+  // waiting start of frame is registered and taken in the next cycle.
   logic start_allowed;
   logic ready_frame;
   logic ready_line;
@@ -74,18 +84,18 @@ module pixel_input
   logic start_of_frame;
   logic keep_line;
   logic stale_line;
-  logic current_frame;
+  logic paired;
 
   assign start_allowed = running && !hold && !flush;
-  assign start_frame = !line_active && start_allowed && bank_available && reference_ready && reference_marked
-                       && !stale_line;
+  assign start_frame = !line_active && start_allowed && bank_available && !stale_line
+                       && ((reference_ready && reference_marked) || unpaired_start);
   assign start_line = !line_active && start_allowed && frame_open && bank_available
                       && (reference_ready || !frame_referenced);
   assign ready_frame = line_active || start_frame;
   assign ready_line = line_active || start_line || (start_allowed && !frame_open);
-  assign drop_allowed = !line_active && start_allowed && reference_ready && !reference_marked;
+  assign drop_allowed = !line_active && start_allowed && reference_ready && !reference_marked && behind_drop;
 
-  assign s_pix_tready = s_pix_tuser[0] ? ready_frame : ready_line;
+  assign s_pix_tready = !ports_closed && (s_pix_tuser[0] ? ready_frame : ready_line);
 
   assign handshake = s_pix_tvalid && s_pix_tready;
   assign first_beat = !line_active;
@@ -94,41 +104,74 @@ module pixel_input
   assign keep_line = start_of_frame || frame_open;
 
   assign line_start = s_pix_tvalid && (s_pix_tuser[0] ? start_frame : start_line);
-  assign reference_take = line_start && (start_of_frame ? current_frame : frame_referenced);
+  assign reference_take = line_start && (start_of_frame ? paired : frame_referenced);
   assign reference_drop = (s_pix_tvalid && s_pix_tuser[0] && drop_allowed) || stale_line;
 
   // FRAME NUMBERS
 
-  // A frame's first line pairs only with a marked line of its own frame number, and a frame
-  // that finds another number runs without reference lines. The numbers are compared on the
-  // taken beat, so s_pix_tready stays a choice between two prepared values.
+  // A frame pairs only with a complete marked line of its own number. The oldest line stored,
+  // or the line in progress, decides otherwise: a line of the frame without its mark, or a
+  // later frame's line, means that the frame's marked line was lost, and the frame starts
+  // without reference lines. An unmarked line of an earlier frame is dropped first.
   logic [FRAME_NUMBER_BITS-1:0] distance;
+  logic [FRAME_NUMBER_BITS-1:0] head_distance;
   logic [FRAME_NUMBER_BITS-1:0] stale_distance;
-  logic behind;
+  logic presented;
+  logic head_own;
+  logic head_behind;
+  logic mark_lost;
   logic later;
+  logic presented_known;
+  logic [FRAME_NUMBER_BITS-1:0] presented_frame;
 
   assign distance = reference_frame - s_pix_tuser[FRAME_NUMBER_BITS+1:2];
-  assign current_frame = distance == '0;
-  assign behind = distance[FRAME_NUMBER_BITS-1];
+  assign paired = reference_ready && reference_marked && distance == '0;
+  assign head_distance = head_frame - s_pix_tuser[FRAME_NUMBER_BITS+1:2];
+  assign head_own = head_distance == '0;
+  assign head_behind = head_distance[FRAME_NUMBER_BITS-1];
+  assign mark_lost = !head_behind && (!head_own || !head_marked);
+  assign presented = s_pix_tvalid && s_pix_tuser[0] && first_beat && !handshake && !flush
+                     && !reference_take && !reference_drop;
 
-  // After a frame met an older reference frame, stored lines are dropped up to and including
-  // that frame's own, until a marked line of a later frame is oldest.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unpaired_start <= 1'b0;
+      behind_drop <= 1'b0;
+      presented_known <= 1'b0;
+      presented_frame <= '0;
+    end else begin
+      unpaired_start <= presented && head_known && mark_lost;
+      behind_drop <= presented && reference_ready && !reference_marked && head_behind;
+      presented_known <= s_pix_tvalid && s_pix_tuser[0] && first_beat && !handshake;
+      presented_frame <= s_pix_tuser[FRAME_NUMBER_BITS+1:2];
+    end
+  end
+
+  // The reference input paces itself on the next frame: the one waiting on the port, or the
+  // one after the last frame started.
+  assign next_known = presented_known || frame_started;
+  assign next_frame = presented_known ? presented_frame : frame_number + 1'b1;
+
+  // After a frame without its own reference lines, stored lines are dropped up to and
+  // including that frame's own, until a line of a later frame is oldest.
   assign stale_distance = reference_frame - frame_number;
   assign later = stale_distance != '0 && !stale_distance[FRAME_NUMBER_BITS-1];
-  assign stale_line = reference_stale && reference_ready && !(reference_marked && later);
+  assign stale_line = reference_stale && reference_ready && !later;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_referenced <= 1'b0;
       frame_number <= '0;
+      frame_started <= 1'b0;
       reference_stale <= 1'b0;
     end else if (flush) begin
       reference_stale <= 1'b0;
     end else if (line_start && start_of_frame) begin
-      frame_referenced <= current_frame;
+      frame_referenced <= paired;
       frame_number <= s_pix_tuser[FRAME_NUMBER_BITS+1:2];
-      reference_stale <= behind;
-    end else if (reference_ready && reference_marked && later) begin
+      frame_started <= 1'b1;
+      reference_stale <= !paired && (head_own || head_behind);
+    end else if (reference_ready && later) begin
       reference_stale <= 1'b0;
     end
   end
@@ -252,7 +295,7 @@ module pixel_input
       line_tag.first <= start_of_frame;
       line_tag.last <= 1'b0;
       if (start_of_frame) begin
-        line_pair_valid <= {2'b00, current_frame};
+        line_pair_valid <= {2'b00, paired};
         line_tag.bypass <= config_bypass;
         line_tag.weight_shift <= config_weight_shift;
         line_tag.lambda <= config_lambda;
@@ -306,7 +349,7 @@ module pixel_input
       event_sof_in_frame <= line_start && start_of_frame && frame_open;
       event_pixel_length <= handshake && (s_pix_tlast != last_beat);
       event_reference_align <= reference_drop
-                               || (line_start && (start_of_frame ? !current_frame
+                               || (line_start && (start_of_frame ? !paired
                                                                  : frame_referenced && reference_marked));
     end
   end

@@ -4,6 +4,7 @@ module reference_input
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        ports_closed,
   input  logic        flush,
   input  logic        hold,
   input  logic        test_enable,
@@ -20,6 +21,12 @@ module reference_input
   output logic        line_marked,
   output logic [FRAME_NUMBER_BITS-1:0] line_frame,
   output logic        line_bank,
+  output logic        head_known,
+  output logic        head_marked,
+  output logic [FRAME_NUMBER_BITS-1:0] head_frame,
+
+  input  logic        next_known,
+  input  logic [FRAME_NUMBER_BITS-1:0] next_frame,
 
   input  logic [1:0]  read_active,
   input  logic [8:0]  read_address,
@@ -36,7 +43,9 @@ module reference_input
 
   logic       running;
   logic [8:0] beat_count;
+  logic       in_step;
   logic       aligned;
+  logic       incoming_known;
   logic       incoming_mark;
   logic [FRAME_NUMBER_BITS-1:0] incoming_frame;
   logic       fill_bank;
@@ -60,7 +69,13 @@ module reference_input
   // The decisions on a beat are prepared from flops, so that s_ref_tvalid and
   // s_ref_tuser[0] only pick between ready values late in the cycle.
   logic       handshake;
+  logic       paced;
+  logic [FRAME_NUMBER_BITS-1:0] lead;
   logic       realign;
+  logic       restart;
+  logic       resync;
+  logic [FRAME_NUMBER_BITS-1:0] line_distance;
+  logic       keep_line;
   logic       store_aligned;
   logic       store_marked;
   logic [8:0] beat_position;
@@ -73,12 +88,25 @@ module reference_input
   logic       line_complete;
   logic       beat_clk;
 
-  // While unaligned, a marked beat is beat 0 of a line wherever the count stands, because a
-  // core reset may have cut the source's line. Through a BIST run the input takes nothing, so
-  // the source keeps its place and its count.
-  assign s_ref_tready = running && !hold && fifo_count != 3'(FIFO_DEPTH);
+  // The reference source may not run more than two frames ahead of the next pixel frame, so
+  // that BIST runs and core resets cannot carry it beyond what the 4-bit frame numbers tell
+  // apart. Until the pixel side knows its next frame, after a core reset, nothing is taken.
+  assign lead = incoming_frame - next_frame;
+  assign paced = !next_known
+                 || (incoming_known && !lead[FRAME_NUMBER_BITS-1] && lead >= FRAME_NUMBER_BITS'(3));
+
+  // After a core reset the count is out of step, and a marked beat is beat 0 of a line wherever
+  // the count stands, because the reset may have cut the source's line. The beat after a last
+  // beat also puts the count in step. Through a BIST run the input takes nothing, so the count
+  // stays in step. Until aligned again, the input discards unmarked lines of frames before the
+  // next pixel frame, which are the rest of a frame that the reset or the run ended.
+  assign s_ref_tready = !ports_closed && running && !hold && !paced && fifo_count != 3'(FIFO_DEPTH);
   assign handshake = s_ref_tvalid && s_ref_tready;
-  assign realign = !aligned && s_ref_tuser[0];
+  assign realign = !aligned && !in_step && s_ref_tuser[0];
+  assign restart = !aligned && in_step && count_at_start;
+  assign resync = !in_step && s_ref_tlast;
+  assign line_distance = s_ref_tuser[FRAME_NUMBER_BITS:1] - next_frame;
+  assign keep_line = s_ref_tuser[0] || !line_distance[FRAME_NUMBER_BITS-1];
   assign store_aligned = s_ref_tready && !flush && aligned;
   assign store_marked = s_ref_tready && !flush && !aligned;
   assign count_at_start = beat_count == 9'd0;
@@ -87,7 +115,7 @@ module reference_input
   assign beat_position = realign ? 9'd0 : beat_count;
   assign first_beat = realign || count_at_start;
   assign last_beat = !realign && count_at_end;
-  assign store_beat = s_ref_tvalid && (store_aligned || (s_ref_tuser[0] && store_marked));
+  assign store_beat = s_ref_tvalid && (store_aligned || ((realign || restart) && keep_line && store_marked));
   assign line_complete = s_ref_tvalid && store_aligned && count_at_end;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -109,13 +137,24 @@ module reference_input
     if (!rst_n) begin
       beat_count <= '0;
     end else begin
-      beat_count <= realign ? 9'd1 : beat_following;
+      beat_count <= realign ? 9'd1 : resync ? 9'd0 : beat_following;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      in_step <= 1'b0;
+    end else if (handshake && (realign || resync)) begin
+      in_step <= 1'b1;
+    end
+  end
+
+  // A flush clears the mark of the line in progress, because its marked beat is lost with
+  // the FIFO and the rest of that line arrives unmarked.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       aligned <= 1'b0;
+      incoming_known <= 1'b0;
       incoming_mark <= 1'b0;
       incoming_frame <= '0;
     end else if (flush) begin
@@ -123,6 +162,7 @@ module reference_input
       incoming_mark <= 1'b0;
     end else if (store_beat && first_beat) begin
       aligned <= 1'b1;
+      incoming_known <= 1'b1;
       incoming_mark <= s_ref_tuser[0];
       incoming_frame <= s_ref_tuser[FRAME_NUMBER_BITS:1];
     end
@@ -266,7 +306,7 @@ module reference_input
     end
   end
 
-  // A stored frame number is read only with its line's mark, so a flush leaves it.
+  // A stored frame number is read only while its line is stored, so a flush leaves it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_number[0] <= '0;
@@ -285,6 +325,11 @@ module reference_input
   assign line_marked = marked[oldest_bank];
   assign line_frame = frame_number[oldest_bank];
   assign line_bank = oldest_bank;
+
+  // The oldest line stored or, with none stored, the line in progress or last begun.
+  assign head_known = stored_count != 2'd0 || incoming_known;
+  assign head_marked = stored_count != 2'd0 ? marked[oldest_bank] : incoming_mark;
+  assign head_frame = stored_count != 2'd0 ? frame_number[oldest_bank] : incoming_frame;
 
   // EVENTS
 

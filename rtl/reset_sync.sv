@@ -2,7 +2,8 @@
 module reset_sync (
   input  logic clk,
   input  logic reset_in_n,
-  output logic reset_out_n
+  output logic reset_out_n,
+  output logic ports_closed
 );
 
   logic first_stage;
@@ -12,6 +13,13 @@ module reset_sync (
   always_ff @(posedge clk) begin
     first_stage <= reset_in_n;
     reset_out_n <= first_stage;
+  end
+
+  // A second flop on the first stage closes the domain's stream ports on the edge at which
+  // reset_out_n falls, ahead of the reset tree. It holds the inverse so that synthesis keeps
+  // it apart from reset_out_n, and it drives only the port gates.
+  always_ff @(posedge clk) begin
+    ports_closed <= !first_stage;
   end
 
 endmodule

@@ -452,7 +452,7 @@ module lugworm_tb;
 
   typedef struct {
     int  line;            // vector line, -1 for filler
-    int  frame;           // bench frame number, -1 for filler
+    int  frame;           // bench frame number, the previous frame's for filler
     bit  mark;
     bit  drop_tlast;
     int  stray_mark_beat;  // a later beat with s_ref_tuser[0] set, -1 for none
@@ -462,6 +462,13 @@ module lugworm_tb;
     int  line;
     bit  force_finish;
   } output_job_t;
+
+  typedef struct {
+    int  frame;
+    bit  mark;
+    int  first_cycle;     // beat 0 taken
+    int  last_cycle;      // beat 511 taken, -1 before
+  } reference_line_t;
 
   typedef struct {
     int  frame;
@@ -476,6 +483,10 @@ module lugworm_tb;
 
   bit frame_start_passed [MAX_FRAMES];
   bit reference_mark_taken [MAX_FRAMES];
+  int reference_mark_cycle [MAX_FRAMES];
+  int frame_start_cycle [MAX_FRAMES];
+  reference_line_t reference_log [$];
+  int reference_beats_taken = 0;
   bit configuration_written [MAX_FRAMES];
   int frames_played = 0;
 
@@ -484,6 +495,8 @@ module lugworm_tb;
   int output_stall_percent = 0;
   bit output_hold = 0;
   bit reference_freeze = 0;
+  bit pixel_freeze = 0;
+  bit pixel_resend = 0;
   bit pixel_busy = 0;
   bit reference_busy = 0;
   int pixel_job_beat = 0;
@@ -491,9 +504,19 @@ module lugworm_tb;
   int pixel_lines_sent = 0;
   int pixel_line_first_cycle [$];
 
+  // Nothing on s_pix is read while s_pix_tvalid is low. While a line waits there, the source
+  // shows a start of frame of one of the seven frames before that line's, which the block must
+  // not act on.
+  task automatic pixel_idle_step(int frame);
+    s_pix_tvalid = 0;
+    s_pix_tuser = {FRAME_BITS'(frame - 1 - int'(unread_bits()) % 7), 1'b0, 1'b1};
+    core_drive_step();
+  endtask
+
   // PIXEL SOURCE
   // The front end shares the core reset. It drops the pixel line it is working on and
-  // goes on with the next one, because the block counts beats from the reset.
+  // goes on with the next one, because the block counts beats from the reset. With
+  // pixel_resend set, a line whose beat 0 was not yet taken is sent again instead.
   initial begin : pixel_source
     pixel_job_t job;
     bit holding;
@@ -511,19 +534,23 @@ module lugworm_tb;
       pixel_busy = 1;
       pixel_job_beat = 0;
       abandoned = 0;
+      beat = 0;
       for (int count = 0; count < job.gap && !abandoned; count++) begin
-        core_drive_step();
+        pixel_idle_step(job.frame);
         abandoned = !core_rst_n;
       end
       while (!abandoned && int'(cycle) < job.start_cycle) begin
-        core_drive_step();
+        pixel_idle_step(job.frame);
         abandoned = !core_rst_n;
       end
       while (!abandoned && job.start && !configuration_written[job.frame]) begin
-        core_drive_step();
+        pixel_idle_step(job.frame);
         abandoned = !core_rst_n;
       end
-      beat = 0;
+      while (!abandoned && pixel_freeze) begin
+        pixel_idle_step(job.frame);
+        abandoned = !core_rst_n;
+      end
       holding = 0;
       while (!abandoned && beat < BEATS) begin
         if (!holding) begin
@@ -535,6 +562,7 @@ module lugworm_tb;
         s_pix_tlast = beat == BEATS - 1 || beat == job.tlast_error_beat;
         s_pix_tuser = {job.start && beat == 0 ? FRAME_BITS'(job.frame) : unread_bits(),
                        job.finish && beat == BEATS - 1, job.start && beat == 0};
+        if (!holding) s_pix_tuser = {FRAME_BITS'(job.frame - 1 - int'(unread_bits()) % 7), 1'b0, 1'b1};
         core_sample();
         fired = s_pix_tvalid && s_pix_tready;
         core_drive_step();
@@ -543,14 +571,21 @@ module lugworm_tb;
         end else if (fired) begin
           if (beat == 0) begin
             pixel_line_first_cycle.push_back(int'(cycle));
-            if (job.start) frame_start_passed[job.frame] = 1;
+            if (job.start) begin
+              frame_start_passed[job.frame] = 1;
+              frame_start_cycle[job.frame] = int'(cycle);
+            end
           end
           beat++;
           holding = 0;
         end
       end
       s_pix_tvalid = 0;
-      if (abandoned) begin
+      if (abandoned && pixel_resend && beat == 0) begin
+        job.gap = 0;
+        pixel_jobs.push_front(job);
+        while (!core_rst_n) core_drive_step();
+      end else if (abandoned) begin
         if (job.start) frame_start_passed[job.frame] = 1;
         while (!core_rst_n) core_drive_step();
       end else begin
@@ -561,8 +596,9 @@ module lugworm_tb;
   end
 
   // REFERENCE SOURCE
-  // The reference source keeps its place across a core reset, and the block realigns
-  // on the next marked line.
+  // The reference source keeps its place across a core reset, and the block realigns on
+  // the next marked beat or after the next last beat. Beat 0 of every line carries its frame
+  // number.
   initial begin : reference_source
     reference_job_t job;
     bit holding;
@@ -587,13 +623,19 @@ module lugworm_tb;
         s_ref_tvalid = holding;
         s_ref_tdata = job.line >= 0 ? reference_word[job.line * BEATS + beat] : random_word();
         s_ref_tlast = beat == BEATS - 1 && !job.drop_tlast;
-        s_ref_tuser = {job.mark && beat == 0 ? FRAME_BITS'(job.frame) : unread_bits(),
+        s_ref_tuser = {beat == 0 ? FRAME_BITS'(job.frame) : unread_bits(),
                        (job.mark && beat == 0) || beat == job.stray_mark_beat};
         core_sample();
         fired = s_ref_tvalid && s_ref_tready;
         core_drive_step();
         if (fired) begin
-          if (job.mark && beat == 0) reference_mark_taken[job.frame] = 1;
+          if (job.mark && beat == 0) begin
+            reference_mark_taken[job.frame] = 1;
+            reference_mark_cycle[job.frame] = int'(cycle);
+          end
+          if (beat == 0) reference_log.push_back('{job.frame, job.mark, int'(cycle), -1});
+          if (beat == BEATS - 1) reference_log[$].last_cycle = int'(cycle);
+          reference_beats_taken++;
           beat++;
           holding = 0;
         end
@@ -691,12 +733,30 @@ module lugworm_tb;
   int frames_opened_cycle [$];
   int pixel_line_start_cycle [$];
 
+  // PORT RESET CHECK
+  // The stream ports are closed at every core edge from the third after core_rst_n falls to
+  // the second after it rises. Edges are counted from the port itself, and each check is made
+  // at the falling edge before the rising edge that it stands for.
+  int core_fall_cycle = 0;
+  int core_rise_cycle = -1;
+
+  always @(negedge core_rst_n) core_fall_cycle = int'(cycle);
+  always @(posedge core_rst_n) core_rise_cycle = int'(cycle);
+
   always @(negedge core_clk) begin
-    if (checks_on && !test_mode_model && core_in_reset) begin
-      if (s_pix_tready) fail("s_pix_tready high while the core is in reset");
-      if (s_ref_tready) fail("s_ref_tready high while the core is in reset");
-      if (m_cor_tvalid) fail("m_cor_tvalid high while the core is in reset");
+    int edge_after_fall;
+    int edge_after_rise;
+    edge_after_fall = int'(cycle) + 1 - core_fall_cycle;
+    edge_after_rise = int'(cycle) + 1 - core_rise_cycle;
+    if (checks_on && !test_mode_model && edge_after_fall >= 3
+        && (!core_rst_n || (core_rise_cycle >= core_fall_cycle && edge_after_rise <= 2))) begin
+      if (s_pix_tready) fail($sformatf("s_pix_tready high at core edge %0d after core_rst_n fell", edge_after_fall));
+      if (s_ref_tready) fail($sformatf("s_ref_tready high at core edge %0d after core_rst_n fell", edge_after_fall));
+      if (m_cor_tvalid) fail($sformatf("m_cor_tvalid high at core edge %0d after core_rst_n fell", edge_after_fall));
     end
+  end
+
+  always @(negedge core_clk) begin
     if (!checks_on || !core_rst_n || core_in_reset) begin
       output_stalled = 0;
       pixel_beat_seen = 0;
@@ -1178,6 +1238,8 @@ module lugworm_tb;
     frames_played++;
     frame_start_passed[serial] = 0;
     reference_mark_taken[serial] = 0;
+    reference_mark_cycle[serial] = -1;
+    frame_start_cycle[serial] = -1;
     configuration_written[serial] = 0;
     configuration_job.frame = serial;
     configuration_job.after_frame = serial > 0 ? serial - 1 : -1;
@@ -1222,7 +1284,7 @@ module lugworm_tb;
   task automatic play_filler_reference_line();
     reference_job_t reference_job;
     reference_job.line = -1;
-    reference_job.frame = -1;
+    reference_job.frame = frames_played - 1;
     reference_job.mark = 0;
     reference_job.drop_tlast = 0;
     reference_job.stray_mark_beat = -1;
@@ -1239,6 +1301,20 @@ module lugworm_tb;
       fail($sformatf("%s: traffic not done after %0d cycles (%0d output lines outstanding at beat %0d, %0d pixel lines queued at beat %0d, %0d reference lines queued at beat %0d, s_pix_tvalid %b tready %b, s_ref_tvalid %b tready %b)",
                      what, limit, expected.size(), output_beat, pixel_jobs.size() + int'(pixel_busy), pixel_job_beat,
                      reference_jobs.size() + int'(reference_busy), reference_job_beat, s_pix_tvalid, s_pix_tready, s_ref_tvalid, s_ref_tready));
+      finish_run();
+    end
+  endtask
+
+  // After a core reset the block takes no reference beat until the next start of frame, so
+  // the rest of a cut frame's reference lines waits in the source.
+  task automatic wait_pixels_done(input int limit, input string what);
+    int start = int'(cycle);
+    while ((expected.size() != 0 || pixel_jobs.size() != 0 || pixel_busy) && int'(cycle) - start < limit) begin
+      core_drive_step();
+    end
+    if (expected.size() != 0 || pixel_jobs.size() != 0 || pixel_busy) begin
+      fail($sformatf("%s: pixel traffic not done after %0d cycles (%0d output lines outstanding, %0d pixel lines queued)",
+                     what, limit, expected.size(), pixel_jobs.size() + int'(pixel_busy)));
       finish_run();
     end
   endtask
@@ -1577,7 +1653,7 @@ module lugworm_tb;
     if (pixel_busy && pixel_job_beat != 0) fail("pixel stream not waiting between lines with the reference held");
     core_reset_pulse(random_range(4, 7));
     reference_freeze = 0;
-    wait_traffic_done(30000, "rest of the frame after a core reset");
+    wait_pixels_done(30000, "rest of the frame after a core reset");
     play_frame(smoke, 0);
     wait_traffic_done(30000, "smoke frame after a core reset between pixel lines");
 
@@ -1586,7 +1662,7 @@ module lugworm_tb;
     wait_cycles(random_range(3 * BEATS, 7 * BEATS));
     while (!pixel_busy || pixel_job_beat < 10 || pixel_job_beat > 500) core_drive_step();
     core_reset_pulse(random_range(4, 7));
-    wait_traffic_done(30000, "rest of the frame after a core reset");
+    wait_pixels_done(30000, "rest of the frame after a core reset");
     play_frame(smoke, 0);
     wait_traffic_done(30000, "smoke frame after a core reset in mid-line");
     check_register(ADDRESS_LAMBDA, 32'h100, "LAMBDA kept through a core reset");
@@ -1630,7 +1706,8 @@ module lugworm_tb;
       join
       if (kind == 1 || kind == 3) check_register(ADDRESS_LAMBDA, 32'h100, "LAMBDA after a minimum bus reset");
       if (kind >= 2) tap_read_idcode("after a minimum TAP reset");
-      wait_traffic_done(30000, "rest of the frame after minimum resets");
+      if (kind == 0 || kind == 3) wait_pixels_done(30000, "rest of the frame after minimum resets");
+      else wait_traffic_done(30000, "rest of the frame after minimum resets");
       if (kind == 0 || kind == 3) begin
         play_frame(smoke, 0);
         wait_traffic_done(30000, "smoke frame after minimum resets");
@@ -1660,16 +1737,25 @@ module lugworm_tb;
             axi_write(ADDRESS_LAMBDA, 32'h2345);
           end
         join
-        wait_traffic_done(20000, $sformatf("one-line frame with reset kind %0d at offset %0d", kind, offset));
+        // A core reset before the start of frame leaves the frame's reference line in the
+        // source, which the front end then drops with the skipped frame. Left in, it would be
+        // an older marked line at the next start of frame, and that frame would run without
+        // reference lines.
+        if (kind == 2) begin
+          wait_traffic_done(20000, $sformatf("one-line frame with reset kind %0d at offset %0d", kind, offset));
+        end else begin
+          wait_pixels_done(20000, $sformatf("one-line frame with reset kind %0d at offset %0d", kind, offset));
+          reference_jobs.delete();
+        end
         wait_cycles(300);
       end
     end
 
     // Core reset with the next frame's marked reference line taken
-    test_reference_loss(realign, no_reference, 0, 5, 0, 1, "frames after a core reset in frame 0's last line");
+    test_reference_loss(realign, no_reference, 0, 6, 5, 0, 1, "frames after a core reset in frame 0's last line");
 
     // Core reset after which the pixel source skips two frames
-    test_reference_loss(realign, no_reference, 0, 2, 2, 0, "frames after a core reset and two skipped pixel frames");
+    test_reference_loss(realign, no_reference, 0, 6, 2, 2, 0, "frames after a core reset and two skipped pixel frames");
 
     // Final smoke frame
     pixel_idle_percent = 10;
@@ -1772,18 +1858,48 @@ module lugworm_tb;
     end
   endtask
 
-  // Six frames of six lines at full rate, with a core reset or a BIST start in line event_line
-  // of the first frame. The reference source then stands one line ahead, so frame 1's marked
-  // line is already taken only in line 5. After a reset the pixel source may skip frames. Every
-  // later frame must leave bit for bit as corrected against its own reference lines, except
-  // the first one after a lost mark or a skip, which must leave as corrected without reference
-  // and set REFERENCE_ALIGN.
-  task automatic test_reference_loss(input int realign, input int no_reference, input bit bist, input int event_line,
-                                     input int skip, input bit expect_lost, input string what);
-    int frames = case_frames(realign);
+  // Reference lines of frames before first_frame, the next pixel frame, that the block stores
+  // after an event and before a cycle. Until it stores a line again, the reference input starts
+  // a line at a marked beat, after a core reset also at the beat after a last beat, and after a
+  // BIST run at the next beat 0, and it discards an unmarked line of a frame before first_frame.
+  // From the first line stored it stores every line.
+  function automatic int stale_lines_stored(int boundary, bit after_reset, int first_frame, int before_cycle);
+    int count = 0;
+    bit in_step = !after_reset;
+    bit aligned = 0;
+    foreach (reference_log[index]) begin
+      if (reference_log[index].first_cycle >= before_cycle) break;
+      if (reference_log[index].first_cycle > boundary) begin
+        if (!aligned && (in_step || reference_log[index].mark)
+            && (reference_log[index].mark || reference_log[index].frame >= first_frame)) begin
+          aligned = 1;
+        end
+        if (aligned && reference_log[index].frame < first_frame) count++;
+      end
+      if (reference_log[index].last_cycle > boundary) in_step = 1;
+    end
+    return count;
+  endfunction
+
+  // Frames of six lines at full rate, with a core reset or a BIST start in pixel line
+  // event_line. Earlier frames leave before the event, because the event's frame waits six
+  // lines. The reference source then stands one or two lines ahead, so the next frame's marked
+  // line is already taken only in the event frame's last line. After a reset the pixel source
+  // may skip frames. Every later frame must leave bit for bit as corrected against its own
+  // reference lines, except the first one after a lost mark or a skip, which must leave as
+  // corrected without reference and set REFERENCE_ALIGN. A reference line of an earlier frame
+  // stored after the event is dropped and also sets it.
+  task automatic test_reference_loss(input int realign, input int no_reference, input bit bist, input int frames,
+                                     input int event_line, input int skip, input bit expect_lost, input string what);
     int first_serial = frames_played;
     int lines_before = pixel_lines_sent;
+    int checked_before = output_lines_checked;
+    int event_frame = 0;
+    int earlier_lines = 0;
+    int watched;
     int without_reference;
+    int boundary;
+    int stale;
     bit lost;
     bit reference_cut;
     logic [31:0] status;
@@ -1792,33 +1908,46 @@ module lugworm_tb;
     output_job_t output_job;
     pixel_job_t kept [$];
 
+    while (event_line >= earlier_lines + frame_length(realign, event_frame)) begin
+      earlier_lines += frame_length(realign, event_frame);
+      event_frame++;
+    end
+    watched = event_frame + 1;
+
     pixel_idle_percent = 0;
     reference_idle_percent = 0;
     output_stall_percent = 0;
     if (bist) tap_instruction_load(IR_BIST_CONTROL);
-    for (int frame = 0; frame < frames; frame++) play_frame(realign, frame, 0, 0, -1, -1, 1, 0, 0);
+    for (int frame = 0; frame < frames; frame++) begin
+      play_frame(realign, frame, frame > 0 && frame == event_frame ? 6 * BEATS : 0, 0, -1, -1, 1, 0, 0);
+    end
     while (!pixel_busy || pixel_lines_sent - lines_before != event_line || pixel_job_beat < 100 || pixel_job_beat > 300) begin
       core_drive_step();
     end
-    lost = reference_mark_taken[first_serial + 1];
-    if (lost != expect_lost) fail($sformatf("%s: frame 1's marked reference beat %s taken at the event", what, lost ? "already" : "not yet"));
+    lost = reference_mark_taken[first_serial + watched];
+    if (lost != expect_lost) fail($sformatf("%s: frame %0d's marked reference beat %s taken at the event", what, watched, lost ? "already" : "not yet"));
+    if (output_lines_checked - checked_before != earlier_lines) begin
+      fail($sformatf("%s: %0d lines of the frames before the event left, expected %0d", what, output_lines_checked - checked_before, earlier_lines));
+    end
 
     // Event
     if (bist) begin
       tap_scan(0, 1, 1, captured);
+      boundary = int'(cycle) + BIST_OPERATIONS / 2;
       wait_cycles(10);
-      if (reference_mark_taken[first_serial + 1] != lost) fail({what, ": frame 1's marked reference beat taken while the BIST start was on its way"});
+      if (reference_mark_taken[first_serial + watched] != lost) fail($sformatf("%s: frame %0d's marked reference beat taken while the BIST start was on its way", what, watched));
     end else begin
-      foreach (pixel_jobs[index]) if (pixel_jobs[index].frame > first_serial + skip) kept.push_back(pixel_jobs[index]);
+      foreach (pixel_jobs[index]) if (pixel_jobs[index].frame > first_serial + event_frame + skip) kept.push_back(pixel_jobs[index]);
       pixel_jobs = kept;
       core_reset_pulse(6);
+      boundary = int'(cycle);
     end
     reference_cut = reference_busy && reference_job_beat != 0;
 
     // Expected lines
-    without_reference = lost || skip > 0 ? skip + 1 : -1;
+    without_reference = lost || skip > 0 ? watched + skip : -1;
     expected.delete();
-    for (int frame = skip + 1; frame < frames; frame++) begin
+    for (int frame = watched + skip; frame < frames; frame++) begin
       int id = frame == without_reference ? no_reference : realign;
       for (int index = 0; index < frame_length(id, frame); index++) begin
         output_job.line = frame_first_line(id, frame) + index;
@@ -1833,11 +1962,158 @@ module lugworm_tb;
     end
     wait_traffic_done(frames * 6 * 2000 + 20000, what);
     wait_quiet(3000);
-    want = without_reference >= 0 ? STATUS_REFERENCE_ALIGN : 0;
+    stale = stale_lines_stored(boundary, !bist, first_serial + watched + skip, int'(cycle));
+    want = without_reference >= 0 || stale > 0 ? STATUS_REFERENCE_ALIGN : 0;
     if (!bist && reference_cut) want |= STATUS_REFERENCE_LENGTH;
     if (without_reference >= 0) $display("%s: frame %0d runs without reference", what, without_reference);
     else $display("%s: every frame paired", what);
+    if (stale > 0) $display("%s: %0d reference lines of earlier frames stored after the event", what, stale);
     check_counters(want, what);
+  endtask
+
+  // Twelve frames of six lines wait in the sources through eight BIST runs or eight core resets
+  // of minimum length, with the reference source free to stream between them. The pixel
+  // source holds back after a frame ("started") or from power-up ("idle"), or presents its
+  // first start of frame from the start ("presented"). A frame whose start of frame was taken
+  // before the last event is cut and leaves nothing. Of the others, a frame whose marked
+  // reference beat was taken before the last event must leave as corrected without reference,
+  // every later one as corrected against its own reference lines, and at most four run without.
+  task automatic test_pace(input int realign, input int no_reference, input bit bist, input string pixel_mode);
+    int frames = case_frames(realign);
+    int first_serial;
+    int last_serial;
+    int first_after;
+    int boundary = 0;
+    int without = 0;
+    int cut = 0;
+    int taken;
+    int boundaries [$];
+    bit align = 0;
+    bit reference_cut = 0;
+    string what;
+    logic [31:0] status;
+    logic [31:0] want;
+    output_job_t output_job;
+
+    case (pixel_mode)
+      "started": what = "waiting after a frame";
+      "idle": what = "idle from power-up";
+      default: what = "presenting a start of frame";
+    endcase
+    if (bist) what = {"twelve frames after eight BIST runs, pixel source ", what};
+    else what = {"twelve frames after eight core resets, pixel source ", what};
+    pixel_idle_percent = 0;
+    reference_idle_percent = 0;
+    output_stall_percent = 0;
+    pixel_resend = 1;
+    write_configuration(input_line_word[case_base[realign]]);
+    if (pixel_mode == "started") begin
+      play_frame(realign, 0, 0, 0, -1, -1, 1, 0, 0);
+      wait_traffic_done(30000, {what, ": first frame"});
+      wait_quiet(2000);
+      check_counters(0, {what, ": first frame"});
+    end
+
+    // Queued frames
+    first_serial = frames_played;
+    pixel_freeze = pixel_mode != "presented";
+    for (int round = 0; round < 2; round++) begin
+      for (int frame = 0; frame < frames; frame++) play_frame(realign, frame, 0, 0, -1, -1, 0, 0, 0);
+    end
+    last_serial = frames_played - 1;
+    boundaries.push_back(int'(cycle));
+    wait_cycles(2 * BEATS);
+
+    // Events
+    // Between events the reference source streams for six line times, or three while the
+    // pixel source presents, so that a frame started between events never completes. A run
+    // begins once a pixel line in progress is complete, so nothing may be taken from one line
+    // time after the start until the run's shortest end.
+    for (int event_index = 0; event_index < 8; event_index++) begin
+      if (event_index > 0) wait_cycles(pixel_mode == "presented" ? 3 * BEATS : 6 * BEATS);
+      if (bist) begin
+        bist_start_by_tap();
+        boundary = int'(cycle) + BIST_OPERATIONS / 2;
+        wait_cycles(BEATS + 20);
+        taken = reference_beats_taken;
+        wait_cycles(BIST_OPERATIONS - BEATS - 60);
+        if (reference_beats_taken != taken) fail($sformatf("%s: %0d reference beats taken during run %0d", what, reference_beats_taken - taken, event_index));
+        bist_wait_by_tap(status);
+        if (status[1:0] !== 2'b01 || status[13:2] !== 12'd0) fail($sformatf("%s: BIST status %h after run %0d", what, status, event_index));
+      end else begin
+        core_reset_pulse(4);
+        boundary = int'(cycle);
+        reference_cut = reference_busy && reference_job_beat != 0;
+      end
+      boundaries.push_back(boundary);
+    end
+
+    // Expected lines
+    first_after = last_serial + 1;
+    for (int serial = last_serial; serial >= first_serial; serial--) begin
+      if (frame_start_cycle[serial] < 0 || frame_start_cycle[serial] > boundary) first_after = serial;
+    end
+    cut = first_after - first_serial;
+    expected.delete();
+    for (int serial = first_after; serial <= last_serial; serial++) begin
+      int frame = (serial - first_serial) % frames;
+      bit mark_lost = reference_mark_cycle[serial] >= 0 && reference_mark_cycle[serial] < boundary;
+      int id = mark_lost ? no_reference : realign;
+      without += int'(mark_lost);
+      if (mark_lost) $display("%s: frame %0d's marked reference beat taken at cycle %0d, the last event at %0d",
+                              what, serial - first_serial, reference_mark_cycle[serial], boundary);
+      for (int index = 0; index < frame_length(id, frame); index++) begin
+        output_job.line = frame_first_line(id, frame) + index;
+        output_job.force_finish = 0;
+        expected.push_back(output_job);
+      end
+    end
+    $display("%s: %0d frames cut, %0d frames to run without reference", what, cut, without);
+    // The pace stops the reference at beat 0 of a line three frames ahead of the next pixel
+    // frame, so the marked lines of that frame and the three after it can be lost.
+    if (without > 4) fail($sformatf("%s: the marked reference lines of %0d frames were taken before the last event, at most 4 allowed", what, without));
+
+    pixel_freeze = 0;
+    wait_traffic_done(2 * frames * 6 * 2000 + 20000, what);
+    wait_quiet(3000);
+
+    // STATUS
+    // Between two events, the first frame to start drops the lines of earlier frames stored
+    // since the first event, and a frame whose marked beat was taken before it runs without
+    // reference lines. Both set REFERENCE_ALIGN. A core reset clears STATUS, a run does not.
+    boundaries.push_back(int'(cycle));
+    for (int window = bist ? 0 : boundaries.size() - 2; window < boundaries.size() - 1; window++) begin
+      int first = -1;
+      for (int serial = last_serial; serial >= first_serial; serial--) begin
+        if (frame_start_cycle[serial] > boundaries[window] && frame_start_cycle[serial] < boundaries[window + 1]) begin
+          first = serial;
+          if (window > 0 && reference_mark_cycle[serial] >= 0 && reference_mark_cycle[serial] < boundaries[window]) align = 1;
+        end
+      end
+      if (first >= 0 && stale_lines_stored(boundaries[window], window > 0 ? !bist : pixel_mode != "started", first,
+                                           frame_start_cycle[first]) > 0) begin
+        align = 1;
+      end
+    end
+    want = align ? STATUS_REFERENCE_ALIGN : 0;
+    if (!bist && reference_cut) want |= STATUS_REFERENCE_LENGTH;
+    check_counters(want, what);
+    pixel_resend = 0;
+  endtask
+
+  // A frame whose start of frame waits for its own marked reference line, which the reference
+  // source begins as the pixel source leaves half a line time idle before that start. The idle
+  // cycles show starts of frame of earlier frames, so only the waiting beat may decide, and the
+  // frame must pair.
+  task automatic test_waiting_start(input int realign);
+    pixel_idle_percent = 0;
+    reference_idle_percent = 0;
+    output_stall_percent = 0;
+    write_configuration(input_line_word[case_base[realign]]);
+    play_frame(realign, 0, BEATS / 2, 0, -1, -1, 1, 0, 0);
+    wait_traffic_done(30000, "frame waiting for its marked reference line");
+    wait_quiet(2000);
+    check_counters(0, "frame waiting for its marked reference line");
   endtask
 
   task automatic test_bist_traffic(input int smoke, input int realign, input int no_reference);
@@ -1879,9 +2155,9 @@ module lugworm_tb;
     // BIST start with the next frame's marked reference line taken, then with the reference
     // source held through the run before it reaches that line
     output_stall_percent = 0;
-    test_reference_loss(realign, no_reference, 1, 5, 0, 1, "frames after a BIST start in frame 0's last line");
+    test_reference_loss(realign, no_reference, 1, 6, 5, 0, 1, "frames after a BIST start in frame 0's last line");
     line = random_range(1, 4);
-    test_reference_loss(realign, no_reference, 1, line, 0, 0, $sformatf("frames after a BIST start in frame 0's line %0d", line));
+    test_reference_loss(realign, no_reference, 1, 6, line, 0, 0, $sformatf("frames after a BIST start in frame 0's line %0d", line));
   endtask
 
   task automatic test_tap(input int smoke);
@@ -1997,10 +2273,12 @@ module lugworm_tb;
       core_drive_step();
       core_rst_n = 1;
       wait_cycles(6);
-      if (!s_ref_tready) fail("s_ref_tready low 6 cycles after the core reset ended in SCAN_MODE");
+      // s_ref_tready stays low after a core reset until a start of frame waits, so the pixel
+      // input shows where the reset acts.
+      if (!s_pix_tready) fail("s_pix_tready low 6 cycles after the core reset ended in SCAN_MODE");
       core_rst_n = 0;
       #1;
-      if (s_ref_tready) fail("s_ref_tready high after core_rst_n fell with TCK stopped in Update-IR of SCAN_MODE");
+      if (s_pix_tready) fail("s_pix_tready high after core_rst_n fell with TCK stopped in Update-IR of SCAN_MODE");
       bus_rst_n = 0;
       wait_cycles(8);
       tck_restart();
@@ -2065,23 +2343,46 @@ module lugworm_tb;
         test_registers(smoke);
       end
       "resets": begin
-        watchdog_cycles = 450000;
+        watchdog_cycles = 700000;
         load_case("smoke", smoke);
         load_case("frames", frames);
         load_case("realign", realign);
         load_case("realign_no_reference", no_reference);
         test_resets(smoke, frames, realign, no_reference);
+
+        // The two seeds share the pace cases after core resets, so that each run stays short.
+        if (seed % 2 == 1) begin
+          test_reference_loss(realign, no_reference, 0, 3, 11, 0, 1,
+                              "frame 2 after a core reset in frame 1's last line, with no later frame");
+          test_pace(realign, no_reference, 0, "started");
+        end else begin
+          core_reset_pulse(4);
+          wait_cycles(8);
+          test_pace(realign, no_reference, 0, "idle");
+          test_pace(realign, no_reference, 0, "presented");
+        end
       end
       "bist": begin
+        watchdog_cycles = 400000;
         load_case("smoke", smoke);
+        load_case("realign", realign);
+        load_case("realign_no_reference", no_reference);
         test_bist(smoke);
+        core_reset_pulse(4);
+        wait_cycles(8);
+        test_pace(realign, no_reference, 1, "idle");
+        test_pace(realign, no_reference, 1, "presented");
       end
       "bist_traffic": begin
-        watchdog_cycles = 250000;
+        watchdog_cycles = 500000;
         load_case("smoke", smoke);
         load_case("realign", realign);
         load_case("realign_no_reference", no_reference);
         test_bist_traffic(smoke, realign, no_reference);
+        test_reference_loss(realign, no_reference, 1, 3, 11, 0, 1,
+                            "frame 2 after a BIST start in frame 1's last line, with no later frame");
+        test_pace(realign, no_reference, 1, "started");
+        test_waiting_start(realign);
       end
       "tap": begin
         load_case("smoke", smoke);

@@ -72,14 +72,16 @@ module tap_tb;
 
   reset_sync u_core_reset (
     .clk         (core_clk),
-    .reset_in_n  (core_rst_n),
-    .reset_out_n (core_rst_sync_n)
+    .reset_in_n   (core_rst_n),
+    .reset_out_n  (core_rst_sync_n),
+    .ports_closed ()
   );
 
   reset_sync u_bus_reset (
     .clk         (bus_clk),
-    .reset_in_n  (bus_rst_n),
-    .reset_out_n (bus_rst_sync_n)
+    .reset_in_n   (bus_rst_n),
+    .reset_out_n  (bus_rst_sync_n),
+    .ports_closed ()
   );
 
   test_control u_test (
