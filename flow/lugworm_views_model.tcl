@@ -31,22 +31,44 @@ close $input
 close $constraints
 read_sdc $::env(VIEWS)/lugworm_${mode}_undriven.sdc
 
-# A model has no multicycle arcs, so the two-period paths through the flops' reset arcs would read as
-# one-period clock-to-output arcs (s_pix_tready at 11.17 ns against 8.333 ns in run 19). The model leaves the
-# reset arcs out, and the interface specification gives the ports after a reset (Resets at the ports).
-set sta_preset_clear_arcs_enabled 0
-
 # The model carries the tree's latency in its arcs, and the chip adds its own source latency.
 set_clock_latency -source 0 [all_clocks]
 
 # MODEL
 set name [expr {$mode eq "func" ? "lugworm_$corner" : "lugworm_${mode}_$corner"}]
 set written $::env(VIEWS)/$name.lib.written
+set sta_preset_clear_arcs_enabled 0
+write_timing_model -library_name $name -cell_name lugworm $written.gated
+set sta_preset_clear_arcs_enabled 1
 write_timing_model -library_name $name -cell_name lugworm $written
 set input [open $written]
 set text [read $input]
 close $input
-file delete $written
+set input [open $written.gated]
+set gated [read $input]
+close $input
+file delete $written $written.gated
+
+# STREAM READIES
+# The output ports are timed in one period through the flops' reset arcs, and the model carries those paths.
+# write_timing_model ignores the false paths that keep the reset arcs from s_pix_tready and s_ref_tready
+# behind the ports_closed gate (constraints notes, Reset arcs), so these two pins come from the model written
+# without the reset arcs, in which their reset path is the timed one from ports_closed.
+proc pin_group {text pin} {
+  set start [string first "    pin(\"$pin\") \{\n" $text]
+  set end [string first "\n    \}\n" $text $start]
+  if {$start < 0 || $end < 0} {
+    error "no pin $pin in the written model"
+  }
+  return [list $start [expr {$end + 5}]]
+}
+
+foreach pin {s_pix_tready s_ref_tready} {
+  lassign [pin_group $gated $pin] start end
+  set group [string range $gated $start $end]
+  lassign [pin_group $text $pin] start end
+  set text [string replace $text $start $end $group]
+}
 
 # ARC ORDER
 # write_timing_model gives the arcs of one pin in no fixed order (the two recovery arcs of jtag_trst_n swapped

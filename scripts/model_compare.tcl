@@ -22,9 +22,11 @@ foreach line $constraints {
 }
 
 # DESIGN
-# The flat side is the routed block with its extracted parasitics. The model side is one instance of the
-# Liberty model under a top whose ports carry the same names.
+# The flat side is the routed block with its extracted parasitics, timed through the flops' reset arcs as
+# sign-off times it. The model side is one instance of the Liberty model under a top whose ports carry the same
+# names.
 if {$side eq "flat"} {
+  set sta_preset_clear_arcs_enabled 1
   read_db $::env(VIEWS_FROM)/final.odb
   read_liberty $platform/lib/sg13g2_stdcell_$cells.lib
   read_liberty ${sram}_$macros.lib

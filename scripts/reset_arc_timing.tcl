@@ -12,19 +12,24 @@ set_propagated_clock [all_clocks]
 read_spef $spef
 
 # PATHS THROUGH THE RESET ARCS
-# One report for each launching reset and capturing clock, at the slow corner in func. A group that finds no
-# path fails, since every pair below has paths in this design, and so does an SDC that leaves the arcs untimed.
-if {![info exists reset_pins] || ![info exists flop_outputs]} {
+# One report for each launching reset and capturing clock or set of ports, at the slow corner in func. A group
+# that finds no path fails, since every group below has paths in this design, and so does an SDC that leaves the
+# arcs untimed. So does a negative slack.
+if {![info exists reset_pins] || ![info exists flop_outputs] || ![info exists mission_outputs]} {
   puts "FAIL $sdc does not read lugworm_reset_arcs.sdc"
   exit 1
 }
+set core_reset [get_cells u_core_reset*reset_out_n*]
+set bus_reset [get_cells u_bus_reset*reset_out_n*]
 set failures 0
 foreach {title from to} [list \
-    "core reset into core_clk, two periods" [get_cells u_core_reset*reset_out_n*] [get_clocks core_clk] \
-    "core reset into bus_clk" [get_cells u_core_reset*reset_out_n*] [get_clocks bus_clk] \
-    "core reset into tck" [get_cells u_core_reset*reset_out_n*] [get_clocks tck] \
-    "bus reset into bus_clk, two periods" [get_cells u_bus_reset*reset_out_n*] [get_clocks bus_clk] \
-    "bus reset into core_clk" [get_cells u_bus_reset*reset_out_n*] [get_clocks core_clk]] {
+    "core reset into core_clk registers, two periods" $core_reset [all_registers -clock core_clk] \
+    "core reset into mission outputs, one period" $core_reset $mission_outputs \
+    "core reset into bus_clk" $core_reset [get_clocks bus_clk] \
+    "core reset into tck" $core_reset [get_clocks tck] \
+    "bus reset into bus_clk registers, two periods" $bus_reset [all_registers -clock bus_clk] \
+    "bus reset into mission outputs, one period" $bus_reset $mission_outputs \
+    "bus reset into core_clk" $bus_reset [get_clocks core_clk]] {
   set paths [find_timing_paths -from $from -through $reset_pins -through $flop_outputs -to $to \
     -path_delay max -group_path_count 1 -endpoint_path_count 1]
   if {[llength $paths] == 0} {
@@ -33,7 +38,33 @@ foreach {title from to} [list \
     continue
   }
   set path [lindex $paths 0]
-  puts [format "%-40s worst slack %8.3f ns at %s" $title [get_property $path slack] \
+  set slack [get_property $path slack]
+  puts [format "%-48s worst slack %8.3f ns at %s" $title $slack [get_full_name [get_property $path endpoint]]]
+  if {$slack < 0} {
+    puts "FAIL $title: negative slack"
+    incr failures
+  }
+}
+
+# STREAM READIES
+# The readies' reset paths run through the ports_closed gate as data, in one period with the port budgets.
+set gate [get_cells -quiet u_core_reset*ports_closed*]
+set paths {}
+if {[llength $gate] > 0} {
+  set paths [find_timing_paths -from $gate -to [get_ports {s_pix_tready s_ref_tready}] \
+    -path_delay max -group_path_count 2 -endpoint_path_count 1]
+}
+if {[llength $paths] != 2} {
+  puts "FAIL ports_closed: [llength $paths] of 2 readies reached"
+  incr failures
+}
+foreach path $paths {
+  set slack [get_property $path slack]
+  puts [format "%-48s worst slack %8.3f ns at %s" "ports_closed into the stream readies" $slack \
     [get_full_name [get_property $path endpoint]]]
+  if {$slack < 0} {
+    puts "FAIL ports_closed: negative slack"
+    incr failures
+  }
 }
 exit [expr {$failures > 0}]
