@@ -148,6 +148,10 @@ proc route_change_end {block} {
     incr touched
   }
   puts "Nets routed again: $touched"
+
+  # The incremental router times the nets again, and an edited net that still carries the extraction's
+  # parasitics crashed it with signal 11 in both first layouts of run 20. Every net takes estimates first.
+  estimate_parasitics -placement
   global_route -end_incremental
 
   detailed_route {*}$::all_args
@@ -191,7 +195,10 @@ for {set round 1} {$round <= 3} {incr round} {
 
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   route_upsize_drivers $block
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_iterations 2000 -skip_last_gasp -verbose
+  # A removed buffer joins two extracted nets into one, which is how both crashes of run 20 began (RSZ-0059,
+  # three and four buffers removed), so the repair keeps every buffer.
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_iterations 2000 -skip_last_gasp -skip_buffer_removal \
+    -verbose
   repair_timing -hold -hold_margin 0.05 -max_iterations 2000 -verbose
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   route_upsize_drivers $block

@@ -178,7 +178,9 @@ puts "ECO cells upsized on short paths: $upsized"
 # SETUP AND HOLD
 # The routed stage's repair reads its own rounds 0.05 to 0.08 ns better than the extraction after them, so the ECO
 # repairs setup to a margin of 0.15 ns.
-repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_iterations 1000 -skip_last_gasp -verbose
+# The repair keeps every buffer, as in the routed stage (flow/lugworm_detail_route.tcl).
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_iterations 1000 -skip_last_gasp -skip_buffer_removal \
+  -verbose
 repair_timing -hold -hold_margin 0.05 -max_iterations 1000 -verbose
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
@@ -187,6 +189,7 @@ eco_legalize $block $unchanged
 
 # ROUTE THE CHANGED NETS
 puts "ECO nets routed again: [eco_unroute $block $before]"
+estimate_parasitics -placement
 global_route -end_incremental
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1]
@@ -241,6 +244,7 @@ if {[check_antennas -report_file $report]} {
   }
   eco_legalize $block $unchanged
   puts "ECO nets routed again for antennas: [eco_unroute $block $before]"
+  estimate_parasitics -placement
   global_route -end_incremental
   detailed_route {*}$route_args
 }
