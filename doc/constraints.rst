@@ -120,8 +120,8 @@ clears starts a timed path. Between the domains these paths keep the one-period 
   ``core_clk`` to ``tck`` bound to the TAP's capture.
 
 Inside one domain the same arcs start paths from the reset synchronizer through a cleared register into the
-datapath, the macros and the ports. We give these two periods, with hold on the launch edge. They are the only
-multicycle paths, and the reason holds by construction:
+datapath and the macros. We give these two periods, with hold on the launch edge, and the reason holds by
+construction:
 
 - ``reset_sync`` is two flops without reset, the second taking the first, so the internal reset equals the port
   two edges earlier and stays low for as many edges as the port, at least four (specification, Resets).
@@ -129,8 +129,17 @@ multicycle paths, and the reason holds by construction:
   takes the settled value at the second, which the multicycle path times, and keeps it to the release. A
   register that the same reset clears ignores both edges.
 - Macro contents are not used after a core reset, which empties the ring and the reference banks.
-- The stream readies and valids and the AXI4-Lite readies settle by the second edge after the internal reset
-  falls (interface, Resets at the ports).
+
+The output ports keep one period with their port budgets, so that from the first edge at which the internal
+reset is asserted the ports take and send nothing (interface, Resets at the ports). A more specific multicycle
+path of one period restores it for ``all_outputs``. ``s_pix_tready`` and ``s_ref_tready`` have large cones of
+cleared registers behind them, and the core reset reaches some of those late (-3.96 ns at ``s_pix_tready``
+over one period on run 19, through the BIST state). Both readies therefore end in a gate with ``ports_closed``,
+a second flop on the synchronizer's first stage that rises on the edge at which ``reset_out_n`` falls. From
+that edge the gate holds the readies low whatever the reset arcs behind it do, and a reset arc changes nothing
+at the release, so the paths through the reset arcs into these two ports are false for setup. The path from
+``ports_closed`` is ordinary data in one period. ``make reset_arcs`` reports each group's worst slack, with
+the readies' gate path apart, and fails on a negative slack.
 
 Two kinds of reset path are cut after the reset arc:
 

@@ -123,14 +123,16 @@ runs, the records and the notes.
        which pixel line, so every later frame was paired with the wrong reference.
      - high
      - ``s_ref_tuser[0]`` marks a frame's first reference line, and both streams carry a frame
-       number modulo 16 with their marks. A frame's first pixel line pairs only with a marked line
-       of its own number. While unaligned, the reference input takes the first marked beat as beat
-       0 of a line wherever it falls. A frame whose marked line was lost in a reset or a run runs
-       without reference lines and sets REFERENCE_ALIGN, and the next pairs again. The reference
-       input takes no beat during a BIST run.
-     - bench runs resets and bist_traffic, with the reference stream stopped in mid-line across a
-       core reset, and frame 1's marked line lost in a core reset, lost in a BIST run, or kept
-       through a run
+       number modulo 16, the reference on every line. A frame's first pixel line pairs only with a
+       marked line of its own number, and a frame whose marked line was lost in a reset or a run
+       runs without reference lines, decided from the oldest line held or begun, and sets
+       REFERENCE_ALIGN. The reference input takes no beat during a BIST run, none after a core
+       reset until a start of frame waits, and none past beat 0 of a line three frames ahead of
+       the next pixel frame, so repeated runs or resets cannot carry the numbers into aliasing.
+     - bench runs resets, bist_traffic, pace and lost_mark, with the reference stream stopped in
+       mid-line across a core reset, frame 1's marked line lost in a core reset, lost in a BIST
+       run, or kept through a run, eight runs or resets in a row, and a lost mark with no later
+       frame
    * - C
      - A frame's last lines, solved and resampled during the next frame, used the registers already
        written for that next frame.

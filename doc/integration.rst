@@ -104,29 +104,33 @@ At power-up we expect all three held low together with the clocks running, and r
 any order. Each reset may also be used alone in mission, and the interface specification, Resets
 at the ports, says when the ports take their first transfer.
 
-Both stream sources number their frames modulo 16 on a frame's first beat, the pixel source on
-``s_pix_tuser[5:2]`` and the reference source on ``s_ref_tuser[4:1]``, with one number for a frame's
-pixel and reference lines. The block pairs by these numbers, so it finds the right reference lines
-again after a core reset or a BIST run (interface specification, Frame numbers). Sources that drive
-one constant on both fields still pair in steady traffic, but a lost marked line then puts every
-later frame on the next frame's reference lines.
+Both stream sources number their frames modulo 16, the pixel source on ``s_pix_tuser[5:2]`` with
+the start of frame and the reference source on ``s_ref_tuser[4:1]`` on beat 0 of every line, with
+one number for all of a frame's pixel and reference lines. The block pairs by these numbers, so it
+finds the right reference lines again after a core reset or a BIST run (interface specification,
+Frame numbers). Sources that drive one constant on both fields still pair in steady traffic, but
+after a lost marked line every frame runs without reference lines until the next core reset or
+BIST run.
 
 The neighbours should share ``core_rst_n``, or at least follow these rules after a core reset:
 
 - The pixel source starts again at beat 0 of the line that it was sending or of a later one. The
   block counts pixel beats from its reset. It may skip up to eight frames that the reference
-  source still sends.
-- The reference source may keep its place. The block takes the next beat marked with
-  ``s_ref_tuser[0]`` as beat 0 of a line, wherever the source's line was cut. A frame whose
-  marked reference line was taken before the reset runs without reference lines and sets
-  ``STATUS.REFERENCE_ALIGN``, and the streams pair again from the next frame.
+  source still sends, counted from the last frame that the block started, over any number of
+  resets. A frame whose first line a reset cut counts as skipped.
+- The reference source may keep its place. The block takes no reference beat until the pixel
+  source presents a start of frame. It then takes the next beat marked with ``s_ref_tuser[0]``, or
+  the beat after the next ``s_ref_tlast``, as beat 0 of a line, wherever the source's line was
+  cut. A frame whose marked reference line was taken before the reset runs without reference
+  lines and sets ``STATUS.REFERENCE_ALIGN``, and the streams pair again from the next frame.
 - The compare engine discards a line cut short without ``m_cor_tlast``, since a core reset ends the
   output at once.
 
 A BIST run needs nothing from the sources. ``s_ref_tready`` stays low from the start until done, so
 the reference source waits in place, and the pixel source waits at its next line. The reference
-lines that the block held are lost with the run, without a STATUS bit. A frame whose marked line
-was among them runs without reference lines, as after a reset.
+lines that the block held are lost with the run, without a STATUS bit, and so is the rest of the
+frame that the run ended. A frame whose marked line was among them runs without reference lines,
+as after a reset.
 
 Scan is entered with both ``core_rst_n`` and ``bus_rst_n`` held low. The tester then loads
 SCAN_MODE through the TAP, after which the port resets reach the flops directly and the tester
@@ -327,10 +331,12 @@ Each model is written by ``write_timing_model`` in an OpenROAD session of its ow
 corner's libraries and SPEF loaded, because with several corners loaded the fast model takes the
 slow corner's clock-to-output. The session reads the mode's resolved SDC without its
 ``set_driving_cell`` lines, since the writer counts the driving cell of every input into its arcs,
-clock ports included, and sets the clocks' source latency to 0. It also clears
-``sta_preset_clear_arcs_enabled``, which the resolved SDC sets, because a model has no multicycle
-arc and would turn the two-period paths through the flops' reset arcs into one-period
-clock-to-output arcs.
+clock ports included, and sets the clocks' source latency to 0. The output ports are timed in one
+period through the flops' reset arcs (constraints notes, Reset arcs), so the model is written with
+``sta_preset_clear_arcs_enabled`` set and every clock-to-output arc covers those paths. The writer
+ignores exceptions, and the reset-arc paths into ``s_pix_tready`` and ``s_ref_tready`` are false
+behind their ``ports_closed`` gate. These two pins are therefore taken from a second model written
+in the same session with the reset arcs cleared.
 
 In a model every input has one setup and one hold value against its clock, each the data delay
 from the port less the capture clock's latency plus the register's check. Every output has a
@@ -364,9 +370,9 @@ model under a top with the same ports, in OpenSTA. Both sides put every port del
 its clock, leave out clock uncertainty and paths from an input straight to an output, and load
 each output with 10 fF. An input's figure is its worst setup requirement against the capturing
 edge at the clock port, and an output's is its worst delay from the launching edge. Scan is
-compared in the shift mode with the shift model and the rest in func. The models leave out the
-paths through the flops' reset arcs, which the flat block times over two periods (constraints
-notes, Reset arcs). The table below comes from the views and final database of run 19:
+compared in the shift mode with the shift model and the rest in func. The flat side is timed
+through the flops' reset arcs with the resolved SDC's exceptions, as sign-off times it. The table
+below comes from the views and final database of run 19:
 
 .. include:: model_compare.rst
 

@@ -98,12 +98,12 @@ Reference input
    * - ``s_ref_tlast``
      - in
      - 1
-     - expected on beat 511, checked but not used for framing
+     - expected on beat 511, checked, and used for framing only after a core reset
    * - ``s_ref_tuser``
      - in
      - 5
-     - [0] this is the first reference line of a frame, set on beat 0 only, [4:1] frame number,
-       read with [0] only
+     - [0] this is the first reference line of a frame, set on beat 0 only, [4:1] frame number
+       of the line, on beat 0 of every line
 
 Corrected output
 ~~~~~~~~~~~~~~~~
@@ -263,8 +263,8 @@ never stalled inside. The block decides on each line at its first beat:
      - ``s_pix_tready`` is high when
      - the line is
    * - ``s_pix_tuser[0]`` = 1
-     - the next ring bank is free, the oldest stored reference line is complete and marked and is
-       not being dropped (Frame numbers), and no BIST is pending or running
+     - the next ring bank is free, the reference lines let the frame start (Frame numbers), and no
+       BIST is pending or running
      - the first line of a new frame
    * - ``s_pix_tuser[0]`` = 0, frame open
      - the next ring bank is free, the oldest stored reference line is complete unless the frame
@@ -276,8 +276,9 @@ never stalled inside. The block decides on each line at its first beat:
 
 A reference line is complete once its last beat has been taken. Before a first beat,
 ``s_pix_tready`` is a function of ``s_pix_tuser[0]`` within the cycle, so ``s_pix_tuser`` must be
-valid whenever ``s_pix_tvalid`` is high, as AXI4-Stream requires. The frame number is compared
-only once the beat is taken and never changes ``s_pix_tready``.
+valid whenever ``s_pix_tvalid`` is high, as AXI4-Stream requires. The frame number changes
+``s_pix_tready`` only from the cycle after the start of frame is first presented, because the block
+registers it.
 
 The block runs at full rate, one line every 512 cycles, when pixel lines arrive back to back, each
 reference line is complete before its pixel line's first beat, and ``m_cor_tready`` stays high. An
@@ -293,28 +294,45 @@ Reference input
 The block holds two reference lines in its banks and four more beats in a FIFO, so the reference
 source may run up to two lines and four beats ahead of the pixel lines that use them.
 ``s_ref_tready`` is low when the FIFO is full behind two stored lines, from a BIST start until the
-run is done, and in reset. In steady traffic the reference never waits for a bank.
+run is done, in reset, and while the pace below holds the reference. In steady traffic the
+reference never waits for a bank or for the pace.
 
-Each stored line keeps the ``s_ref_tuser[0]`` mark and the frame number of its beat 0. After a core
-reset, and after a BIST run, the reference input is unaligned. It discards reference beats with
-``s_ref_tready`` high until it takes the first beat with ``s_ref_tuser[0]`` set, and it stores that
-beat as beat 0 of a marked line, wherever its beat count stands. The count goes on from that beat.
-The reference source therefore need not restart at a line boundary after a reset. While the
-reference input is aligned, ``s_ref_tuser[0]`` is read on beat 0 only.
+Each stored line keeps the ``s_ref_tuser[0]`` mark and the frame number of its beat 0. While the
+reference input is aligned, ``s_ref_tuser`` is read on beat 0 only.
+
+The reference input takes beats only while it knows the number of the next pixel frame, and only
+while the newest reference line that it has begun is less than three frames ahead of it, modulo
+16. The next pixel frame is the one whose start of frame waits on ``s_pix``, or else the one
+numbered after the last frame started. After a core reset the block knows neither, so
+``s_ref_tready`` stays low until the pixel source presents a start of frame. A line whose beat 0
+carries a number three to seven ahead is taken up to that beat, and ``s_ref_tready`` then stays low
+until the pixel frames have caught up. In steady traffic the reference leads by two frames at
+most, with frames of one line, so the pace holds it only after a BIST run or a core reset.
+
+After a core reset the reference input is out of step with the source. It discards reference beats
+with ``s_ref_tready`` high until it takes a beat with ``s_ref_tuser[0]`` set, which it stores as
+beat 0 of a marked line, or a beat with ``s_ref_tlast`` set, after which the next beat is beat 0 of
+a line. The reference source therefore need not restart at a line boundary after a reset, but an
+unmarked line that it begins at the boundary is discarded whole.
 
 A BIST run takes no reference beat, so the source keeps its place and the beat count stays in step
 with it. The run clears the banks and the FIFO, and the lines that they held are lost without a
-STATUS bit. If a marked line was among them, its frame runs without reference lines (Frame
-numbers).
+STATUS bit. After the run the reference input discards the rest of the line that it had begun. That
+line counts as unmarked from then on.
+
+Until it stores a line again after a reset or a run, the reference input discards whole every
+unmarked line whose number is behind the next pixel frame, without a STATUS bit. These are the
+rest of the frame that the reset or the run ended. It stores the first marked line, and the first
+unmarked line of the next pixel frame or a later one.
 
 Frame numbers
 ~~~~~~~~~~~~~
 
-Both sources number their frames modulo 16, with the same number on a frame's pixel lines and on
-its reference lines. The pixel source gives the number in ``s_pix_tuser[5:2]`` with the start of
-frame, and the reference source in ``s_ref_tuser[4:1]`` with the mark. When a frame's first beat is
-taken, the oldest stored reference line is complete and marked, and the block takes d, that line's
-number less the frame's, modulo 16:
+Both sources number their frames modulo 16, with one number on all of a frame's pixel and
+reference lines. The pixel source gives the number in ``s_pix_tuser[5:2]`` with the start of frame,
+and the reference source in ``s_ref_tuser[4:1]`` on beat 0 of every line. While a frame's first
+beat waits on ``s_pix``, the block looks at the oldest reference line that it holds, or with none
+held, the line that it has begun last. It takes d, that line's number less the frame's, modulo 16:
 
 .. list-table::
    :header-rows: 1
@@ -322,26 +340,40 @@ number less the frame's, modulo 16:
    * - d
      - the reference line is
      - outcome
-   * - 0
-     - the frame's own
-     - paired
+   * - 0, marked
+     - the frame's own first line
+     - the frame starts once the line is complete, and pairs
+   * - 0, unmarked
+     - a later line of the frame, whose marked line was lost
+     - the frame runs without reference lines, and the block drops its reference lines
    * - 1 to 7
-     - ahead, because the frame's marked line was lost
+     - ahead, because the frame's reference lines were lost
      - the frame runs without reference lines, and the reference line stays for its own frame
-   * - 8 to 15
+   * - 8 to 15, marked
      - behind, because the pixel source skipped frames
-     - the frame runs without reference lines, and the block drops stored reference lines up to
-       and including those of the frame's number, one a cycle as each becomes complete, until a
-       marked line of a later frame is oldest
+     - once the line is complete, the frame runs without reference lines, and the block drops
+       stored reference lines up to and including those of the frame's number
+   * - 8 to 15, unmarked
+     - an extra line of an earlier frame
+     - the line is dropped once complete, and the block looks again
 
-A frame without reference lines sets ``STATUS.REFERENCE_ALIGN``. Each of its lines is measured
-against the two lines before it only, with curve 0 invalid (specification, Sub-pixel fit), and it
-leaves like any other frame. The streams pair again from the next frame.
+The block drops a frame's reference lines one a cycle as each becomes complete, until a line of a
+later frame is oldest. A frame without reference lines sets ``STATUS.REFERENCE_ALIGN``. Each of
+its lines is measured against the two lines before it only, with curve 0 invalid (specification,
+Sub-pixel fit), and it leaves like any other frame. The streams pair again from the first frame
+whose marked reference line arrives after the loss.
 
-After a core reset or a BIST run the reference leads the next pixel frame by at most four frames
-(specification, Frames and reference pairing). After a core reset the pixel source may skip up to
-eight frames that the reference source still sends. Beyond a lead of seven or a lag of eight the
-numbers alias, and a frame can pair with another frame's reference lines.
+Because of the pace, the reference leads the next pixel frame by three frames at most after any
+number of BIST runs or core resets, so at most four frames, that frame and the three after it, run
+without reference lines. After core resets the pixel source may skip up to eight frames that the
+reference source still sends, counted from the last frame that the block started. A frame whose
+first line a reset cut counts as skipped. Beyond a lag of eight the numbers alias, and a frame can
+pair with another frame's reference lines.
+
+After a core reset, a frame whose marked reference line was taken before the reset and whose only
+remaining reference line begins at the source's first beat after the reset waits until the next
+frame's first reference line begins, because that unmarked line is discarded while the input is
+out of step.
 
 Corrected output
 ~~~~~~~~~~~~~~~~
@@ -391,12 +423,8 @@ Reference pairing
      - marked with the frame's number
      - paired
    * - first of a frame
-     - marked with another number
-     - the frame runs without reference lines and ``STATUS.REFERENCE_ALIGN`` is set, as in Frame
-       numbers
-   * - first of a frame
-     - unmarked
-     - the reference line is dropped and ``STATUS.REFERENCE_ALIGN`` set, then the next is tried
+     - any other
+     - as in Frame numbers
    * - later line of a frame with reference lines
      - unmarked
      - paired
@@ -410,8 +438,8 @@ Reference pairing
      - any
      - no reference line used
 
-Unmarked reference lines are dropped one a cycle while the frame's first beat is presented. Every
-dropped line sets ``STATUS.REFERENCE_ALIGN``.
+Unmarked lines of an earlier frame are dropped one every two cycles while the frame's first beat is
+presented. Every dropped line sets ``STATUS.REFERENCE_ALIGN``.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -683,11 +711,9 @@ While a domain's internal reset is asserted, its ports take nothing and send not
 ``s_pix_tready``, ``s_ref_tready`` and ``m_cor_tvalid`` are low in a core reset, and the AXI4-Lite
 readies, ``s_axil_bvalid`` and ``s_axil_rvalid`` are low in a bus reset. The internal reset follows
 the port two rising edges later, so a transfer can still complete at the first two edges after the
-port falls. The ports are timed to settle by the second edge after the internal reset falls, so at
-the third edge they may still show their old values, and a beat that a source or sink completes
-there is dropped by the block or is not a beat of its output. After the port rises, the readies come up at the third edge and the first transfer is
-taken at the fourth rising edge of that domain's clock. The minimum reset lengths are given in the
-specification, Resets.
+port falls, and from the third edge on the ports take and send nothing. After the port rises, the
+readies come up at the third edge and the first transfer is taken at the fourth rising edge of
+that domain's clock. The minimum reset lengths are given in the specification, Resets.
 
 .. list-table::
    :header-rows: 1
@@ -697,8 +723,9 @@ specification, Resets.
    * - core
      - lines in flight are lost, including an output line cut without ``m_cor_tlast``. STATUS,
        LINE_COUNT, FRAME_COUNT and BIST_STATUS read 0. Pixel lines are discarded until the next
-       start of frame, and reference beats until a marked one. Configuration registers keep
-       their values.
+       start of frame. ``s_ref_tready`` stays low until the pixel source presents that start of
+       frame, and the reference input then aligns as in Reference input. Configuration registers
+       keep their values.
    * - bus
      - a write or read in progress is dropped without a response and CONTROL, LAMBDA and
        WEIGHT_SHIFT return to their reset values. The streams carry on, and the frame in progress
@@ -744,18 +771,17 @@ Where requests meet
        that can be the next line of the frame, which then follows whole while the line on
        ``m_cor`` ends without the mark. If the resampler has begun no line, the start marks none.
        The reference input takes no beat until the run is done, and the reference lines that it
-       held are lost. The rest of the frame is discarded, the pixel input then waits for a start
-       of frame and the reference input for a marked line.
+       held are lost. The rest of the frame is discarded, and the pixel input then waits for a
+       start of frame, and the reference input discards the rest of the frame's reference lines
+       (Reference input).
    * - BIST start when an output line's last beat is already on ``m_cor``
      - known race: if that beat is already presented and waiting for ``m_cor_tready`` when the
        start reaches the core, it leaves unchanged, and the frame ends without an end of frame
        mark, unless the resampler had begun the next line, which then follows with the mark
    * - pixel first beat while the next bank is busy or its reference line incomplete
      - ``s_pix_tready`` stays low until both are ready, and the line then runs without a stall
-   * - start of frame while the oldest stored reference line is unmarked
-     - the unmarked lines are dropped until a marked one is oldest, then the frame starts
-   * - start of frame while the oldest stored reference line is marked with another frame number
-     - the frame starts without reference lines, as in Frame numbers
+   * - start of frame while the oldest reference line is not the frame's own marked line
+     - as in Frame numbers
    * - reference source more than two lines and four beats ahead
      - ``s_ref_tready`` is low until the older stored line has been read
    * - output backpressure

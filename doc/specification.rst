@@ -492,35 +492,42 @@ of frame mark, and sets ``STATUS.SOF_IN_FRAME``. The window restarts with the fi
 the new frame, so the old frame's last solve is never disturbed by it.
 
 Each stored reference line keeps its ``s_ref_tuser[0]`` mark, which the source sets on the first
-reference line of a frame, and the frame number beside it. Both sources number frames modulo 16. A
-frame's first pixel line pairs with the oldest stored reference line only if that line is marked
-with the frame's number. Unmarked ones are dropped first, each setting ``STATUS.REFERENCE_ALIGN``.
-Any other pixel line of a frame pairs with the oldest stored line, and if that is marked the block
-sets ``STATUS.REFERENCE_ALIGN`` and uses it anyway.
+reference line of a frame, and its frame number, which the source gives on beat 0 of every line.
+Both sources number frames modulo 16. A frame's first pixel line pairs with the oldest stored
+reference line only if that line is complete and marked with the frame's number. Any other pixel
+line of a frame pairs with the oldest stored line, and if that is marked the block sets
+``STATUS.REFERENCE_ALIGN`` and uses it anyway.
 
-A frame that finds a marked line of another number runs without reference lines. Its lines carry
-curve 0 as invalid, so the solve rests on the pairs with the previous lines and on LAMBDA, and the
-frame sets ``STATUS.REFERENCE_ALIGN``. A reference number ahead of the frame's means that the
-frame's own marked line was lost, and the line waits for its frame. A number behind means that the
-pixel source skipped frames, and the pixel input drops stored lines up to and including those of
-the frame's number. The interface specification, Frame numbers, gives the rule.
+A frame that finds another line runs without reference lines. Its lines carry curve 0 as invalid,
+so the solve rests on the pairs with the previous lines and on LAMBDA, and the frame sets
+``STATUS.REFERENCE_ALIGN``. A line of the frame's own number without the mark, or a line of a later
+frame, means that the frame's marked line was lost. A marked line behind the frame's number means
+that the pixel source skipped frames, and the pixel input drops stored lines up to and including
+those of the frame's number. An unmarked line of an earlier frame is dropped before the frame
+starts. The pixel input decides from the oldest stored line or, with none stored, from the line
+that the reference input has begun, so a frame never waits for a line that was lost. The interface
+specification, Frame numbers, gives the rule.
 
-After a core reset or a BIST run the reference input is unaligned. It discards beats until the
-first beat with ``s_ref_tuser[0]`` set and takes that beat as beat 0 of a marked line, wherever its
-own beat count stands, so a reset that cuts the source's line leaves the count in step with the
-source. A BIST run takes no reference beat from its start to done, so the source keeps its place.
-The pixel input discards lines until the next start of frame, and the frame numbers pair the two
-streams again from the first frame whose marked line survived.
+A core reset puts the reference input out of step. It discards beats until one with
+``s_ref_tuser[0]`` set, which it takes as beat 0 of a marked line, or one with ``s_ref_tlast`` set,
+after which the next beat is beat 0 of a line. A BIST run takes no reference beat from its start to
+done, so the source keeps its place and the count stays in step. After either, the reference input
+discards the rest of the frame that ended, the unmarked lines behind the next pixel frame, and
+stores from the first line that can serve that frame or a later one. The pixel input discards lines
+until the next start of frame.
 
-The frame number has four bits, sized as follows:
+The reference input paces itself on the pixel input's next frame, the one waiting on ``s_pix`` or
+the one after the last frame started. It takes no beat while it does not know that frame, which is
+the case after a core reset until a start of frame is presented, and it stops at beat 0 of a line
+three or more frames ahead. The frame number has four bits, sized as follows:
 
-- A reset or run loses at most what the banks and the FIFO hold, two lines and four beats, which
-  carry three marked lines if every frame has one line.
-- The pixel source goes on with the line that it was sending or a later one. If that line starts
-  a frame and the next three reference lines lost their marks, the first marked line that the block
-  takes belongs to the fourth frame after it, so the reference leads by at most four frames.
-- Four bits tell a lead of 1 to 7 frames from a lag of 1 to 8, which leaves a margin of three
-  frames for the lead and lets the pixel source skip up to eight frames after a reset.
+- In steady traffic the banks and the FIFO hold two lines and four beats ahead of the pixel line in
+  progress, which with frames of one line reach two frames ahead of the next pixel frame. A pace
+  limit of three frames therefore never stops steady traffic.
+- A run or reset loses what the banks and the FIFO hold, but the pace keeps the reference at most
+  three frames ahead of the next pixel frame however many runs or resets follow one another.
+- Four bits tell a lead of 0 to 7 frames from a lag of 1 to 8, which leaves a margin of four frames
+  for the lead and lets the pixel source skip up to eight frames after a reset.
 
 Per-frame configuration
 -----------------------

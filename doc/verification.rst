@@ -95,12 +95,17 @@ and the state of both streams if the expected traffic does not finish in time.
    * - ``+test=resets +seed=1``, ``+seed=2``
      - each reset alone in mid-traffic, an access in the first cycle after each reset, the
        minimum lengths alone and together, and the resets swept over each cycle of a LAMBDA write
-       made as a one-line frame starts. A smoke frame follows each disturbance. Then the realign
-       frames (six of six lines) with a core reset in the last line of frame 0, once the reference
-       source has passed frame 1's marked beat, and again in line 2 with the pixel source skipping
-       frames 1 and 2 afterwards. The reference source keeps its place. The first frame after the
-       reset or the skip must leave bit for bit as ``realign_no_reference``, every later frame as
-       ``realign``, and STATUS must read REFERENCE_ALIGN, with REFERENCE_LENGTH from the cut line.
+       made as a one-line frame starts. A smoke frame follows each disturbance. After a core reset
+       the bench waits for the pixel side only, since the reference source waits for the next
+       start of frame, and a one-line frame whose start a reset cut is dropped from both sources.
+       Then the realign frames (six of six lines) with a core reset in the last line of frame 0,
+       once the reference source has passed frame 1's marked beat, and again in line 2 with the
+       pixel source skipping frames 1 and 2 afterwards. The reference source keeps its place. The
+       first frame after the reset or the skip must leave bit for bit as
+       ``realign_no_reference``, every later frame as ``realign``, and STATUS must read
+       REFERENCE_ALIGN, with REFERENCE_LENGTH from the cut line. Seed 1 then runs the lost mark
+       and the pace cases below after core resets with the pixel source holding back after a
+       frame, and seed 2 with it idle from a reset and presenting its first start of frame.
      - reset of one domain alone, B
    * - ``+test=bist``
      - BIST started and read through the TAP only. Prints ``FIGURE bist_cycles``, checks done, no
@@ -111,7 +116,8 @@ and the state of both streams if the expected traffic does not finish in time.
        clears the fail bits. A start with TCK stopped at 0 through its run must be followed by a
        start that runs, and a start with TCK stopped at 0 in Update-DR must run. A core reset at
        every second core cycle from 0 to 24 into a scan of BIST_STATUS must give the passed word
-       or 0 on the TAP.
+       or 0 on the TAP. Then, after a core reset, the pace cases below with BIST runs and the
+       pixel source idle or presenting.
      -
    * - ``+test=bist_traffic``
      - BIST started through the TAP while an output line is stalled by ``m_cor_tready`` near
@@ -122,7 +128,11 @@ and the state of both streams if the expected traffic does not finish in time.
        frame 1's marked reference beat, and in one of lines 1 to 4, before it, while both sources
        go on as their readies allow. After the first, frame 1 must leave as
        ``realign_no_reference`` and STATUS read REFERENCE_ALIGN. After the second, every frame
-       from 1 on must leave as ``realign`` and STATUS read 0.
+       from 1 on must leave as ``realign``. STATUS must read 0 unless a reference line of frame 0
+       was stored after the run, which the bench predicts from the lines that it saw taken. Then
+       the lost mark case and the pace case below with BIST runs and the pixel source holding
+       back after a frame, and one realign frame whose start of frame waits for its own marked
+       line, which must pair.
      - BIST started in mid-traffic, B
    * - ``+test=tap``
      - Capture-IR value 0101, IR length 4, IDCODE after TRST and after five TMS ones, IDCODE length
@@ -131,7 +141,7 @@ and the state of both streams if the expected traffic does not finish in time.
        BIST_STATUS must start nothing, so BIST_STATUS still reads 0 on the TAP and on AXI4-Lite.
        A smoke frame runs in SCAN_MODE with ``scan_en`` low and both resets released, and must
        leave as in mission mode. With TCK stopped at 0 in Update-IR of SCAN_MODE, a fall of
-       ``core_rst_n`` must drop ``s_ref_tready`` without a clock edge.
+       ``core_rst_n`` must drop ``s_pix_tready`` without a clock edge.
      -
 
 Every run passes on the RTL at the current commit, with the default ``WINDOW`` of 12 and the
@@ -167,6 +177,23 @@ It printed ``line_cycles`` 512 and ``latency_cycles`` 5107. The changes add 3 cy
 5110 against the specification's bound of 5,118 at that window, but the run was not repeated. This
 build is not part of the committed bench.
 
+Cases of reference pairing
+--------------------------
+
+The resets, bist and bist_traffic runs share these cases:
+
+* Lost mark. Three realign frames, with a BIST start or a core reset of six cycles in frame 1's
+  last line after frame 2's marked reference beat was taken. The reference source has nothing
+  after frame 2. Frame 2 must leave as ``realign_no_reference`` within the traffic limit, and
+  STATUS must read REFERENCE_ALIGN.
+* Pace. Twelve realign frames queued in both sources through eight BIST runs through the TAP, or
+  eight core resets of minimum length, with the reference source free to stream between them.
+  The pixel source holds back after one frame, holds back from a reset, or presents its first
+  start of frame throughout. Afterwards a frame whose marked reference beat was taken before the
+  last event must leave as ``realign_no_reference``, every later frame as ``realign``, at most
+  four frames may run without reference lines, and STATUS must read what the lines seen taken
+  predict.
+
 Checks in every run
 -------------------
 
@@ -175,9 +202,14 @@ Some checks are not tied to one test and run all the time:
 * ``m_cor_tvalid`` is not dropped and data, ``tlast`` and ``tuser`` stay stable until ``m_cor_tready``.
 * An output line with no expected line fails, so a discarded line that comes out is caught.
 * ``s_pix_tready`` stays high from beat 0 of a line to beat 511.
-* The bench models each two-flop reset synchronizer. While the model's internal reset is
-  asserted, no ready may be high and no valid may leave, on the streams and on AXI4-Lite. This
-  covers the edge that releases the reset too.
+* While ``s_pix_tvalid`` is low before a line, ``s_pix_tuser`` shows a start of frame of one of
+  the seven frames before that line's, which the block must not act on.
+* At every core edge from the third after ``core_rst_n`` falls to the second after it rises,
+  counted from the port, ``s_pix_tready``, ``s_ref_tready`` and ``m_cor_tvalid`` must be low.
+  The bench models the bus reset synchronizer, and while the model's internal reset is asserted
+  no AXI4-Lite ready may be high and no valid may leave. This covers the edge that releases the
+  reset too. A zero-delay simulation cannot show a late reset tree, so the timing of these
+  ports is checked by ``make reset_arcs`` (constraints notes, Reset arcs).
 * AW and W are taken in the same cycle, ``bvalid`` and ``rvalid`` follow one cycle after, responses are
   held until taken, ``bresp`` and ``rresp`` are OKAY, and no new request is taken while a response
   waits.
@@ -190,9 +222,11 @@ Front end around resets and BIST
 The block counts pixel beats from its reset, so a pixel line that a core reset cuts cannot be
 finished. We take the front end to share ``core_rst_n``. It drops the pixel line it is working on
 and goes on with the next line of the frame. The reference source keeps its place and sends the
-rest of its line, and the block must take the next marked beat as beat 0 of a line. The rest of
-the frame is discarded, and only the next frame is expected. One reset case holds the reference in
-mid-line while the pixel stream waits between lines, which tests reference realignment alone.
+rest of its line once the next start of frame waits, and the block must take the next marked beat,
+or the beat after the next last beat, as beat 0 of a line. The rest of the frame is discarded, and
+only the next frame is expected. One reset case holds the reference in mid-line while the pixel
+stream waits between lines, which tests reference realignment alone. Beat 0 of every reference
+line carries its frame's number, and a filler reference line carries the previous frame's.
 
 After BIST the front end also sends the rest of the interrupted frame, which must be discarded.
 
@@ -528,13 +562,22 @@ changed the text of ``pixel_input``, ``reference_input`` and ``jtag_tap`` and so
 modules. ``make ci`` on a clean clone of 4dee63d gave 26 of 30 over all modules and again 13 of 20 in
 control logic with both benches, 12 with the top-level bench alone. One survivor is new, in the TAP.
 
+The pairing repair changed ``pixel_input`` and ``reference_input`` again. In the first draw after it,
+``s_pix_tvalid`` stuck at 1 where the pixel input registers a waiting start of frame
+(``pixel_input.sv:133``) survived, and the draw over all modules read 25 of 30, under its bar. The
+bench now shows a start of frame of an earlier frame on ``s_pix_tuser`` while ``s_pix_tvalid`` is
+low, and the bist_traffic run ends with a frame whose start of frame waits for its own marked
+line. The mutant then starts that frame without reference lines, and the run fails. ``make bench``
+on 04309b2 gave 26 of 30 over all modules and 13 of 20 in control logic with both benches, 12 with
+the top-level bench alone, with the same control survivors as before.
+
 A mutant run on a more loaded machine, beside run 18's flow, counted two of the control survivors
-below (``pixel_input.sv:190`` and ``memory_bank.sv:37``, ``ring6.request_q`` stuck at 1) as hung,
+below (``pixel_input.sv:233`` and ``memory_bank.sv:37``, ``ring6.request_q`` stuck at 1) as hung,
 which the check takes as caught, and read 14 of 20. A hang there is the load and not the mutant,
 so we take the lower count. The survivors below change nothing that the ports can
 show, and we left the design as it is. Every row is an argument from reading the RTL. The only
 simulation behind it is that each mutant passes every run of both benches. Five of them
-(``jtag_tap.sv:202``, ``pixel_input.sv:190``, ``solver.sv:620``, ``solver.sv:970`` and
+(``jtag_tap.sv:202``, ``pixel_input.sv:233``, ``solver.sv:620``, ``solver.sv:970`` and
 ``pivot_reciprocal.sv:101``) are equivalent, but their proofs did not finish in time.
 
 .. list-table::
@@ -565,7 +608,7 @@ simulation behind it is that each mutant passes every run of both benches. Five 
      - The entry loads on the falling edge instead of the next rising one. Its data and enable come
        from rising-edge flops and hold through the cycle, so the entry holds the same value at every
        rising edge where it is read.
-   * - ``pixel_input.sv:190``, ``frame_lines[0]`` stuck at 0 in ``frame_lines + 2'd1``
+   * - ``pixel_input.sv:233``, ``frame_lines[0]`` stuck at 0 in ``frame_lines + 2'd1``
      - The count runs 0, 1, 1 instead of 0, 1, 2. Only ``frame_lines != 0`` is used outside the
        count, so the mutant is equivalent.
    * - ``resampler.sv:395``, ``table_ready`` not cleared at line start
