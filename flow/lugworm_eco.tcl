@@ -176,13 +176,16 @@ foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_
 puts "ECO cells upsized on short paths: $upsized"
 
 # SETUP AND HOLD
+# Slew, load and fanout come first, so that the timing repair sizes the buffers that they add. Run 20's first
+# ECO fixed them last and split the test enable of the clock gates with sg13g2_buf_1 cells, which left
+# core_rst_n to the gates' SCE at -0.344 ns against its 8.333 ns bound in the test modes.
 # The routed stage's repair reads its own rounds 0.05 to 0.08 ns better than the extraction after them, so the ECO
-# repairs setup to a margin of 0.15 ns.
-# The repair keeps every buffer, as in the routed stage (flow/lugworm_detail_route.tcl).
+# repairs setup to a margin of 0.15 ns. The repair keeps every buffer, as in the routed stage
+# (flow/lugworm_detail_route.tcl).
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_iterations 1000 -skip_last_gasp -skip_buffer_removal \
   -verbose
 repair_timing -hold -hold_margin 0.05 -max_iterations 1000 -verbose
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
 # LEGALIZE
 eco_legalize $block $unchanged
