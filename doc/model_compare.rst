@@ -17,135 +17,135 @@
    * - pixel in ``s_pix_*``
      - setup at inputs
      - func
-     - 0.635
-     - 0.634
+     - 0.982
+     - 0.981
      - 0.001
-     - 0.316
-     - 0.075
-     - 0.075
+     - 0.332
+     - 0.208
+     - 0.207
      - 0.001
-     - 0.131
+     - 0.137
    * - pixel in ``s_pix_*``
      - clock to output
      - func
-     - 7.341
-     - 7.342
-     - -0.001
-     - 0.369
-     - 3.027
-     - 3.028
-     - -0.001
-     - 0.152
+     - 7.210
+     - 7.215
+     - -0.005
+     - 0.366
+     - 2.979
+     - 2.981
+     - -0.002
+     - 0.151
    * - reference in ``s_ref_*``
      - setup at inputs
      - func
-     - -0.038
-     - -0.038
+     - 0.487
+     - 0.487
      - -0.000
-     - 0.279
-     - -0.203
-     - -0.203
-     - 0.001
-     - 0.115
+     - 0.310
+     - 0.039
+     - 0.039
+     - -0.000
+     - 0.132
    * - reference in ``s_ref_*``
      - clock to output
      - func
-     - 5.696
-     - 5.698
+     - 5.960
+     - 5.962
      - -0.002
-     - 0.287
-     - 2.255
-     - 2.257
+     - 0.301
+     - 2.484
+     - 2.486
      - -0.002
-     - 0.114
+     - 0.127
    * - corrected out ``m_cor_*``
      - setup at inputs
      - func
-     - 0.185
-     - 0.185
-     - 0.000
-     - 0.292
-     - -0.157
-     - -0.157
-     - 0.000
-     - 0.117
-   * - corrected out ``m_cor_*``
-     - clock to output
-     - func
-     - 6.168
-     - 6.169
-     - -0.001
-     - 0.309
-     - 2.494
-     - 2.495
+     - 0.739
+     - 0.739
+     - 0.001
+     - 0.313
+     - 0.020
+     - 0.021
      - -0.001
      - 0.126
+   * - corrected out ``m_cor_*``
+     - clock to output
+     - func
+     - 7.313
+     - 7.314
+     - -0.001
+     - 0.367
+     - 3.060
+     - 3.061
+     - -0.001
+     - 0.154
    * - AXI4-Lite ``s_axil_*``
      - setup at inputs
      - func
-     - 1.502
-     - 1.501
-     - 0.001
-     - 0.358
-     - 0.353
-     - 0.354
+     - 0.559
+     - 0.559
      - -0.000
-     - 0.140
+     - 0.303
+     - -0.020
+     - -0.020
+     - 0.001
+     - 0.120
    * - AXI4-Lite ``s_axil_*``
      - clock to output
      - func
-     - 4.134
-     - 4.134
+     - 5.646
+     - 5.646
      - 0.000
-     - 0.207
-     - 1.748
-     - 1.748
+     - 0.283
+     - 2.340
+     - 2.340
      - 0.000
-     - 0.087
+     - 0.117
    * - JTAG ``jtag_*``
      - setup at inputs
      - func
-     - 0.784
-     - 0.784
-     - -0.000
-     - 0.055
-     - 0.278
-     - 0.278
-     - -0.000
+     - 0.739
+     - 0.739
+     - 0.000
+     - 0.053
+     - 0.265
+     - 0.265
+     - 0.000
      - 0.022
    * - JTAG ``jtag_*``
      - clock to output
      - func
-     - 1.000
-     - 1.000
+     - 0.930
+     - 0.930
      - 0.000
      - 0.050
-     - 0.410
-     - 0.410
+     - 0.390
+     - 0.390
      - 0.000
      - 0.020
    * - scan ``scan_*``
      - setup at inputs
      - shift
-     - 4.166
-     - 4.166
+     - 3.858
+     - 3.858
      - -0.000
-     - 0.404
-     - 1.203
-     - 1.203
-     - 0.000
-     - 0.151
+     - 0.461
+     - 1.148
+     - 1.147
+     - 0.001
+     - 0.178
    * - scan ``scan_*``
      - clock to output
      - shift
-     - 5.565
-     - 5.571
-     - -0.006
-     - 0.284
-     - 2.271
-     - 2.278
+     - 5.063
+     - 5.068
+     - -0.005
+     - 0.258
+     - 2.195
+     - 2.202
      - -0.007
-     - 0.121
+     - 0.117
 
 .. list-table::
    :header-rows: 1
@@ -156,17 +156,17 @@
      - fast earliest (ns)
      - fast latest (ns)
    * - ``bus_clk``
-     - 2.973
-     - 3.259
-     - 1.277
-     - 1.383
+     - 2.951
+     - 3.231
+     - 1.271
+     - 1.374
    * - ``core_clk``
-     - 2.021
-     - 3.292
-     - 0.885
-     - 1.504
+     - 2.089
+     - 3.285
+     - 0.916
+     - 1.456
    * - ``jtag_tck``
      - 0.338
-     - 0.407
-     - 0.154
-     - 0.182
+     - 0.414
+     - 0.153
+     - 0.186
