@@ -21,10 +21,10 @@ set_multicycle_path 1 -hold -from [get_cells u_core_reset*reset_out_n*] -through
 set mission_outputs [get_ports {s_pix_* s_ref_* m_cor_* s_axil_*} -filter "direction == output"]
 set_multicycle_path 1 -setup -from [get_cells u_core_reset*reset_out_n*] -through $reset_pins -through $flop_outputs -to $mission_outputs
 
-# s_pix_tready and s_ref_tready end in a gate with u_core_reset's ports_closed, a flop on the same first stage
-# as reset_out_n that rises on the edge at which reset_out_n falls. From that edge the gate holds both readies
-# low whatever the reset arcs behind it do, and a reset arc changes nothing when the reset is released, so the
-# readies sampled at an edge never depend on a path through a reset arc. The path from ports_closed is timed.
+# s_pix_tready and s_ref_tready end in a gate with u_core_reset's ports_closed, the inverse of reset_out_n, which
+# rises on the edge at which reset_out_n falls. From that edge the gate holds both readies low whatever the reset
+# arcs behind it do, and a reset arc changes nothing when the reset is released, so the readies sampled at an
+# edge never depend on a path through a reset arc. The path from reset_out_n through the gate is timed.
 set_false_path -setup -from [get_cells u_core_reset*reset_out_n*] -through $reset_pins -through $flop_outputs -to [get_ports {s_pix_tready s_ref_tready}]
 
 # The bus_clk reset paths get two periods for the same reason.

@@ -130,16 +130,18 @@ construction:
   register that the same reset clears ignores both edges.
 - Macro contents are not used after a core reset, which empties the ring and the reference banks.
 
-The output ports keep one period with their port budgets, so that from the first edge at which the internal
-reset is asserted the ports take and send nothing (interface, Resets at the ports). A more specific multicycle
-path of one period restores it for ``all_outputs``. ``s_pix_tready`` and ``s_ref_tready`` have large cones of
-cleared registers behind them, and the core reset reaches some of those late (-3.96 ns at ``s_pix_tready``
-over one period on run 19, through the BIST state). Both readies therefore end in a gate with ``ports_closed``,
-a second flop on the synchronizer's first stage that rises on the edge at which ``reset_out_n`` falls. From
-that edge the gate holds the readies low whatever the reset arcs behind it do, and a reset arc changes nothing
-at the release, so the paths through the reset arcs into these two ports are false for setup. The path from
-``ports_closed`` is ordinary data in one period. ``make reset_arcs`` reports each group's worst slack, with
-the readies' gate path apart, and fails on a negative slack.
+The stream and AXI4-Lite outputs keep one period with their port budgets, so that from the first edge at
+which the internal reset is asserted the ports take and send nothing (interface, Resets at the ports). A more
+specific multicycle path of one period restores it for these outputs. ``scan_out`` keeps two periods. It
+carries the chains' last flops, which nothing samples in mission, and the tester holds both port resets
+through scan. ``s_pix_tready`` and ``s_ref_tready`` have large cones of cleared registers behind them, and the
+core reset reaches some of those late (-3.96 ns at ``s_pix_tready`` over one period on run 19, through the
+BIST state). Both readies therefore end in a gate with ``ports_closed``, the inverse of ``reset_out_n``, which
+rises on the edge at which ``reset_out_n`` falls. From that edge the gate holds the readies low whatever the
+reset arcs behind it do, and a reset arc changes nothing at the release, so the paths through the reset arcs
+into these two ports are false for setup. The path from ``reset_out_n`` through the gate is ordinary data in
+one period. ``make reset_arcs`` reports each group's worst slack, with the readies' gate path apart, and fails
+on a negative slack.
 
 Two kinds of reset path are cut after the reset arc:
 

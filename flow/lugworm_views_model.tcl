@@ -53,7 +53,7 @@ file delete $written $written.gated
 # The output ports are timed in one period through the flops' reset arcs, and the model carries those paths.
 # write_timing_model ignores the false paths that keep the reset arcs from s_pix_tready and s_ref_tready
 # behind the ports_closed gate (constraints notes, Reset arcs), so these two pins come from the model written
-# without the reset arcs, in which their reset path is the timed one from ports_closed.
+# without the reset arcs, in which their reset path is the timed one from reset_out_n through the gate.
 proc pin_group {text pin} {
   set start [string first "    pin(\"$pin\") \{\n" $text]
   set end [string first "\n    \}\n" $text $start]

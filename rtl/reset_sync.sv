@@ -15,11 +15,8 @@ module reset_sync (
     reset_out_n <= first_stage;
   end
 
-  // A second flop on the first stage closes the domain's stream ports on the edge at which
-  // reset_out_n falls, ahead of the reset tree. It holds the inverse so that synthesis keeps
-  // it apart from reset_out_n, and it drives only the port gates.
-  always_ff @(posedge clk) begin
-    ports_closed <= !first_stage;
-  end
+  // The domain's stream ports close on the inverse of reset_out_n, which reaches their gates ahead of the reset
+  // tree. The first stage feeds reset_out_n alone, as a synchronizer stage must.
+  assign ports_closed = !reset_out_n;
 
 endmodule

@@ -47,20 +47,17 @@ foreach {title from to} [list \
 }
 
 # STREAM READIES
-# The readies' reset paths run through the ports_closed gate as data, in one period with the port budgets.
-set gate [get_cells -quiet u_core_reset*ports_closed*]
-set paths {}
-if {[llength $gate] > 0} {
-  set paths [find_timing_paths -from $gate -to [get_ports {s_pix_tready s_ref_tready}] \
-    -path_delay max -group_path_count 2 -endpoint_path_count 1]
-}
+# The readies' reset paths run from reset_out_n through the ports_closed gate as data, in one period with the
+# port budgets. The paths through the reset arcs behind the gate are false.
+set paths [find_timing_paths -from $core_reset -to [get_ports {s_pix_tready s_ref_tready}] \
+  -path_delay max -group_path_count 2 -endpoint_path_count 1]
 if {[llength $paths] != 2} {
   puts "FAIL ports_closed: [llength $paths] of 2 readies reached"
   incr failures
 }
 foreach path $paths {
   set slack [get_property $path slack]
-  puts [format "%-48s worst slack %8.3f ns at %s" "ports_closed into the stream readies" $slack \
+  puts [format "%-48s worst slack %8.3f ns at %s" "core reset gate into the stream readies" $slack \
     [get_full_name [get_property $path endpoint]]]
   if {$slack < 0} {
     puts "FAIL ports_closed: negative slack"
