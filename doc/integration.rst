@@ -372,13 +372,13 @@ each output with 10 fF. An input's figure is its worst setup requirement against
 edge at the clock port, and an output's is its worst delay from the launching edge. Scan is
 compared in the shift mode with the shift model and the rest in func. The flat side is timed
 through the flops' reset arcs with the resolved SDC's exceptions, as sign-off times it. The table
-below comes from the views and final database of run 19:
+below comes from the views and final database of run 20:
 
 .. include:: model_compare.rst
 
 The model agrees with the flat block without derates within 7 ps at every interface. With the
-sign-off's 5% derates on cells and nets, the flat block is up to 0.40 ns slower at the slow corner
-and 0.15 ns at the fast corner than the model. A derate on the model's single arc cannot rebuild
+sign-off's 5% derates on cells and nets, the flat block is up to 0.46 ns slower at the slow corner
+and 0.18 ns at the fast corner than the model. A derate on the model's single arc cannot rebuild
 that, because the flat figure derates the data path and the clock tree in opposite directions. The
 chip should therefore time the block flat from the netlist, SPEF and SDC at sign-off, or add the
 last column to the model's figures at each port. Hold arcs were not compared.

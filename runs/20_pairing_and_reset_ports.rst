@@ -13,10 +13,11 @@ the first edge of the internal reset:
   budgets, and the readies' reset-arc paths are false behind the gate.
 
 The flow ran as ``make -j4 --output-sync=target final views clock_check scan_final reset_final
-ir_final exceptions reset_arcs NUM_CORES=8``. Synthesis to the clock tree ran in a clean clone with
-an empty build folder, the route stage and the ECO stage again in the same folder after two fixes
-to the flow. The stages that ran before a fix read no file that the fix changed, so the final
-database is that of 926d850's files, and the views and sign-off are of 4b6a865.
+ir_final exceptions reset_arcs NUM_CORES=8``, from 20:45 UTC. Synthesis to the clock tree ran in a
+clean clone with an empty build folder, on files equal to fdccb38's. The route stage and the ECO
+stage ran again in the same folder after two fixes to the flow. The stages that ran before a fix
+read no file that the fix changed, so the final database is that of 926d850's files, and the views
+and sign-off are of 4b6a865.
 
 Two crashes in the routed stage
 -------------------------------
@@ -110,4 +111,65 @@ bus reset into ``core_clk``                        +2.496       ``scan_out[0]``
 On run 19's database the same check fails, as it should: the core reset into the mission outputs
 reads -1.213 ns at ``m_cor_tuser[11]``, and no ``ports_closed`` exists.
 
-SIGNOFF_RESULTS
+Sign-off
+--------
+
+The views were built from the final database and committed at 4b6a865, and ``signoff run --record
+-j 12`` ran on that commit:
+
+.. code-block:: text
+
+   FAIL  crossings    16 of 17 items passed, 275 s
+         fail reset/core_rst_n: core_rst_n to u_core_reset.first_stage: stage 1 of 2 (u_core_reset.first_stage)
+         must feed one flip-flop of its own clock and nothing else, and feeds u_core_reset.ports_closed,
+         u_core_reset.reset_out_n
+   SIGNOFF FAIL lugworm (not signed off): 28 passed; failed: crossings; open: mutants
+
+The gate's flop sampled the first stage beside ``reset_out_n``, and two flops can resolve a metastable
+first stage differently, so the readies could close one edge after the internal reset. baa76c2 gives
+the gate the inverse of ``reset_out_n``, which falls on the same edge, so the first stage feeds one
+flop. That RTL is not laid out: a new layout and sign-off take about two hours, more than this round
+had left.
+
+Every other check passed: slack 99 of 99, equivalence, antenna, DRC 3 of 3 with the kit's main rules,
+LVS 10 of 10, gate simulation 24 of 24 on both netlists, routing, electrical, clocks, IR drop, power
+and the rebuilt views 9 of 9. ``make model_check`` read the models with the reset arcs within 7 ps
+of the flat block at every interface (integration notes, Model check).
+
+Results
+-------
+
+==================================  ===========  ===========
+figure                              run 19       run 20
+==================================  ===========  ===========
+sign-off verdict                    OPEN         FAIL
+setup, worst mode and corner (ns)   +0.157       +0.089
+hold, worst mode and corner (ns)    +0.051       +0.044
+clock slew at typ, worst (ps)       86.3         99.8
+cells and macros (um2)              1,924,289    1,925,665
+utilization                         52.9%        53.0%
+core_clk insertion, slow (ns)       3.040        3.013
+hold buffers                        0.89%        1.00%
+registers                           7,773        7,784
+logic cells                         43,248       43,297
+power, workload run (mW)            54.44        54.06
+reset arcs into the stream ports    +4.376, two  +0.220, one
+(ns)                                periods      period
+==================================  ===========  ===========
+
+The own checks on the final database: clock check 7 passed, scan shift 33 passed, reset check 15
+passed, IR drop 1.03% and 0.95% at the functional load, 0.46% and 0.47% under BIST, 0.20% in shift,
+floorplan check 15 passed with 16 chains of 481 flops and 53.0% (0.9690 mm2 of cells and 0.9566 mm2
+of macros in the 3.6342 mm2 core), and the views' read-back checks and fault cases passed.
+
+Not checked
+-----------
+
+- ``make exceptions`` failed. Each mode's process was killed out of memory (45 GB) while it lifted
+  the false path into the two stream readies to count its endpoints, so exception coverage was not
+  measured on run 20.
+- The kit's extra DRC rules were not run, as in runs 17 to 19.
+- The mutant control bar stays open (``signoff/pending``).
+- The chain format check and the chain query on the placed database were not run.
+- Hold arcs of the models were not compared with the flat block.
+- Main's RTL after baa76c2 was not laid out or signed off.
