@@ -23,6 +23,113 @@ if {[info exists ::env(EXCEPTION_MODE)]} {
   read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
   read_db $database
 
+  # ENDPOINT KINDS
+  # By the endpoint pin and the cell it sits on. A combinational cell's input is an endpoint only where case
+  # analysis cuts every arc out of it, so a path ends there with no check.
+  proc endpoint_kind {pin launch capture} {
+    set data [expr {$launch ne "" && $launch eq $capture ? "data_in_one_clock" : "data_between_clocks"}]
+    if {[get_property $pin is_port]} {
+      return $data
+    }
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    set port [get_property $pin lib_pin_name]
+    if {[get_property $cell is_clock_gate]} {
+      return [expr {$port in {GATE SCE} ? "clock_gate_enable" : $data}]
+    }
+    if {[regexp {^sg13g2_(s?df|dl[lh])} $master]} {
+      if {$port in {RESET_B SET_B}} {
+        return reset
+      }
+      if {$port eq "SCE"} {
+        return scan_enable
+      }
+      if {$port eq "D" && [regexp {\.first_stage(\[\d+\])?\$} [get_full_name $cell]]} {
+        return synchronizer_input
+      }
+      return $data
+    }
+    if {[get_property $cell is_memory]} {
+      return $data
+    }
+    return held_input
+  }
+
+  proc clock_name {end key} {
+    set clock [get_property $end $key]
+    return [expr {$clock eq "" || $clock eq "NULL" ? "" : [get_name $clock]}]
+  }
+
+  # One entry per endpoint pin: kind, launch clock, capture clock
+  proc endpoints_of {ends {path_delay_only 0}} {
+    set result [dict create]
+    foreach end $ends {
+      if {$path_delay_only && ![$end is_path_delay]} {
+        continue
+      }
+      set pin [get_property $end endpoint]
+      set name [get_full_name $pin]
+      if {[dict exists $result $name]} {
+        continue
+      }
+      set launch [clock_name $end startpoint_clock]
+      set capture [clock_name $end endpoint_clock]
+      dict set result $name [list [endpoint_kind $pin $launch $capture] $launch $capture]
+    }
+    return $result
+  }
+
+  proc find_ends {filters side unconstrained} {
+    set options [list -path_delay $side -group_path_count 100000000 -endpoint_path_count 1]
+    if {$unconstrained} {
+      lappend options -unconstrained
+    }
+    return [find_timing_paths {*}$filters {*}$options]
+  }
+
+  # Type, filters, flags, clock groups and the side an exception applies to
+  proc parse_exception {command} {
+    set type [lindex $command 0]
+    set filters {}
+    set flags {}
+    set groups {}
+    set words [lrange $command 1 end]
+    for {set i 0} {$i < [llength $words]} {incr i} {
+      set word [lindex $words $i]
+      switch -- $word {
+        -from - -rise_from - -fall_from - -to - -rise_to - -fall_to - -through - -rise_through - -fall_through {
+          lappend filters $word [lindex $words [incr i]]
+        }
+        -setup - -hold - -rise - -fall {
+          lappend flags $word
+        }
+        -asynchronous - -logically_exclusive - -physically_exclusive {
+          lappend flags $word
+        }
+        -group {
+          lappend groups [lindex $words [incr i]]
+        }
+        -name - -comment {
+          incr i
+        }
+        -ignore_clock_latency - -reset_path - -start - -end - -allow_paths {
+        }
+        default {
+          if {[string match -* $word]} {
+            fail "no rule for option $word of $type"
+          }
+        }
+      }
+    }
+    set side min_max
+    if {$type eq "set_max_delay" || ("-setup" in $flags && "-hold" ni $flags)} {
+      set side max
+    } elseif {$type eq "set_min_delay" || ("-hold" in $flags && "-setup" ni $flags)} {
+      set side min
+    }
+    return [list $type $filters $flags $groups $side]
+  }
+
   # Traces on source and on every exception command
   # Each exception is kept as executed, with its objects resolved, and with the file and line it came from.
   # read_sdc evaluates its own file line by line, so those lines are found through the reader's line count.
@@ -56,6 +163,44 @@ if {[info exists ::env(EXCEPTION_MODE)]} {
     set ::env($name) $value
     set ::$name $value
   }
+
+  # ONE FALSE PATH LEFT OUT
+  # With EXCEPTION_SKIP, the process reads the SDC without that false path and prints the endpoints of its paths.
+  # unset_path_exceptions splits the exception that it lifts into one exception per combination of its pins, and
+  # runs out of memory on the readies' reset-arc false path (two flops, 7,785 reset pins, 7,785 outputs, two ports).
+  if {[info exists ::env(EXCEPTION_SKIP)]} {
+    rename set_false_path read_false_path
+    set ::skipped {}
+
+    proc set_false_path {args} {
+      set frame [info frame -1]
+      if {[dict get $frame type] eq "source" && [dict exists $frame file]} {
+        set location [file normalize [dict get $frame file]]:[dict get $frame line]
+      } else {
+        set location [file normalize [info script]]:$::sta::include_line
+      }
+      if {$location eq "$::root/$::env(EXCEPTION_SKIP)"} {
+        lappend ::skipped [linsert $args 0 set_false_path]
+        return
+      }
+      uplevel 1 [linsert $args 0 read_false_path]
+    }
+
+    foreach sdc $::env(EXCEPTION_SDC) {
+      read_sdc $sdc
+    }
+    if {[llength $::skipped] != 1} {
+      fail "$::env(EXCEPTION_SKIP) was met [llength $::skipped] times in the SDC"
+    }
+    lassign [parse_exception [lindex $::skipped 0]] type filters flags groups side
+    set covered [endpoints_of [find_ends $filters $side 1]]
+    dict for {pin entry} $covered {
+      puts "LIFTED [join [list $pin {*}$entry] \t]"
+    }
+    puts "LIFTED_COUNT [dict size $covered]"
+    exit 0
+  }
+
   trace add execution source enter note_source
   foreach command $exception_commands {
     trace add execution $command enter note_exception
@@ -204,118 +349,45 @@ if {[info exists ::env(EXCEPTION_MODE)]} {
     lappend exceptions [list $id $command $text]
   }
 
-  # ENDPOINT KINDS
-  # By the endpoint pin and the cell it sits on. A combinational cell's input is an endpoint only where case
-  # analysis cuts every arc out of it, so a path ends there with no check.
-  proc endpoint_kind {pin launch capture} {
-    set data [expr {$launch ne "" && $launch eq $capture ? "data_in_one_clock" : "data_between_clocks"}]
-    if {[get_property $pin is_port]} {
-      return $data
-    }
-    set cell [get_cells -of_objects $pin]
-    set master [get_property $cell ref_name]
-    set port [get_property $pin lib_pin_name]
-    if {[get_property $cell is_clock_gate]} {
-      return [expr {$port in {GATE SCE} ? "clock_gate_enable" : $data}]
-    }
-    if {[regexp {^sg13g2_(s?df|dl[lh])} $master]} {
-      if {$port in {RESET_B SET_B}} {
-        return reset
-      }
-      if {$port eq "SCE"} {
-        return scan_enable
-      }
-      if {$port eq "D" && [regexp {\.first_stage(\[\d+\])?\$} [get_full_name $cell]]} {
-        return synchronizer_input
-      }
-      return $data
-    }
-    if {[get_property $cell is_memory]} {
-      return $data
-    }
-    return held_input
-  }
-
-  proc clock_name {end key} {
-    set clock [get_property $end $key]
-    return [expr {$clock eq "" || $clock eq "NULL" ? "" : [get_name $clock]}]
-  }
-
-  # One entry per endpoint pin: kind, launch clock, capture clock
-  proc endpoints_of {ends {path_delay_only 0}} {
-    set result [dict create]
-    foreach end $ends {
-      if {$path_delay_only && ![$end is_path_delay]} {
-        continue
-      }
-      set pin [get_property $end endpoint]
-      set name [get_full_name $pin]
-      if {[dict exists $result $name]} {
-        continue
-      }
-      set launch [clock_name $end startpoint_clock]
-      set capture [clock_name $end endpoint_clock]
-      dict set result $name [list [endpoint_kind $pin $launch $capture] $launch $capture]
-    }
-    return $result
-  }
-
-  proc find_ends {filters side unconstrained} {
-    set options [list -path_delay $side -group_path_count 100000000 -endpoint_path_count 1]
-    if {$unconstrained} {
-      lappend options -unconstrained
-    }
-    return [find_timing_paths {*}$filters {*}$options]
-  }
-
-  # TIMED ENDPOINTS
-  set timed [dict size [endpoints_of [find_ends {} min_max 0]]]
-  puts "TIMED $timed"
 
   # PATH EXCEPTIONS
   # Covered endpoints are those of the paths that an exception matches. A max or min delay and a multicycle
   # path are found as they stand. A false path or clock group removes its paths, so it is lifted, its paths are
-  # found with the unconstrained ones, and every path exception is put back as it was read.
-  proc parse_exception {command} {
-    set type [lindex $command 0]
-    set filters {}
-    set flags {}
-    set groups {}
-    set words [lrange $command 1 end]
-    for {set i 0} {$i < [llength $words]} {incr i} {
-      set word [lindex $words $i]
-      switch -- $word {
-        -from - -rise_from - -fall_from - -to - -rise_to - -fall_to - -through - -rise_through - -fall_through {
-          lappend filters $word [lindex $words [incr i]]
-        }
-        -setup - -hold - -rise - -fall {
-          lappend flags $word
-        }
-        -asynchronous - -logically_exclusive - -physically_exclusive {
-          lappend flags $word
-        }
-        -group {
-          lappend groups [lindex $words [incr i]]
-        }
-        -name - -comment {
-          incr i
-        }
-        -ignore_clock_latency - -reset_path - -start - -end - -allow_paths {
-        }
-        default {
-          if {[string match -* $word]} {
-            fail "no rule for option $word of $type"
-          }
-        }
+  # found with the unconstrained ones, and every path exception is put back as it was read. A false path of more
+  # than a million pin combinations is counted instead by a process that reads the SDC without it.
+  # Pin combinations that unset_path_exceptions makes of an exception
+  proc combinations {filters} {
+    set count 1
+    foreach {key objects} $filters {
+      set count [expr {$count * max(1, [llength $objects])}]
+    }
+    return $count
+  }
+
+  # Endpoints of a false path, from a process that reads the SDC without it
+  proc lift_apart {id} {
+    set log $::out/$::mode.[string map {/ _ : _} $id].log
+    set ::env(EXCEPTION_SKIP) $id
+    set status [catch {exec openroad -no_init -no_splash -threads 4 -exit $::script > $log 2>@1}]
+    unset ::env(EXCEPTION_SKIP)
+    set channel [open $log]
+    set output [read $channel]
+    close $channel
+    set covered [dict create]
+    set count -1
+    foreach line [split $output \n] {
+      if {[regexp {^LIFTED (.*)$} $line -> fields]} {
+        lassign [split $fields \t] pin kind launch capture
+        dict set covered $pin [list $kind $launch $capture]
+      } elseif {[regexp {^LIFTED_COUNT (\d+)$} $line -> count]} {
+      } elseif {[regexp {^FAIL (.*)$} $line -> message]} {
+        fail "$id: $message"
       }
     }
-    set side min_max
-    if {$type eq "set_max_delay" || ("-setup" in $flags && "-hold" ni $flags)} {
-      set side max
-    } elseif {$type eq "set_min_delay" || ("-hold" in $flags && "-setup" ni $flags)} {
-      set side min
+    if {$status != 0 || $count != [dict size $covered]} {
+      fail "$id: the process without it ended with status $status and $count endpoints, see $log"
     }
-    return [list $type $filters $flags $groups $side]
+    return $covered
   }
 
   # Through eval, because OpenSTA looks for the SDC line in the caller's frame and cannot parse {*}.
@@ -394,6 +466,9 @@ if {[info exists ::env(EXCEPTION_MODE)]} {
     return 0
   }
 
+  # TIMED ENDPOINTS
+  set timed [dict size [endpoints_of [find_ends {} min_max 0]]]
+  puts "TIMED $timed"
   set channel [open $out/$mode.tsv w]
   set coverage [dict create]
   set findings 0
@@ -408,9 +483,13 @@ if {[info exists ::env(EXCEPTION_MODE)]} {
         set covered [endpoints_of [find_ends $filters $side 0]]
       }
       set_false_path {
-        unset_path_exceptions {*}$flags {*}$filters
-        set covered [endpoints_of [find_ends $filters $side 1]]
-        restore
+        if {[combinations $filters] > 1000000} {
+          set covered [lift_apart $id]
+        } else {
+          unset_path_exceptions {*}$flags {*}$filters
+          set covered [endpoints_of [find_ends $filters $side 1]]
+          restore
+        }
       }
       set_clock_groups {
         unset_clock_groups {*}$flags -all

@@ -13,10 +13,11 @@ declare -A expected=(
   [unclassified_line]="^FAIL mode func: .*unclassified_line.sdc:4: cannot classify 'set_disable_timing"
   [one_clock]="^FINDING func tests/cases/exception_faults/one_clock.sdc:4 u_fit.sample"
   [reset_and_data]="^FINDING func tests/cases/exception_faults/reset_and_data.sdc:4 u_fit.sample"
+  [large_false_path]="^FINDING func tests/cases/exception_faults/large_false_path.sdc:5 u_fit.sample"
 )
 
 problems=0
-for fault in missing_file unclassified_line one_clock reset_and_data; do
+for fault in missing_file unclassified_line one_clock reset_and_data large_false_path; do
   log=$work/$fault.log
   SIGNOFF_CONFIG=$cases/$fault.toml ODB=$database OUT=$PWD/$work/$fault \
     openroad -no_init -no_splash -exit -threads 1 scripts/exception_coverage.tcl >"$log" 2>&1
