@@ -17,102 +17,102 @@
    * - pixel in ``s_pix_*``
      - setup at inputs
      - func
-     - 0.982
-     - 0.981
+     - 0.679
+     - 0.679
      - 0.001
-     - 0.332
-     - 0.208
-     - 0.207
-     - 0.001
-     - 0.137
+     - 0.243
+     - 0.050
+     - 0.050
+     - 0.000
+     - 0.132
    * - pixel in ``s_pix_*``
      - clock to output
      - func
-     - 7.210
-     - 7.215
-     - -0.005
-     - 0.366
-     - 2.979
-     - 2.981
+     - 7.367
+     - 7.368
+     - -0.001
+     - 0.369
+     - 3.045
+     - 3.047
      - -0.002
-     - 0.151
+     - 0.154
    * - reference in ``s_ref_*``
      - setup at inputs
      - func
-     - 0.487
-     - 0.487
-     - -0.000
-     - 0.310
-     - 0.039
-     - 0.039
-     - -0.000
-     - 0.132
+     - 0.197
+     - 0.197
+     - 0.000
+     - 0.295
+     - -0.095
+     - -0.095
+     - 0.000
+     - 0.125
    * - reference in ``s_ref_*``
      - clock to output
      - func
-     - 5.960
-     - 5.962
+     - 6.718
+     - 6.720
      - -0.002
-     - 0.301
-     - 2.484
-     - 2.486
+     - 0.338
+     - 2.604
+     - 2.606
      - -0.002
-     - 0.127
+     - 0.133
    * - corrected out ``m_cor_*``
      - setup at inputs
      - func
-     - 0.739
-     - 0.739
-     - 0.001
-     - 0.313
-     - 0.020
-     - 0.021
+     - -1.197
+     - -1.196
      - -0.001
-     - 0.126
+     - 0.225
+     - -0.691
+     - -0.691
+     - 0.000
+     - 0.095
    * - corrected out ``m_cor_*``
      - clock to output
      - func
-     - 7.313
-     - 7.314
-     - -0.001
-     - 0.367
+     - 7.425
+     - 7.425
+     - 0.000
+     - 0.372
+     - 3.059
      - 3.060
-     - 3.061
      - -0.001
      - 0.154
    * - AXI4-Lite ``s_axil_*``
      - setup at inputs
      - func
-     - 0.559
-     - 0.559
+     - 1.274
+     - 1.274
      - -0.000
-     - 0.303
-     - -0.020
-     - -0.020
-     - 0.001
-     - 0.120
+     - 0.346
+     - 0.274
+     - 0.275
+     - -0.000
+     - 0.136
    * - AXI4-Lite ``s_axil_*``
      - clock to output
      - func
-     - 5.646
-     - 5.646
+     - 5.438
+     - 5.438
      - 0.000
-     - 0.283
-     - 2.340
-     - 2.340
+     - 0.272
+     - 2.244
+     - 2.244
      - 0.000
-     - 0.117
+     - 0.112
    * - JTAG ``jtag_*``
      - setup at inputs
      - func
-     - 0.739
-     - 0.739
+     - 0.775
+     - 0.775
      - 0.000
-     - 0.053
-     - 0.265
-     - 0.265
-     - 0.000
-     - 0.022
+     - 0.055
+     - 0.278
+     - 0.278
+     - -0.000
+     - 0.023
    * - JTAG ``jtag_*``
      - clock to output
      - func
@@ -127,25 +127,25 @@
    * - scan ``scan_*``
      - setup at inputs
      - shift
-     - 3.858
-     - 3.858
+     - 3.475
+     - 3.475
      - -0.000
-     - 0.461
-     - 1.148
-     - 1.147
-     - 0.001
-     - 0.178
+     - 0.385
+     - 1.008
+     - 1.009
+     - -0.001
+     - 0.159
    * - scan ``scan_*``
      - clock to output
      - shift
-     - 5.063
-     - 5.068
-     - -0.005
-     - 0.258
-     - 2.195
-     - 2.202
+     - 5.642
+     - 5.648
+     - -0.006
+     - 0.288
+     - 2.327
+     - 2.334
      - -0.007
-     - 0.117
+     - 0.124
 
 .. list-table::
    :header-rows: 1
@@ -156,17 +156,17 @@
      - fast earliest (ns)
      - fast latest (ns)
    * - ``bus_clk``
-     - 2.951
-     - 3.231
-     - 1.271
-     - 1.374
+     - 2.965
+     - 3.257
+     - 1.275
+     - 1.382
    * - ``core_clk``
-     - 2.089
-     - 3.285
-     - 0.916
-     - 1.456
+     - 2.078
+     - 3.503
+     - 0.918
+     - 1.538
    * - ``jtag_tck``
-     - 0.338
-     - 0.414
-     - 0.153
-     - 0.186
+     - 0.340
+     - 0.411
+     - 0.154
+     - 0.184
