@@ -172,6 +172,10 @@ that it matches ends there:
 - A false path or clock group removes its paths, so it is lifted and covers the endpoints of the paths
   that its ``-from``, ``-through`` and ``-to`` match on its side (hold here), constrained or not. Every path
   exception is then put back, and the timed endpoints must count the same as before.
+- A false path whose pins make more than a million combinations is counted in a second process, which
+  reads the mode's files without that one command. OpenSTA lifts an exception by splitting it into one
+  exception per combination, and for the readies' reset-arc false path (2 x 7,784 x 7,784 x 2) that ran out
+  of memory.
 - A case analysis is lifted alone, with the other constants kept, and covers the endpoints of the
   constrained paths through its pins.
 
@@ -191,7 +195,7 @@ data in one clock    the same on a path launched and captured on one clock
 ==================== ==========================================================================================
 
 Data in one clock under a path exception in func or bist is a finding, and the script then fails. The table
-below is the script's ``exception_coverage.rst``, copied unchanged, from its run on the final database of run 19.
+below is the script's ``exception_coverage.rst``, copied unchanged, from its run on the final database of run 21.
 Exceptions that cover the same endpoints in every mode share a row, and so do the modes in which an exception
 covers the same counts.
 
@@ -225,7 +229,7 @@ covers the same counts.
    * - max delay from tck to core_clk, hold false path from tck to core_clk
      - lugworm_clocks.sdc:30, lugworm_clocks.sdc:33
      - jtag
-     - 7626
+     - 7636
      - 171
      - 1
      - 0
@@ -233,7 +237,7 @@ covers the same counts.
      - 0
      - 0
      - 0
-     - 7798
+     - 7808
    * - max delay from core_clk to tck, hold false path from core_clk to tck
      - lugworm_clocks.sdc:39, lugworm_clocks.sdc:42
      - func, shift, capture, bist, jtag
@@ -270,8 +274,8 @@ covers the same counts.
      - 0
      - 0
      - 64
-   * - setup multicycle path from u_core_reset.reset_out_n$_DFF_P_, u_core_reset.reset_out_n$_DFF_P__804 through 7774 pins such as ref0.address_q[0]$_DFF_PN0_/RESET_B through 7774 pins such as ref0.address_q[0]$_DFF_PN0_/Q to core_clk, hold multicycle path from u_core_reset.reset_out_n$_DFF_P_, u_core_reset.reset_out_n$_DFF_P__804 through 7774 pins such as ref0.address_q[0]$_DFF_PN0_/RESET_B through 7774 pins such as ref0.address_q[0]$_DFF_PN0_/Q to core_clk
-     - lugworm_reset_arcs.sdc:13, lugworm_reset_arcs.sdc:16
+   * - setup multicycle path from u_core_reset.reset_out_n$_DFF_P_, u_core_reset.reset_out_n$_DFF_P__804 through 7784 pins such as ref0.address_q[0]$_DFF_PN0_/RESET_B through 7784 pins such as ref0.address_q[0]$_DFF_PN0_/Q to core_clk
+     - lugworm_reset_arcs.sdc:12
      - func, bist
      - 0
      - 171
@@ -279,11 +283,11 @@ covers the same counts.
      - 0
      - 0
      - 0
-     - 15786
+     - 15800
      - 0
-     - 15957
-   * - setup multicycle path from u_core_reset.reset_out_n$_DFF_P_, u_core_reset.reset_out_n$_DFF_P__804 through 7774 pins such as ref0.address_q[0]$_DFF_PN0_/RESET_B through 7774 pins such as ref0.address_q[0]$_DFF_PN0_/Q to core_clk, hold multicycle path from u_core_reset.reset_out_n$_DFF_P_, u_core_reset.reset_out_n$_DFF_P__804 through 7774 pins such as ref0.address_q[0]$_DFF_PN0_/RESET_B through 7774 pins such as ref0.address_q[0]$_DFF_PN0_/Q to core_clk
-     - lugworm_reset_arcs.sdc:13, lugworm_reset_arcs.sdc:16
+     - 15971
+   * - setup multicycle path from u_core_reset.reset_out_n$_DFF_P_, u_core_reset.reset_out_n$_DFF_P__804 through 7784 pins such as ref0.address_q[0]$_DFF_PN0_/RESET_B through 7784 pins such as ref0.address_q[0]$_DFF_PN0_/Q to core_clk
+     - lugworm_reset_arcs.sdc:12
      - shift, capture
      - 0
      - 0
@@ -294,8 +298,80 @@ covers the same counts.
      - 0
      - 0
      - 0
-   * - setup multicycle path from u_bus_reset.reset_out_n$_DFF_P_, u_bus_reset.reset_out_n$_DFF_P__802 through 7774 pins such as ref0.address_q[0]$_DFF_PN0_/RESET_B through 7774 pins such as ref0.address_q[0]$_DFF_PN0_/Q to bus_clk, hold multicycle path from u_bus_reset.reset_out_n$_DFF_P_, u_bus_reset.reset_out_n$_DFF_P__802 through 7774 pins such as ref0.address_q[0]$_DFF_PN0_/RESET_B through 7774 pins such as ref0.address_q[0]$_DFF_PN0_/Q to bus_clk
-     - lugworm_reset_arcs.sdc:19, lugworm_reset_arcs.sdc:22
+   * - hold multicycle path from u_core_reset.reset_out_n$_DFF_P_, u_core_reset.reset_out_n$_DFF_P__804 through 7784 pins such as ref0.address_q[0]$_DFF_PN0_/RESET_B through 7784 pins such as ref0.address_q[0]$_DFF_PN0_/Q to core_clk
+     - lugworm_reset_arcs.sdc:15
+     - func, bist
+     - 0
+     - 171
+     - 0
+     - 0
+     - 0
+     - 0
+     - 15802
+     - 0
+     - 15973
+   * - hold multicycle path from u_core_reset.reset_out_n$_DFF_P_, u_core_reset.reset_out_n$_DFF_P__804 through 7784 pins such as ref0.address_q[0]$_DFF_PN0_/RESET_B through 7784 pins such as ref0.address_q[0]$_DFF_PN0_/Q to core_clk
+     - lugworm_reset_arcs.sdc:15
+     - shift, capture
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - setup multicycle path from u_core_reset.reset_out_n$_DFF_P_, u_core_reset.reset_out_n$_DFF_P__804 through 7784 pins such as ref0.address_q[0]$_DFF_PN0_/RESET_B through 7784 pins such as ref0.address_q[0]$_DFF_PN0_/Q to 95 pins such as s_pix_tready
+     - lugworm_reset_arcs.sdc:22
+     - func, bist
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 52
+     - 0
+     - 52
+   * - setup multicycle path from u_core_reset.reset_out_n$_DFF_P_, u_core_reset.reset_out_n$_DFF_P__804 through 7784 pins such as ref0.address_q[0]$_DFF_PN0_/RESET_B through 7784 pins such as ref0.address_q[0]$_DFF_PN0_/Q to 95 pins such as s_pix_tready
+     - lugworm_reset_arcs.sdc:22
+     - shift, capture
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - setup false path from u_core_reset.reset_out_n$_DFF_P_, u_core_reset.reset_out_n$_DFF_P__804 through 7784 pins such as ref0.address_q[0]$_DFF_PN0_/RESET_B through 7784 pins such as ref0.address_q[0]$_DFF_PN0_/Q to s_pix_tready, s_ref_tready
+     - lugworm_reset_arcs.sdc:28
+     - func, bist
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 2
+     - 0
+     - 2
+   * - setup false path from u_core_reset.reset_out_n$_DFF_P_, u_core_reset.reset_out_n$_DFF_P__804 through 7784 pins such as ref0.address_q[0]$_DFF_PN0_/RESET_B through 7784 pins such as ref0.address_q[0]$_DFF_PN0_/Q to s_pix_tready, s_ref_tready
+     - lugworm_reset_arcs.sdc:28
+     - shift, capture
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - setup multicycle path from u_bus_reset.reset_out_n$_DFF_P_, u_bus_reset.reset_out_n$_DFF_P__802 through 7784 pins such as ref0.address_q[0]$_DFF_PN0_/RESET_B through 7784 pins such as ref0.address_q[0]$_DFF_PN0_/Q to bus_clk, hold multicycle path from u_bus_reset.reset_out_n$_DFF_P_, u_bus_reset.reset_out_n$_DFF_P__802 through 7784 pins such as ref0.address_q[0]$_DFF_PN0_/RESET_B through 7784 pins such as ref0.address_q[0]$_DFF_PN0_/Q to bus_clk
+     - lugworm_reset_arcs.sdc:31, lugworm_reset_arcs.sdc:34
      - func, bist
      - 0
      - 3
@@ -306,8 +382,8 @@ covers the same counts.
      - 141
      - 0
      - 144
-   * - setup multicycle path from u_bus_reset.reset_out_n$_DFF_P_, u_bus_reset.reset_out_n$_DFF_P__802 through 7774 pins such as ref0.address_q[0]$_DFF_PN0_/RESET_B through 7774 pins such as ref0.address_q[0]$_DFF_PN0_/Q to bus_clk, hold multicycle path from u_bus_reset.reset_out_n$_DFF_P_, u_bus_reset.reset_out_n$_DFF_P__802 through 7774 pins such as ref0.address_q[0]$_DFF_PN0_/RESET_B through 7774 pins such as ref0.address_q[0]$_DFF_PN0_/Q to bus_clk
-     - lugworm_reset_arcs.sdc:19, lugworm_reset_arcs.sdc:22
+   * - setup multicycle path from u_bus_reset.reset_out_n$_DFF_P_, u_bus_reset.reset_out_n$_DFF_P__802 through 7784 pins such as ref0.address_q[0]$_DFF_PN0_/RESET_B through 7784 pins such as ref0.address_q[0]$_DFF_PN0_/Q to bus_clk, hold multicycle path from u_bus_reset.reset_out_n$_DFF_P_, u_bus_reset.reset_out_n$_DFF_P__802 through 7784 pins such as ref0.address_q[0]$_DFF_PN0_/RESET_B through 7784 pins such as ref0.address_q[0]$_DFF_PN0_/Q to bus_clk
+     - lugworm_reset_arcs.sdc:31, lugworm_reset_arcs.sdc:34
      - shift, capture
      - 0
      - 0
@@ -318,8 +394,32 @@ covers the same counts.
      - 0
      - 0
      - 0
-   * - false path from 3 pins such as core_rst_n through 7774 pins such as ref0.address_q[0]$_DFF_PN0_/Q
-     - lugworm_reset_arcs.sdc:28
+   * - setup multicycle path from u_bus_reset.reset_out_n$_DFF_P_, u_bus_reset.reset_out_n$_DFF_P__802 through 7784 pins such as ref0.address_q[0]$_DFF_PN0_/RESET_B through 7784 pins such as ref0.address_q[0]$_DFF_PN0_/Q to 95 pins such as s_pix_tready
+     - lugworm_reset_arcs.sdc:37
+     - func, bist
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 37
+     - 0
+     - 37
+   * - setup multicycle path from u_bus_reset.reset_out_n$_DFF_P_, u_bus_reset.reset_out_n$_DFF_P__802 through 7784 pins such as ref0.address_q[0]$_DFF_PN0_/RESET_B through 7784 pins such as ref0.address_q[0]$_DFF_PN0_/Q to 95 pins such as s_pix_tready
+     - lugworm_reset_arcs.sdc:37
+     - shift, capture
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - false path from 3 pins such as core_rst_n through 7784 pins such as ref0.address_q[0]$_DFF_PN0_/Q
+     - lugworm_reset_arcs.sdc:43
      - func, bist
      - 0
      - 0
@@ -330,30 +430,30 @@ covers the same counts.
      - 82
      - 0
      - 84
-   * - false path from 3 pins such as core_rst_n through 7774 pins such as ref0.address_q[0]$_DFF_PN0_/Q
-     - lugworm_reset_arcs.sdc:28
+   * - false path from 3 pins such as core_rst_n through 7784 pins such as ref0.address_q[0]$_DFF_PN0_/Q
+     - lugworm_reset_arcs.sdc:43
      - shift, capture
      - 0
      - 174
      - 3
      - 0
-     - 135
-     - 113
-     - 15951
+     - 167
+     - 115
+     - 15965
      - 0
-     - 16376
+     - 16424
    * - case 0 on u_test.u_test_mode_buffer/X
      - lugworm_func.sdc:9
      - func
-     - 7687
+     - 7697
      - 348
      - 2
      - 0
      - 0
-     - 15970
+     - 15986
      - 0
      - 28
-     - 24035
+     - 24061
    * - case 0 on scan_en
      - lugworm_func.sdc:12
      - func
@@ -393,15 +493,15 @@ covers the same counts.
    * - max delay from core_rst_n
      - lugworm_ports.sdc:65
      - shift, capture, jtag
-     - 7626
+     - 7636
      - 171
      - 1
      - 0
-     - 9
+     - 1
      - 0
      - 0
      - 0
-     - 7807
+     - 7809
    * - hold false path from core_rst_n
      - lugworm_ports.sdc:68
      - func, bist
@@ -417,7 +517,7 @@ covers the same counts.
    * - hold false path from core_rst_n
      - lugworm_ports.sdc:68
      - shift, capture, jtag
-     - 7626
+     - 7636
      - 171
      - 1
      - 0
@@ -425,7 +525,7 @@ covers the same counts.
      - 0
      - 0
      - 0
-     - 7798
+     - 7808
    * - max delay from bus_rst_n
      - lugworm_ports.sdc:71
      - func, bist
@@ -489,51 +589,51 @@ covers the same counts.
    * - case 1 on u_test.u_test_mode_buffer/X
      - lugworm_shift.sdc:10
      - shift
-     - 7687
+     - 7697
      - 348
      - 2
-     - 7685
+     - 7695
      - 0
-     - 15970
+     - 15986
      - 0
      - 28
-     - 31720
+     - 31756
    * - case 1 on u_test.u_test_mode_buffer/X
      - lugworm_capture.sdc:9
      - capture
-     - 7687
+     - 7697
      - 348
      - 2
      - 0
      - 0
-     - 15970
+     - 15986
      - 0
      - 28
-     - 24035
+     - 24061
    * - case 0 on scan_en
      - lugworm_capture.sdc:12
      - capture
      - 0
      - 174
      - 0
-     - 7685
+     - 7695
      - 0
      - 0
      - 0
      - 0
-     - 7859
+     - 7869
    * - case 0 on u_test.u_test_mode_buffer/X
      - lugworm_bist.sdc:9
      - bist
-     - 7687
+     - 7697
      - 348
      - 2
-     - 7685
+     - 7695
      - 0
-     - 15970
+     - 15986
      - 0
      - 28
-     - 31720
+     - 31756
    * - case 1 on 12 pins such as ref0.u_sram.u_macro/A_BIST_EN
      - lugworm_bist.sdc:12
      - bist
@@ -552,12 +652,12 @@ covers the same counts.
      - 0
      - 174
      - 0
-     - 7685
+     - 7695
      - 0
      - 0
      - 0
      - 0
-     - 7859
+     - 7869
 
 The same run gives:
 
@@ -566,43 +666,48 @@ The same run gives:
   ``test_mode`` through the reset bypass mux and the BIST status registers' reset arcs.
 - The 28 data endpoints between clocks under the ``core_clk`` to ``tck`` bound are the ``D`` pins of the same
   ``status_copy``, which follows the BIST fail and cycle bits while the synchronized done is low.
-- In func and bist the reset-arc multicycle paths cover 15,786 data endpoints after the core reset and 141 after
-  the bus reset, and the 171 and 3 clock gate enables that the internal resets reach.
+- In func and bist the reset-arc multicycle paths cover 15,800 data endpoints after the core reset and 141 after
+  the bus reset, and the 171 and 3 clock gate enables that the internal resets reach. The one-period paths cover
+  52 outputs after the core reset and 37 after the bus reset, and the readies' false path covers its two ports.
 - The held inputs in func and bist are the reset bypass mux's inputs from ``core_rst_n`` and ``bus_rst_n``,
   which ``test_mode`` 0 cuts off, and the input of the ``test_mode`` buffer behind ``jtag_trst_n``. In shift
   and capture the script also counts antenna diodes as held inputs (134 of the 135 under the port resets'
   false path), since a diode's pin ends a path unchecked.
 - ``scan_en`` 0 in func covers nothing, because ``test_mode`` 0 already holds the scan enable gate. The
   ``A_BIST_EN`` constants cover nothing either, since the macro has no arc on that pin.
-- The 7,626 core and 61 bus reset pins together with the 82 TAP ones are the 7,769 ``RESET_B`` pins that
+- The 7,636 core and 61 bus reset pins together with the 82 TAP ones are the 7,779 ``RESET_B`` pins that
   func times.
 
-Against sign-off's figures for the same database (``runs/signoff.csv``, run 19):
+Against sign-off's figures for the same database (``runs/signoff.csv``, run 21):
 
 ============================================= ========= ==========
 figure, over the five modes                   sign-off  script
 ============================================= ========= ==========
-timed endpoints                               131,411   131,411
-excepted endpoints, path exceptions           227,544   161,393
-endpoints under case analysis                 not given 127,228
+timed endpoints                               131,547   131,547
+excepted endpoints, path exceptions           228,114   161,787
+endpoints under case analysis                 not given 127,372
 ============================================= ========= ==========
 
-The timed endpoints agree in total. The script counts 24,741, 32,433, 24,748, 24,741 and 24,748 in func,
+The timed endpoints agree in total. The script counts 24,771, 32,465, 24,770, 24,771 and 24,770 in func,
 shift, capture, bist and jtag, and sign-off gives no count per mode. Both count every path exception in every
 mode, so a bound and its hold false path count twice. Before the reset arcs the excepted counts differed by
-four held inputs (run 12: 62,178 and 62,174). With the reset-arc exceptions sign-off counts 66,151 more than the
+four held inputs (run 12: 62,178 and 62,174). With the reset-arc exceptions sign-off counts 66,327 more than the
 script, and we have not found which endpoints make the difference.
 
-``make exception_faults`` runs the script on three faulty configurations in ``tests/cases/exception_faults``
-on the placed database, and each ends with exit status 1:
+``make exception_faults`` runs the script on five faulty configurations in ``tests/cases/exception_faults``
+on the placed database, and each ends with exit status 1 (placed database of run 21):
 
 =================== =========================================================================================
 fault               line printed
 =================== =========================================================================================
 missing file        ``FAIL mode bist: constraints/lugworm_mission.sdc is missing``
 unclassified line   ``FAIL mode func: ...unclassified_line.sdc:4: cannot classify 'set_disable_timing ...'``
-one clock           ``FINDING func tests/cases/exception_faults/one_clock.sdc:4 u_fit.sample[17]$_DFF_PN0_/D
+one clock           ``FINDING func tests/cases/exception_faults/one_clock.sdc:4 u_fit.sample[18]$_DFF_PN0_/D
                     core_clk``, one of 19, then ``FAIL exception coverage``
+reset and data      ``FINDING func tests/cases/exception_faults/reset_and_data.sdc:4
+                    u_fit.sample[18]$_DFF_PN0_/D core_clk``
+large false path    ``FINDING func tests/cases/exception_faults/large_false_path.sdc:5
+                    u_fit.sample[18]$_DFF_PN0_/D core_clk``, counted in a read without the false path
 =================== =========================================================================================
 
 The count leaves out:

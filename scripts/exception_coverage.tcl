@@ -166,8 +166,9 @@ if {[info exists ::env(EXCEPTION_MODE)]} {
 
   # ONE FALSE PATH LEFT OUT
   # With EXCEPTION_SKIP, the process reads the SDC without that false path and prints the endpoints of its paths.
-  # unset_path_exceptions splits the exception that it lifts into one exception per combination of its pins, and
-  # runs out of memory on the readies' reset-arc false path (two flops, 7,785 reset pins, 7,785 outputs, two ports).
+  # unset_path_exceptions splits the exception that it lifts into one exception per combination of its pins,
+  # and runs out of memory on the readies' reset-arc false path (two flops, about 7,800 reset pins and as many
+  # outputs, two ports).
   if {[info exists ::env(EXCEPTION_SKIP)]} {
     rename set_false_path read_false_path
     set ::skipped {}
