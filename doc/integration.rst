@@ -37,12 +37,12 @@ the block's pins. Inside, both trees are built to the insertion delay of the nei
 (specification, Clocks and modes), so the chip should balance these pins like any other leaf of its
 tree. The Liberty models give each clock port's earliest and latest arrival at a register or macro
 (Hand-off views, below). At the slow corner ``bus_clk`` reaches its registers 2.97 to 3.26 ns after
-its pin and ``core_clk`` 3.29 ns at the latest, with the macros' own branch taken off earlier, at
-2.02 ns (views of run 19). At the fast corner both trees are shorter and ``bus_clk`` lands within that of ``core_clk``.
+its pin and ``core_clk`` 3.50 ns at the latest, with the macros' own branch taken off earlier, at
+2.08 ns (views of run 21). At the fast corner both trees are shorter and ``bus_clk`` lands within that of ``core_clk``.
 ``jtag_tck`` needs no relation to either clock.
 
 The mean arrival at the registers, midway between early and late, on the final database of
-run 19, from ``make clock_check`` with sign-off's capacitance at each
+run 21, from ``make clock_check`` with sign-off's capacitance at each
 corner, in ns:
 
 .. list-table::
@@ -53,26 +53,26 @@ corner, in ns:
      - typical
      - fast
      - spread at slow
-   * - ``core_clk``, 7,629 registers
-     - 3.040
-     - 1.961
-     - 1.355
-     - 2.817 to 3.285
+   * - ``core_clk``, 7,639 registers
+     - 3.060
+     - 1.976
+     - 1.366
+     - 2.848 to 3.472
    * - ``core_clk``, 12 macros
-     - 2.113
-     - 1.350
-     - 0.936
-     - 2.077 to 2.149
+     - 2.166
+     - 1.385
+     - 0.960
+     - 2.137 to 2.196
    * - ``bus_clk``, 63 registers
-     - 3.054
+     - 3.055
      - 1.928
      - 1.309
-     - 3.009 to 3.077
+     - 3.002 to 3.076
    * - ``jtag_tck``, 82 registers
-     - 0.458
-     - 0.287
-     - 0.193
-     - 0.450 to 0.499
+     - 0.456
+     - 0.286
+     - 0.192
+     - 0.449 to 0.500
 
 Reset sequencing
 ----------------
@@ -170,7 +170,7 @@ Between the taps the current runs in a mesh of Metal4 and Metal5 straps over the
 tap. We solve the block's own drop with ``scripts/ir_drop.py`` on the final database
 (``make ir_final``), at 1.25 times each load and against 2% per rail, so the block uses the share
 of the 2% below and leaves the rest to the chip's grid up to the taps. The figures are those of
-run 19:
+run 21:
 
 .. list-table::
    :header-rows: 1
@@ -181,28 +181,28 @@ run 19:
      - VSS
      - share of the 2%, worse rail
    * - functional, bench run workload
-     - 141.3 mW
-     - 0.94%
-     - 0.92%
-     - 47%
+     - 141.5 mW
+     - 0.96%
+     - 0.90%
+     - 48%
    * - concurrent BIST
      - 97.4 mW
      - 0.47%
-     - 0.47%
-     - 24%
+     - 0.49%
+     - 25%
    * - shift at 50% flop toggle
-     - 35.5 mW
-     - 0.19%
+     - 35.4 mW
+     - 0.21%
      - 0.18%
-     - 10%
+     - 11%
 
 The script takes the functional activity from the RTL workload run (16,018 core cycles) and the
-macro energy per access from their Liberty. The functional load is 90.7 mW in the cells and
-22.3 mW in macro accesses before the factor, and BIST 31.6 mW and 46.4 mW. The shift load counts
+macro energy per access from their Liberty. The functional load is 90.8 mW in the cells and
+22.3 mW in macro accesses before the factor, and BIST 31.5 mW and 46.4 mW. The shift load counts
 no macro access, although the macros stay clocked and are accessed at random during shift (test
 engineering notes, Memories in scan), so its figure is low by the macros' share. At the BIST's
 macro power, 46.4 mW for twelve accesses every 8.33 ns, one access of every macro on every 40 ns
-shift edge would add at most 9.7 mW before the factor. The shift load would then be 47.6 mW at 1.25
+shift edge would add at most 9.7 mW before the factor. The shift load would then be 47.5 mW at 1.25
 times, under half of the BIST load, so the heaviest load stays the functional one. We derived
 this figure and did not solve the drop with it. Before the mesh,
 with the Metal1 rails alone, the drop at the functional load was 14.1% on VDD and 15.3% on VSS
@@ -222,21 +222,21 @@ workload run (test ``workload``, case ``workload``), over different windows:
      - cells
      - macros
      - total
-   * - sign-off power check, run 19
-     - the whole run, 237.7 us, with the pipeline filling and draining
+   * - sign-off power check, run 21
+     - the whole run, 237.9 us, with the pipeline filling and draining
      - 47.2 mW
      - 7.3 mW
-     - 54.4 mW
-   * - ``scripts/ir_drop.py``, run 19
+     - 54.5 mW
+   * - ``scripts/ir_drop.py``, run 21
      - the sustained window, 16,018 core cycles with every unit busy
-     - 90.7 mW
+     - 90.8 mW
      - 22.3 mW
-     - 113.1 mW
+     - 113.2 mW
 
-The sign-off figure is 38.5 mW internal, 15.8 mW switching and 0.08 mW leakage, with 16.9 mW in
+The sign-off figure is 38.5 mW internal, 15.9 mW switching and 0.08 mW leakage, with 16.9 mW in
 the clock network. Its activity comes from a simulation without cell delays, so glitch power is
 left out. The two figures also count the macros differently, and we did not reconcile them in
-detail. The chip's supply budget should take the sustained figure, 113.1 mW, which the IR check
+detail. The chip's supply budget should take the sustained figure, 113.2 mW, which the IR check
 scales by 1.25.
 
 Hand-off views
@@ -316,8 +316,8 @@ which integration does not have. ``make views`` therefore reads each mode in a s
 slow and fast corners loaded, where the helper picks the register nearest the mean clock arrival at
 both corners, and writes the constraints back with OpenSTA's ``write_sdc``. Every port budget then
 stands as a number against that register's clock pin (``-reference_pin``), and the file sources
-nothing. In run 19 these registers are a bit of ``u_fit.measure_tag`` for ``core_clk``, a bit of
-``u_registers.status_clear_request`` for ``bus_clk`` and a bit of ``u_tap.data_shift`` for ``tck``. The written file keeps no comments, so the reason for each exception is in the
+nothing. In run 21 these registers are a bit of ``u_ring.pipeline_tag`` for ``core_clk``, a bit of
+``u_registers.config_weight_shift`` for ``bus_clk`` and a bit of ``u_tap.tap_state`` for ``tck``. The written file keeps no comments, so the reason for each exception is in the
 constraints note, Exceptions.
 
 ``scripts/check_views.sh`` reads each SDC into OpenSTA with the final netlist and the slow
@@ -347,10 +347,10 @@ uncertainty. OCV is covered in the comparison below.
 
 The shift mode needs a model of its own at the chip. The func model has no arc on ``scan_en``,
 which the func constraints hold low, while the shift model has its setup and hold to both clocks
-(4.17 ns setup to ``core_clk`` at the slow corner in run 19). In test mode ``core_rst_n`` and
+(3.47 ns setup to ``core_clk`` at the slow corner in run 21). In test mode ``core_rst_n`` and
 ``bus_rst_n`` reach the flops directly instead of their synchronizers, so their release must come
-earlier: the recovery value of ``core_rst_n`` is -2.49 ns in the func model and +2.39 ns in the
-shift model, and that of ``bus_rst_n`` moves by 2.35 ns (run 19). We also wrote capture, bist and jtag models once at the slow
+earlier: the recovery value of ``core_rst_n`` is -2.54 ns in the func model and +2.18 ns in the
+shift model, and that of ``bus_rst_n`` moves by 1.89 ns (run 21). We also wrote capture, bist and jtag models once at the slow
 corner on the final database, and compared them arc by arc (not kept):
 
 - bist equals func within 10 ps on every arc.
@@ -372,7 +372,7 @@ each output with 10 fF. An input's figure is its worst setup requirement against
 edge at the clock port, and an output's is its worst delay from the launching edge. Scan is
 compared in the shift mode with the shift model and the rest in func. The flat side is timed
 through the flops' reset arcs with the resolved SDC's exceptions, as sign-off times it. The table
-below comes from the views and final database of run 20:
+below comes from the views and final database of run 21:
 
 .. include:: model_compare.rst
 
@@ -425,9 +425,9 @@ Test engineering receives:
   global placement, the same file that the scan shift simulation reads, and traces every link
   again on the final database, from ``scan_in[i]`` through buffers, hold delay cells and the
   lockup latch to each flop's SCD pin and on to ``scan_out[i]``. A link that does not trace stops
-  the build. In run 19 the 16 chains hold 480 to 481 flops (7,685 in all) with one lockup latch,
-  where chain 0 passes from ``core_clk`` to ``bus_clk`` after position 419. Repair left 71 of
-  the block's 7,773 flops as ``sg13g2_sdfrbpq_2``.
+  the build. In run 21 the 16 chains hold 480 to 481 flops (7,695 in all) with one lockup latch,
+  where chain 0 passes from ``core_clk`` to ``bus_clk`` after position 419. Repair left 88 of
+  the block's 7,783 flops as ``sg13g2_sdfrbpq_2``.
 - The TAP instruction table, data registers and IDCODE, in the interface specification, JTAG TAP.
 - The BIST procedure, in the same section. One run tests all twelve macros at once, and the fail
   bits name the failing macro. A run from an idle datapath takes 5,133 core cycles (bench run

@@ -1,13 +1,13 @@
 Test engineering notes
 ======================
 
-Lugworm-LJC is tested through three structures. Full scan puts 7,685 of its 7,773 flops on 16
+Lugworm-LJC is tested through three structures. Full scan puts 7,695 of its 7,783 flops on 16
 chains, a March C- BIST tests the twelve 512x32 SRAMs at once, and a block-level IEEE 1149.1 TAP
 selects scan, starts the BIST and reads its result. These notes describe the three as built, for
 the team that writes the tester program.
 
-The chain figures come from the stitching of the placed database of run 19, the layout of the
-repaired RTL. Every other figure names its run. The ports are specified in the interface specification, Ports, and the modes
+The chain figures come from the stitching of the placed database of run 21, the layout of
+main's RTL. Every other figure names its run. The ports are specified in the interface specification, Ports, and the modes
 and their clocks in the specification, Clocks and modes.
 
 Scan
@@ -75,8 +75,8 @@ Shift and capture
 - The capture mode is timed at the functional periods, so a single capture pulse or a launch and
   capture pair can run at 120 and 60 MHz. In capture the clock gates follow their functional
   enables.
-- A full load or unload takes 481 shift cycles, 19.24 us at 25 MHz. Chains 5 to 15 are one flop
-  shorter and take one padding bit first.
+- A full load or unload takes 481 shift cycles, 19.24 us at 25 MHz. Chain 15 is one flop
+  shorter and takes one padding bit first.
 
 Position 0 of a chain is the flop fed from ``scan_in``. After a load of L cycles the first bit
 applied sits at position L-1, and on unload ``scan_out`` shows position L-1 first. Run 12 met
@@ -86,16 +86,16 @@ Chains
 ~~~~~~
 
 The stitching cuts the flops into 16 regions of equal count along the long axis, chain 0 at the
-west end. Its summary in the placement log of run 19 reads::
+west end. Its summary in the placement log of run 21 reads::
 
-   Scan chains: 16, flops on chains: 7685, lengths 480 to 481
-   Scan chain lengths: 481 481 481 481 481 480 480 480 480 480 480 480 480 480 480 480
+   Scan chains: 16, flops on chains: 7695, lengths 480 to 481
+   Scan chain lengths: 481 481 481 481 481 481 481 481 481 481 481 481 481 481 481 480
    Scan lockup latches: 1
    Scan flops off the chains (synchronizer): 10
    Scan flops off the chains (clock jtag_tck): 77
    Scan flops off the chains (test mode path): 1
 
-The mean is 480.3 flops, so the chains lie within 0.2% of it against the 2% of the requirements.
+The mean is 480.9 flops, so the chains lie within 0.2% of it against the 2% of the requirements.
 The x range below is that of the flops' origins in the placed database.
 
 .. list-table::
@@ -108,82 +108,82 @@ The x range below is that of the flops' origins in the placed database.
      - lockup latches
    * - 0
      - 481
-     - 10 to 460
+     - 10 to 450
      - 420 ``core_clk``, then 61 ``bus_clk``
      - 1
    * - 1
      - 481
-     - 430 to 620
+     - 430 to 600
      - ``core_clk``
      - 0
    * - 2
      - 481
-     - 580 to 780
+     - 570 to 790
      - ``core_clk``
      - 0
    * - 3
      - 481
-     - 760 to 980
+     - 760 to 960
      - ``core_clk``
      - 0
    * - 4
      - 481
-     - 960 to 1,150
+     - 940 to 1,140
      - ``core_clk``
      - 0
    * - 5
-     - 480
-     - 1,130 to 1,370
+     - 481
+     - 1,100 to 1,350
      - ``core_clk``
      - 0
    * - 6
-     - 480
-     - 1,350 to 1,540
+     - 481
+     - 1,330 to 1,530
      - ``core_clk``
      - 0
    * - 7
-     - 480
-     - 1,520 to 1,740
+     - 481
+     - 1,510 to 1,740
      - ``core_clk``
      - 0
    * - 8
-     - 480
+     - 481
      - 1,720 to 1,940
      - ``core_clk``
      - 0
    * - 9
-     - 480
-     - 1,920 to 2,180
+     - 481
+     - 1,920 to 2,200
      - ``core_clk``
      - 0
    * - 10
-     - 480
-     - 2,160 to 2,380
+     - 481
+     - 2,170 to 2,420
      - ``core_clk``
      - 0
    * - 11
-     - 480
-     - 2,360 to 2,640
+     - 481
+     - 2,390 to 2,650
      - ``core_clk``
      - 0
    * - 12
-     - 480
-     - 2,620 to 2,820
+     - 481
+     - 2,630 to 2,840
      - ``core_clk``
      - 0
    * - 13
-     - 480
-     - 2,810 to 3,030
+     - 481
+     - 2,820 to 3,030
      - ``core_clk``
      - 0
    * - 14
-     - 480
-     - 3,020 to 3,210
+     - 481
+     - 3,010 to 3,230
      - ``core_clk``
      - 0
    * - 15
      - 480
-     - 3,190 to 3,380
+     - 3,200 to 3,410
      - ``core_clk``
      - 0
 
@@ -194,7 +194,7 @@ Lockup latch
 ~~~~~~~~~~~~
 
 The only lockup latch is ``scan_lockup_0_0`` (``sg13g2_dllrq_1``), placed at the flop before it
-in chain 0. It sits between position 419, ``u_solver.u_window.newest[491]``, the last
+in chain 0. It sits between position 419, ``u_solver.u_window.newest[303]``, the last
 ``core_clk`` flop, and position 420, ``u_registers.config_weight_shift[3]``, the first ``bus_clk`` flop.
 Its active-low gate is on the clock net of the flop before it, so it is open while that clock is
 low and holds the bit through the high phase. It adds no shift cycle. Its reset is tied inactive.
@@ -243,7 +243,7 @@ Memories in scan
 
 The macros are not scanned. Each bank's input registers (``request_q``, ``write_q``, address and
 data) and its output register ``read_data`` are on the chains, and one flop,
-``ref1.bist_mode_q`` at position 122 of chain 4 in run 19, drives ``A_BIST_EN`` of all twelve macros. The
+``ref1.bist_mode_q`` at position 72 of chain 3 in run 21, drives ``A_BIST_EN`` of all twelve macros. The
 macros stay clocked in shift, so shifted data makes them read, write and enter or leave BIST mode
 at random. This has two effects:
 
@@ -262,7 +262,7 @@ Chain map
 The stitching writes the chain map to ``build/lugworm/chain_map.tsv``, or to the file named by
 ``SCAN_CHAIN_MAP``. ``make views`` writes the chain map for hand-off under ``views/``, with the
 other views. The map is tab-separated, with one header line and one row for each flop on a chain,
-7,685 rows in all in run 19:
+7,695 rows in all in run 21:
 
 .. list-table::
    :header-rows: 1
@@ -484,11 +484,11 @@ which the sign-off's rebuilt check compares with the committed copy. ``make view
 link of the 16 chains on its final database before writing the map. The format check and the query
 on the placed database above were not run again on it.
 
-Run 19, the layout of the repaired TAP and stream ports, ran the shift simulation on its final
-netlist with its own chain map, with 33 checks passed, and the sign-off's gatesim check, with 24 of
-24 passed. ``make views`` traced every link of its 16 chains on the final database, and the
-floorplan check counted 7,685 of 7,773 flops on the chains. The format check and the query on the
-placed database were not run on it.
+Run 21, the layout of main's RTL, ran the shift simulation on its final netlist with its own chain
+map, with 33 checks passed, and the sign-off's gatesim check, with 24 of 24 passed. ``make views``
+traced every link of its 16 chains on the final database, and the floorplan check counted 7,695 of
+7,783 flops on the chains. The format check and the query on the placed database were not run on
+it.
 
 The following is not delivered:
 

@@ -28,12 +28,13 @@ run    stage reached                commit      WNS (ns)  TNS (ns)  hold (ns)  o
 18     GDS, ECO stage, sign-off     618107d     +0.151    0         +0.040     0           0       1.918
 19     GDS, repairs laid out        3d7a78e     +0.157    0         +0.051     0           0       1.924
 20     GDS, sign-off, crossing      926d850     +0.089    0         +0.044     0           0       1.926
+21     GDS, sign-off, mutants open  60246e4     +0.138    0         +0.042     0           0       1.921
 =====  ===========================  ==========  ========  ========  =========  ==========  ======  ===========
 
 Run 02 was built from the working tree between commits 1d34912 and 4249a9d,
 in a flow variant of its own. The area column is standard cells and macros. ``runs/placed.png`` is drawn by
 ``scripts/layout_picture.py`` from the placed database of run 13 (``make picture``), ``runs/routed.png``
-from the final database of run 20 (``make picture_final``). Runs 06 and 07 give sign-off's figures on the routed
+from the final database of run 21 (``make picture_final``). Runs 06 and 07 give sign-off's figures on the routed
 database, at the slow corner with 1.12 times the extracted capacitance. Run 07's flow ran from the working
 tree of f7ab2ca with the clock tree of ec14068, whose macro branch nets were renamed before the finish
 stage (runs/07_first_signoff.rst). The DRC column of runs 08 to 13 and 15 is sign-off's routing check.
@@ -49,5 +50,7 @@ gives sign-off's figures on 7cb6fbb (runs/19_layout_of_repairs.rst).
 Run 20 was built to the clock tree from files equal to fdccb38's and through its route and ECO stages from 926d850, whose
 files those stages read unchanged, and its row gives sign-off's figures on 4b6a865, which failed its
 crossing check (runs/20_pairing_and_reset_ports.rst).
+Run 21 was built from 60246e4 in a clean clone, and its row gives sign-off's figures on 3b86604, which
+left only the mutant bar open (runs/21_readies_gate_on_reset_out.rst).
 
 The time that CI takes is recorded apart from these runs, in the record "CI time".
