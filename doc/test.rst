@@ -487,7 +487,9 @@ on the placed database above were not run again on it.
 Run 21, the layout of main's RTL, ran the shift simulation on its final netlist with its own chain
 map, with 33 checks passed, and the sign-off's gatesim check, with 24 of 24 passed. ``make views``
 traced every link of its 16 chains on the final database, and the floorplan check counted 7,695 of
-7,783 flops on the chains. The format check and the query on the placed database were not run on
+7,783 flops on the chains. Its map passed the format check of the first item above, 16 chains and
+7,695 rows, and the same check found both faults in a copy with one position and one clock changed.
+That check is not kept in the repository either. The query on the placed database was not run on
 it.
 
 The following is not delivered:

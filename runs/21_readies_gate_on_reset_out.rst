@@ -155,7 +155,8 @@ Not checked
 
 - The mutant control bar stays open (``signoff/pending``).
 - The kit's extra DRC rules, as in runs 17 to 20, unless the README names a run of them.
-- The chain format check and the chain query on the placed database were not run.
+- The chain query on the placed database was not run. The map's format check passed (test notes,
+  What was run and what is not delivered).
 - Hold arcs of the models were not compared with the flat block.
 - Sign-off counts 66,327 more excepted endpoints than the exception script, unexplained (constraints
   notes).
