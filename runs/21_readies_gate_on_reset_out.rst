@@ -119,6 +119,17 @@ of more than a million pin combinations in a second process that reads the SDC w
 notes, Endpoints under the exceptions). The five fault cases, one of them such a false path over the fit's
 sample register, each end with exit status 1 on the placed database of this run.
 
+The kit's extra DRC rules ran apart on the same GDS, with ``extra_rules = true`` in an uncommitted copy
+of the configuration, as ``signoff run --only drc -j 3`` from 01:52 UTC:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 13175 s
+         note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist (the kit's)
+         note: density was not checked
+
+The latch-up rules LU.c and LU.c1 took most of it, 3 hours and 36 minutes in one process.
+
 Results
 -------
 
@@ -154,7 +165,6 @@ Not checked
 -----------
 
 - The mutant control bar stays open (``signoff/pending``).
-- The kit's extra DRC rules, as in runs 17 to 20, unless the README names a run of them.
 - The chain query on the placed database was not run. The map's format check passed (test notes,
   What was run and what is not delivered).
 - Hold arcs of the models were not compared with the flat block.
