@@ -25,7 +25,7 @@ set_timing_derate -late 1.05 -net_delay
 # TCK CROSSINGS
 # The BIST start request enters the core through a two-flop synchronizer, and test_mode, which changes only while
 # both port resets are held, reaches the core resets and through them the clock gates' test enables, which are
-# open in reset. tck has no fixed phase to core_clk, so the path is bounded to one core_clk period and hold is not
+# open in reset, and the reference record's clear. tck has no fixed phase to core_clk, so the path is bounded to one core_clk period and hold is not
 # checked.
 set_max_delay -ignore_clock_latency 8.333 -from [get_clocks tck] -to [get_clocks core_clk]
 

@@ -67,7 +67,8 @@ set_max_delay -ignore_clock_latency 8.333 -from [get_ports core_rst_n]
 # core_rst_n is asynchronous, so hold from it has no meaning.
 set_false_path -hold -from [get_ports core_rst_n]
 
-# bus_rst_n meets its reset synchronizer, and in test mode the bus flops' reset pins, within one core_clk period.
+# bus_rst_n meets its reset synchronizer, and in test mode the bus flops' reset pins and the core's reference record
+# clear, within one core_clk period.
 set_max_delay -ignore_clock_latency 8.333 -from [get_ports bus_rst_n]
 
 # bus_rst_n is asynchronous, so hold from it has no meaning.

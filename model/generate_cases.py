@@ -181,6 +181,37 @@ def case_realign_no_reference():
     return lines
 
 
+def case_single_line_frames():
+    # A random walk of one step has no jitter, so each frame takes a shift of 1 to 3 px instead.
+    rng = np.random.default_rng(1007)
+    lines = []
+    for _ in range(16):
+        lines += textured_frame(rng, 1, 3.0, [rng.choice([-1.0, 1.0]) * rng.uniform(1.0, 3.0)])
+    return lines
+
+
+def case_single_line_frames_no_reference():
+    lines = case_single_line_frames()
+    for line in lines:
+        line["referenced"] = False
+    return lines
+
+
+def case_two_line_frames():
+    rng = np.random.default_rng(1008)
+    lines = []
+    for _ in range(8):
+        lines += textured_frame(rng, 2, 3.0)
+    return lines
+
+
+def case_two_line_frames_no_reference():
+    lines = case_two_line_frames()
+    for line in lines:
+        line["referenced"] = False
+    return lines
+
+
 CASES = {
     "smoke": case_smoke,
     "workload": case_workload,
@@ -189,6 +220,10 @@ CASES = {
     "pivots": case_pivots,
     "realign": case_realign,
     "realign_no_reference": case_realign_no_reference,
+    "single_line_frames": case_single_line_frames,
+    "single_line_frames_no_reference": case_single_line_frames_no_reference,
+    "two_line_frames": case_two_line_frames,
+    "two_line_frames_no_reference": case_two_line_frames_no_reference,
 }
 
 

@@ -275,9 +275,15 @@ module lugworm
     .event_reference_align (event_reference_align)
   );
 
+  // Both internal resets together clear the reference record, as at power-up.
+  logic reference_record_clear;
+
+  assign reference_record_clear = !core_reset_n && !bus_reset_n;
+
   reference_input u_reference (
     .clk                    (core_clk),
     .rst_n                  (core_reset_n),
+    .record_clear           (reference_record_clear),
     .ports_closed           (core_ports_closed),
     .flush                  (flush),
     .hold                   (hold),

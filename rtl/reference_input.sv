@@ -4,6 +4,7 @@ module reference_input
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        record_clear,
   input  logic        ports_closed,
   input  logic        flush,
   input  logic        hold,
@@ -149,21 +150,30 @@ module reference_input
     end
   end
 
-  // A flush clears the mark of the line in progress, because its marked beat is lost with
-  // the FIFO and the rest of that line arrives unmarked.
+  // A core reset or a flush clears the mark of the line in progress, because its marked beat
+  // is lost with the FIFO and the rest of that line arrives unmarked.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       aligned <= 1'b0;
-      incoming_known <= 1'b0;
       incoming_mark <= 1'b0;
-      incoming_frame <= '0;
     end else if (flush) begin
       aligned <= 1'b0;
       incoming_mark <= 1'b0;
     end else if (store_beat && first_beat) begin
       aligned <= 1'b1;
-      incoming_known <= 1'b1;
       incoming_mark <= s_ref_tuser[0];
+    end
+  end
+
+  // The frame number of the line begun last has no core reset, so that after a core reset the
+  // pace still holds the source and a frame whose marked line the reset lost still starts. It
+  // clears only while both internal resets are asserted, as at power-up.
+  always_ff @(posedge clk) begin
+    if (record_clear) begin
+      incoming_known <= 1'b0;
+      incoming_frame <= '0;
+    end else if (store_beat && first_beat) begin
+      incoming_known <= 1'b1;
       incoming_frame <= s_ref_tuser[FRAME_NUMBER_BITS:1];
     end
   end

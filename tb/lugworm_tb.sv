@@ -87,7 +87,7 @@ module lugworm_tb;
 
   localparam int BEATS = 512;
   localparam int MAX_LINES = 256;
-  localparam int MAX_CASES = 4;
+  localparam int MAX_CASES = 8;
   localparam int MAX_FRAMES = 1024;
   localparam int MAX_ERRORS = 60;
   localparam int LATENCY_LIMIT = 5632;
@@ -517,6 +517,7 @@ module lugworm_tb;
   // The front end shares the core reset. It drops the pixel line it is working on and
   // goes on with the next one, because the block counts beats from the reset. With
   // pixel_resend set, a line whose beat 0 was not yet taken is sent again instead.
+  // pixel_freeze holds the source before a line and between beats.
   initial begin : pixel_source
     pixel_job_t job;
     bit holding;
@@ -554,7 +555,7 @@ module lugworm_tb;
       holding = 0;
       while (!abandoned && beat < BEATS) begin
         if (!holding) begin
-          holding = !random_percent(pixel_idle_percent);
+          holding = !pixel_freeze && !random_percent(pixel_idle_percent);
         end
         pixel_job_beat = beat;
         s_pix_tvalid = holding;
@@ -1184,8 +1185,8 @@ module lugworm_tb;
   int lines_done_base = 0;
   int frames_opened_base = 0;
 
-  task automatic core_reset_pulse(int length);
-    core_drive_step();
+  task automatic core_reset_pulse(int length, bit at_once = 0);
+    if (!at_once) core_drive_step();
     core_rst_n = 0;
     expected.delete();
     repeat (length) core_drive_step();
@@ -1971,6 +1972,98 @@ module lugworm_tb;
     check_counters(want, what);
   endtask
 
+  // Frames 0 to 2 of a case stream at full rate, and a core reset of six cycles falls with frame
+  // 2's marked reference line taken, after which no reference line begins in step before the
+  // frame's first pixel beat. With cut set, the reset falls in frame 1's pixel line past beat 100,
+  // with frame 2's marked reference line about 100 beats in, and the reference source then sends
+  // the rest of that line. Otherwise the pixel source stops after frame 1's last line and the
+  // reference source after frame 2's marked line, which the block takes whole, and after the
+  // reset the reference source sends frame 2's later lines from their beat 0. Frame 2 must leave
+  // as corrected without reference and set REFERENCE_ALIGN.
+  task automatic test_kept_reference(input int id, input int no_reference, input bit cut, input string what);
+    int first_serial = frames_played;
+    int lines_before = pixel_lines_sent;
+    int limit;
+    bit reference_cut;
+    logic [31:0] want;
+    output_job_t output_job;
+    pixel_job_t held_pixels [$];
+    pixel_job_t kept_pixels [$];
+    reference_job_t held_references [$];
+    reference_job_t kept_references [$];
+
+    pixel_idle_percent = 0;
+    reference_idle_percent = 0;
+    output_stall_percent = 0;
+    pixel_resend = 1;
+    write_configuration(input_line_word[case_base[id]]);
+    for (int frame = 0; frame < 3; frame++) play_frame(id, frame, 0, 0, -1, -1, frame < 2, 0, 0);
+
+    // Event
+    limit = int'(cycle) + 20 * BEATS;
+    if (cut) begin
+      fork
+        begin
+          while (!(pixel_busy && pixel_lines_sent == lines_before + 1 && pixel_job_beat >= 100)
+                 && int'(cycle) < limit) begin
+            core_drive_step();
+          end
+          pixel_freeze = 1;
+        end
+        begin
+          while (!(reference_mark_taken[first_serial + 2] && reference_busy && reference_job_beat >= 100)
+                 && int'(cycle) < limit) begin
+            core_drive_step();
+          end
+          reference_freeze = 1;
+        end
+      join
+      if (!pixel_freeze || !reference_freeze || reference_job_beat > 110) begin
+        fail($sformatf("%s: frame 1's pixel line at beat %0d and frame 2's marked reference line at beat %0d, expected past 100 and about 100",
+                       what, pixel_job_beat, reference_job_beat));
+      end
+    end else begin
+      foreach (pixel_jobs[index]) begin
+        if (pixel_jobs[index].frame == first_serial + 2) held_pixels.push_back(pixel_jobs[index]);
+        else kept_pixels.push_back(pixel_jobs[index]);
+      end
+      pixel_jobs = kept_pixels;
+      foreach (reference_jobs[index]) begin
+        if (reference_jobs[index].frame == first_serial + 2 && !reference_jobs[index].mark) held_references.push_back(reference_jobs[index]);
+        else kept_references.push_back(reference_jobs[index]);
+      end
+      reference_jobs = kept_references;
+      while ((expected.size() != 0 || pixel_busy || pixel_jobs.size() != 0 || reference_busy || reference_jobs.size() != 0)
+             && int'(cycle) < limit) begin
+        core_drive_step();
+      end
+      wait_cycles(2 * BEATS);
+      if (!reference_mark_taken[first_serial + 2] || reference_log[$].frame != first_serial + 2 || reference_log[$].last_cycle < 0) begin
+        fail($sformatf("%s: frame 2's marked reference line not taken whole before the reset", what));
+      end
+    end
+    reference_cut = reference_busy && reference_job_beat != 0;
+    core_reset_pulse(6);
+    pixel_freeze = 0;
+    reference_freeze = 0;
+    foreach (held_pixels[index]) pixel_jobs.push_back(held_pixels[index]);
+    foreach (held_references[index]) reference_jobs.push_back(held_references[index]);
+
+    // Frame 2 without reference
+    expected.delete();
+    for (int index = 0; index < frame_length(no_reference, 2); index++) begin
+      output_job.line = frame_first_line(no_reference, 2) + index;
+      output_job.force_finish = 0;
+      expected.push_back(output_job);
+    end
+    wait_traffic_done(40 * 2 * BEATS, what);
+    wait_quiet(3000);
+    want = STATUS_REFERENCE_ALIGN;
+    if (reference_cut) want |= STATUS_REFERENCE_LENGTH;
+    check_counters(want, what);
+    pixel_resend = 0;
+  endtask
+
   // Twelve frames of six lines wait in the sources through eight BIST runs or eight core resets
   // of minimum length, with the reference source free to stream between them. The pixel
   // source holds back after a frame ("started") or from power-up ("idle"), or presents its
@@ -1978,7 +2071,12 @@ module lugworm_tb;
   // before the last event is cut and leaves nothing. Of the others, a frame whose marked
   // reference beat was taken before the last event must leave as corrected without reference,
   // every later one as corrected against its own reference lines, and at most four run without.
-  task automatic test_pace(input int realign, input int no_reference, input bit bist, input string pixel_mode);
+  // With line_end set, the first core reset falls with the first frame's marked reference line
+  // taken up to beat 200, and each later one right after the edge at which the reference source's
+  // next last beat is taken, or after three line times if none is. Each reset then cuts the first
+  // line that the block begins after the previous one.
+  task automatic test_pace(input int realign, input int no_reference, input bit bist, input string pixel_mode,
+                           input bit line_end = 0, input int events = 8);
     int frames = case_frames(realign);
     int first_serial;
     int last_serial;
@@ -2000,8 +2098,10 @@ module lugworm_tb;
       "idle": what = "idle from power-up";
       default: what = "presenting a start of frame";
     endcase
-    if (bist) what = {"twelve frames after eight BIST runs, pixel source ", what};
-    else what = {"twelve frames after eight core resets, pixel source ", what};
+    if (bist) what = {$sformatf("%0d frames after %0d BIST runs, pixel source ", 2 * frames, events), what};
+    else if (line_end) what = {$sformatf("%0d frames of %0d lines after %0d core resets at reference line ends, pixel source ",
+                                         2 * frames, frame_length(realign, 0), events), what};
+    else what = {$sformatf("%0d frames after %0d core resets, pixel source ", 2 * frames, events), what};
     pixel_idle_percent = 0;
     reference_idle_percent = 0;
     output_stall_percent = 0;
@@ -2029,8 +2129,18 @@ module lugworm_tb;
     // pixel source presents, so that a frame started between events never completes. A run
     // begins once a pixel line in progress is complete, so nothing may be taken from one line
     // time after the start until the run's shortest end.
-    for (int event_index = 0; event_index < 8; event_index++) begin
-      if (event_index > 0) wait_cycles(pixel_mode == "presented" ? 3 * BEATS : 6 * BEATS);
+    for (int event_index = 0; event_index < events; event_index++) begin
+      if (line_end) begin
+        int limit = int'(cycle) + 3 * BEATS;
+        while ((event_index == 0 ? !(reference_mark_taken[first_serial] && reference_busy && reference_job_beat >= 200)
+                                 : !(reference_log.size() > 0 && reference_log[$].last_cycle > boundary))
+               && int'(cycle) < limit) begin
+          core_drive_step();
+          #0.1;
+        end
+      end else if (event_index > 0) begin
+        wait_cycles(pixel_mode == "presented" ? 3 * BEATS : 6 * BEATS);
+      end
       if (bist) begin
         bist_start_by_tap();
         boundary = int'(cycle) + BIST_OPERATIONS / 2;
@@ -2041,7 +2151,7 @@ module lugworm_tb;
         bist_wait_by_tap(status);
         if (status[1:0] !== 2'b01 || status[13:2] !== 12'd0) fail($sformatf("%s: BIST status %h after run %0d", what, status, event_index));
       end else begin
-        core_reset_pulse(4);
+        core_reset_pulse(4, line_end);
         boundary = int'(cycle);
         reference_cut = reference_busy && reference_job_beat != 0;
       end
@@ -2311,6 +2421,10 @@ module lugworm_tb;
     int frames;
     int realign;
     int no_reference;
+    int single_line;
+    int single_line_no_reference;
+    int two_line;
+    int two_line_no_reference;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case=%s", case_wanted));
     void'($value$plusargs("seed=%d", seed));
@@ -2348,6 +2462,10 @@ module lugworm_tb;
         load_case("frames", frames);
         load_case("realign", realign);
         load_case("realign_no_reference", no_reference);
+        load_case("single_line_frames", single_line);
+        load_case("single_line_frames_no_reference", single_line_no_reference);
+        load_case("two_line_frames", two_line);
+        load_case("two_line_frames_no_reference", two_line_no_reference);
         test_resets(smoke, frames, realign, no_reference);
 
         // The two seeds share the pace cases after core resets, so that each run stays short.
@@ -2355,11 +2473,19 @@ module lugworm_tb;
           test_reference_loss(realign, no_reference, 0, 3, 11, 0, 1,
                               "frame 2 after a core reset in frame 1's last line, with no later frame");
           test_pace(realign, no_reference, 0, "started");
+          test_kept_reference(single_line, single_line_no_reference, 1,
+                              "frame 2 of one line after a core reset in its marked reference line");
+          test_kept_reference(two_line, two_line_no_reference, 0,
+                              "frame 2 of two lines after a core reset that lost its whole marked reference line");
+          test_kept_reference(single_line, single_line_no_reference, 0,
+                              "frame 2 of one line after a core reset that lost its only reference line");
         end else begin
           core_reset_pulse(4);
           wait_cycles(8);
           test_pace(realign, no_reference, 0, "idle");
           test_pace(realign, no_reference, 0, "presented");
+          test_pace(single_line, single_line_no_reference, 0, "presented", 1, 9);
+          test_pace(two_line, two_line_no_reference, 0, "presented", 1, 10);
         end
       end
       "bist": begin
