@@ -317,8 +317,11 @@ unmarked line that it begins at the boundary is discarded whole.
 
 A BIST run takes no reference beat, so the source keeps its place and the beat count stays in step
 with it. The run clears the banks and the FIFO, and the lines that they held are lost without a
-STATUS bit. After the run the reference input discards the rest of the line that it had begun. That
-line counts as unmarked from then on.
+STATUS bit. After the run the reference input discards the rest of the line that it had begun.
+
+After a core reset alone or a BIST run, the block keeps the frame number of the line that it began
+last and counts that line as unmarked, because its marked beat or the whole line was lost. Only
+both port resets together clear that record, as at power-up (specification, Resets).
 
 Until it stores a line again after a reset or a run, the reference input discards whole every
 unmarked line whose number is behind the next pixel frame, without a STATUS bit. These are the
@@ -357,6 +360,11 @@ held, the line that it has begun last. It takes d, that line's number less the f
      - an extra line of an earlier frame
      - the line is dropped once complete, and the block looks again
 
+With no line held after a core reset or a BIST run, the line begun last is the one recorded before
+it, unmarked. A frame whose marked reference line was taken before the event therefore finds d = 0
+unmarked, or a later frame's line, and starts at once without reference lines, whether or not the
+reference source has anything left to send.
+
 The block drops a frame's reference lines one a cycle as each becomes complete, until a line of a
 later frame is oldest. A frame without reference lines sets ``STATUS.REFERENCE_ALIGN``. Each of
 its lines is measured against the two lines before it only, with curve 0 invalid (specification,
@@ -364,16 +372,15 @@ Sub-pixel fit), and it leaves like any other frame. The streams pair again from 
 whose marked reference line arrives after the loss.
 
 Because of the pace, the reference leads the next pixel frame by three frames at most after any
-number of BIST runs or core resets, so at most four frames, that frame and the three after it, run
-without reference lines. After core resets the pixel source may skip up to eight frames that the
+number of BIST runs or core resets alone, so at most four frames, that frame and the three after it,
+run without reference lines. After core resets the pixel source may skip up to eight frames that the
 reference source still sends, counted from the last frame that the block started. A frame whose
 first line a reset cut counts as skipped. Beyond a lag of eight the numbers alias, and a frame can
 pair with another frame's reference lines.
 
-After a core reset, a frame whose marked reference line was taken before the reset and whose only
-remaining reference line begins at the source's first beat after the reset waits until the next
-frame's first reference line begins, because that unmarked line is discarded while the input is
-out of step.
+After both port resets together the block knows no reference line, as at power-up, so a waiting
+frame starts only once the reference input has begun a line in step, and the pace counts from that
+line.
 
 Corrected output
 ~~~~~~~~~~~~~~~~
@@ -724,8 +731,8 @@ that domain's clock. The minimum reset lengths are given in the specification, R
      - lines in flight are lost, including an output line cut without ``m_cor_tlast``. STATUS,
        LINE_COUNT, FRAME_COUNT and BIST_STATUS read 0. Pixel lines are discarded until the next
        start of frame. ``s_ref_tready`` stays low until the pixel source presents that start of
-       frame, and the reference input then aligns as in Reference input. Configuration registers
-       keep their values.
+       frame, and the reference input then aligns as in Reference input. The frame number of the
+       reference line begun last and the configuration registers keep their values.
    * - bus
      - a write or read in progress is dropped without a response and CONTROL, LAMBDA and
        WEIGHT_SHIFT return to their reset values. The streams carry on, and the frame in progress

@@ -505,8 +505,10 @@ frame, means that the frame's marked line was lost. A marked line behind the fra
 that the pixel source skipped frames, and the pixel input drops stored lines up to and including
 those of the frame's number. An unmarked line of an earlier frame is dropped before the frame
 starts. The pixel input decides from the oldest stored line or, with none stored, from the line
-that the reference input has begun, so a frame never waits for a line that was lost. The interface
-specification, Frame numbers, gives the rule.
+that the reference input has begun, so a frame never waits for a line that was lost. The record of
+that line keeps its frame number through a core reset alone and through a BIST run, with its mark
+cleared, so the rule holds after either with nothing stored. The interface specification, Frame
+numbers, gives the rule.
 
 A core reset puts the reference input out of step. It discards beats until one with
 ``s_ref_tuser[0]`` set, which it takes as beat 0 of a marked line, or one with ``s_ref_tlast`` set,
@@ -524,8 +526,9 @@ three or more frames ahead. The frame number has four bits, sized as follows:
 - In steady traffic the banks and the FIFO hold two lines and four beats ahead of the pixel line in
   progress, which with frames of one line reach two frames ahead of the next pixel frame. A pace
   limit of three frames therefore never stops steady traffic.
-- A run or reset loses what the banks and the FIFO hold, but the pace keeps the reference at most
-  three frames ahead of the next pixel frame however many runs or resets follow one another.
+- A run or core reset loses what the banks and the FIFO hold, but the pace keeps the reference at
+  most three frames ahead of the next pixel frame however many runs or core resets follow one
+  another, because the record of the line begun last survives both.
 - Four bits tell a lead of 0 to 7 frames from a lag of 1 to 8, which leaves a margin of four frames
   for the lead and lets the pixel source skip up to eight frames after a reset.
 
@@ -728,8 +731,13 @@ Resets
 
 ``core_rst_n`` and ``bus_rst_n`` each enter their domain through ``reset_sync``, two flops
 without a reset of their own. The internal reset is asserted and released on the domain's clock
-edge, two edges after the port changes. Every other flop clears asynchronously on the internal
-reset.
+edge, two edges after the port changes. Every other flop but the reference record clears
+asynchronously on the internal reset.
+
+The reference record, the frame number of the reference line begun last and its known bit, has no
+reset pin. It clears at a ``core_clk`` edge at which both internal resets are asserted, so a power-up
+reset with both port resets held low together for at least 4 ``bus_clk`` cycles clears it, and a
+core reset alone keeps it.
 
 .. list-table::
    :header-rows: 1
@@ -738,8 +746,8 @@ reset.
      - clears
      - minimum length
    * - ``core_rst_n``
-     - every ``core_clk`` register: ring, datapath, frame state, reference alignment, status,
-       counters and BIST state
+     - every ``core_clk`` register but the reference record: ring, datapath, frame state,
+       reference alignment, status, counters and BIST state
      - 4 ``core_clk`` cycles with the clock running
    * - ``bus_rst_n``
      - the AXI4-Lite slave and the configuration, which return to their defaults
@@ -755,7 +763,8 @@ of the domain, pipeline and handshake state included, clears.
 A reset of one domain alone works as follows:
 
 - A core reset empties the ring and every queue, drops the lines in flight and clears STATUS,
-  LINE_COUNT, FRAME_COUNT and the BIST status. The configuration registers keep their values.
+  LINE_COUNT, FRAME_COUNT and the BIST status. The configuration registers and the reference
+  record keep their values.
 - A bus reset restores the configuration defaults and ends any AXI4-Lite transfer. The core goes
   on with the copy that its current frame took, and the defaults apply from the next frame.
 - Because each internal reset changes only on its own clock edge, every path between the two

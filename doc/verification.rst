@@ -105,7 +105,8 @@ and the state of both streams if the expected traffic does not finish in time.
        ``realign_no_reference``, every later frame as ``realign``, and STATUS must read
        REFERENCE_ALIGN, with REFERENCE_LENGTH from the cut line. Seed 1 then runs the lost mark
        and the pace cases below after core resets with the pixel source holding back after a
-       frame, and seed 2 with it idle from a reset and presenting its first start of frame.
+       frame, and the three kept record cases. Seed 2 runs the pace case with the pixel source
+       idle from a reset and presenting its first start of frame, and the pace at line ends.
      - reset of one domain alone, B
    * - ``+test=bist``
      - BIST started and read through the TAP only. Prints ``FIGURE bist_cycles``, checks done, no
@@ -193,6 +194,21 @@ The resets, bist and bist_traffic runs share these cases:
   last event must leave as ``realign_no_reference``, every later frame as ``realign``, at most
   four frames may run without reference lines, and STATUS must read what the lines seen taken
   predict.
+* Kept record. Frames 0 to 2 of one or two lines, with a core reset of six cycles after frame 2's
+  marked reference line was taken and no reference line begun in step after it before frame 2's
+  first pixel beat. With frames of one line the reset falls in frame 1's pixel line past beat
+  100 with frame 2's marked line about 100 beats in, and the source sends the rest of that line,
+  or both sources stop after frame 1's pixel line and frame 2's whole reference line and nothing
+  follows. With frames of two lines both sources stop after frame 1's pixel lines and frame 2's
+  whole marked line, and the source sends line 1 from its beat 0 after the reset. Frame 2 must
+  leave without reference lines within 40 line times, with STATUS reading REFERENCE_ALIGN, and
+  REFERENCE_LENGTH from a cut line.
+* Pace at line ends. Sixteen frames of one line, or eight of two lines, queued twice in both
+  sources, with the pixel source presenting its first start of frame throughout. The first of
+  nine (one line) or ten (two lines) core resets of minimum length falls with frame 0's marked
+  line taken up to beat 200, and each later one right after the edge at which the reference
+  source's next last beat is taken, so that it cuts the first line that the block begins after
+  the previous reset. Then the pace case's checks apply.
 
 Checks in every run
 -------------------
