@@ -85,7 +85,7 @@ eco: route
 	  echo $$digest > $(BUILD)/eco.digest; \
 	fi
 	@grep -E -A3 "^ECO, (before|after)" $(BUILD)/eco.log
-	@grep -E "^ECO (leaf buffers|cells upsized|nets routed)" $(BUILD)/eco.log
+	@grep -E "^(ECO (area before|leaf buffers|cells upsized|cells downsized|nets routed)|Design area)" $(BUILD)/eco.log
 	cp $(ORFS_RESULTS)/5_route.odb $(BUILD)/eco.odb
 
 final: eco

@@ -175,6 +175,74 @@ foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_
 }
 puts "ECO cells upsized on short paths: $upsized"
 
+# AREA
+# Run 22 routed at 53.05% of the core against the floorplan's 53%, with 5,800 um2 more logic out of synthesis
+# than run 21. Logic cells whose output has more than 2 ns of setup slack take the next smaller drive, the most
+# slack first, until the cells and macros fit 52.9% of the core. The repairs below restore any slew, load or
+# setup margin that this costs. Clock tree, port, antenna and hold cells keep their size.
+proc eco_cell_area {master} {
+  expr {[$master getWidth] * double([$master getHeight]) / $::units / $::units}
+}
+
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_fill* [[$inst getMaster] getName]] && ![string match sg13g2_decap* [[$inst getMaster] getName]]} {
+    set cell_area [expr {$cell_area + [eco_cell_area [$inst getMaster]]}]
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * double([$core dy]) / $units / $units}]
+set excess [expr {$cell_area - 0.529 * $core_area}]
+puts [format "ECO area before: %.0f um2 of cells and macros, %.2f%% of the core" $cell_area [expr {100.0 * $cell_area / $core_area}]]
+
+set candidates {}
+if {$excess > 0} {
+  foreach cell [get_cells *] {
+    set name [get_full_name $cell]
+    set master [get_property $cell ref_name]
+    if {[string match sg13g2_*df* $master] || [string match sg13g2_dl* $master] || [string match sg13g2_slgcp* $master]
+        || [string match sg13g2_tie* $master] || [string match sg13g2_antenna* $master]
+        || [regexp {^(clkbuf|clkload|core_clk|bus_clk|eco_|input|output|lockup|hold)} $name] || [string match *clock* $name]
+        || ![regexp {^(sg13g2_.*)_([0-9]+)$} $master -> family size]} {
+      continue
+    }
+    set smaller ""
+    foreach step {8 4 2 1} {
+      if {$step < $size && [[ord::get_db] findMaster ${family}_$step] ne "NULL"} {
+        set smaller ${family}_$step
+        break
+      }
+    }
+    if {$smaller eq ""} {
+      continue
+    }
+    set slack 1e30
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+      set pin_slack [get_property $pin slack_max]
+      if {$pin_slack ne "INF" && $pin_slack < $slack} {
+        set slack $pin_slack
+      }
+    }
+    if {$slack > 2.0 && $slack < 1e6} {
+      set saving [expr {[eco_cell_area [[ord::get_db] findMaster $master]] - [eco_cell_area [[ord::get_db] findMaster $smaller]]}]
+      lappend candidates [list $slack $cell $smaller $saving]
+    }
+  }
+}
+
+set downsized 0
+set saved 0.0
+foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+  if {$saved >= $excess} {
+    break
+  }
+  lassign $candidate slack cell smaller saving
+  replace_cell $cell $smaller
+  set saved [expr {$saved + $saving}]
+  incr downsized
+}
+puts [format "ECO cells downsized for area: %d of %d with over 2 ns of slack, %.0f um2" $downsized [llength $candidates] $saved]
+
 # SETUP AND HOLD
 # Slew, load and fanout come first, so that the timing repair sizes the buffers that they add. Run 20's first
 # ECO fixed them last and split the test enable of the clock gates with sg13g2_buf_1 cells, which left
@@ -260,4 +328,5 @@ global_connect
 set_propagated_clock [all_clocks]
 eco_read_parasitics 5_4_eco_after
 eco_report "ECO, after"
+report_design_area
 write_db $::env(RESULTS_DIR)/5_route.odb
