@@ -179,7 +179,9 @@ puts "ECO cells upsized on short paths: $upsized"
 # Run 22 routed at 53.05% of the core against the floorplan's 53%, with 5,800 um2 more logic out of synthesis
 # than run 21. Logic cells whose output has more than 2 ns of setup slack take the next smaller drive, the most
 # slack first, until the cells and macros fit 52.9% of the core. The repairs below restore any slew, load or
-# setup margin that this costs. Clock tree, port, antenna and hold cells keep their size.
+# setup margin that this costs. Cells that drive a clock net keep their size, since the first version of this step,
+# which chose them by name only, took 31 of the tree's sg13g2_buf_16 down to sg13g2_buf_8. Port, antenna and hold
+# cells keep their size too.
 proc eco_cell_area {master} {
   expr {[$master getWidth] * double([$master getHeight]) / $::units / $::units}
 }
@@ -204,6 +206,15 @@ if {$excess > 0} {
         || [string match sg13g2_tie* $master] || [string match sg13g2_antenna* $master]
         || [regexp {^(clkbuf|clkload|core_clk|bus_clk|eco_|input|output|lockup|hold)} $name] || [string match *clock* $name]
         || ![regexp {^(sg13g2_.*)_([0-9]+)$} $master -> family size]} {
+      continue
+    }
+    set clock_driver 0
+    foreach iterm [[sta::sta_to_db_inst $cell] getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clock_driver 1
+      }
+    }
+    if {$clock_driver} {
       continue
     }
     set smaller ""
