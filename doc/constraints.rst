@@ -678,7 +678,7 @@ The same run gives:
 - The 7,636 core and 61 bus reset pins together with the 82 TAP ones are the 7,779 ``RESET_B`` pins that
   func times.
 
-Against sign-off's figures for the same database (``runs/signoff.csv``, run 21):
+Against sign-off's figures for the same database (``runs/signoff.csv`` as recorded at 7ce259a, run 21):
 
 ============================================= ========= ==========
 figure, over the five modes                   sign-off  script

@@ -36,13 +36,13 @@ synchronizer, so the chip must deliver both clocks from one source with their ed
 the block's pins. Inside, both trees are built to the insertion delay of the neighbours
 (specification, Clocks and modes), so the chip should balance these pins like any other leaf of its
 tree. The Liberty models give each clock port's earliest and latest arrival at a register or macro
-(Hand-off views, below). At the slow corner ``bus_clk`` reaches its registers 2.97 to 3.26 ns after
-its pin and ``core_clk`` 3.50 ns at the latest, with the macros' own branch taken off earlier, at
-2.08 ns (views of run 21). At the fast corner both trees are shorter and ``bus_clk`` lands within that of ``core_clk``.
+(Hand-off views, below). At the slow corner ``bus_clk`` reaches its registers 2.96 to 3.25 ns after
+its pin and ``core_clk`` 3.34 ns at the latest, with the macros' own branch taken off earlier, at
+2.06 ns (views of run 22). At the fast corner both trees are shorter and ``bus_clk`` lands within that of ``core_clk``.
 ``jtag_tck`` needs no relation to either clock.
 
 The mean arrival at the registers, midway between early and late, on the final database of
-run 21, from ``make clock_check`` with sign-off's capacitance at each
+run 22, from ``make clock_check`` with sign-off's capacitance at each
 corner, in ns:
 
 .. list-table::
@@ -54,25 +54,25 @@ corner, in ns:
      - fast
      - spread at slow
    * - ``core_clk``, 7,639 registers
-     - 3.060
-     - 1.976
-     - 1.366
-     - 2.848 to 3.472
+     - 3.029
+     - 1.953
+     - 1.349
+     - 2.782 to 3.305
    * - ``core_clk``, 12 macros
-     - 2.166
-     - 1.385
-     - 0.960
-     - 2.137 to 2.196
+     - 2.152
+     - 1.375
+     - 0.953
+     - 2.114 to 2.198
    * - ``bus_clk``, 63 registers
-     - 3.055
-     - 1.928
-     - 1.309
-     - 3.002 to 3.076
+     - 3.042
+     - 1.922
+     - 1.307
+     - 3.001 to 3.066
    * - ``jtag_tck``, 82 registers
-     - 0.456
+     - 0.457
      - 0.286
      - 0.192
-     - 0.449 to 0.500
+     - 0.448 to 0.500
 
 Reset sequencing
 ----------------
@@ -173,7 +173,7 @@ Between the taps the current runs in a mesh of Metal4 and Metal5 straps over the
 tap. We solve the block's own drop with ``scripts/ir_drop.py`` on the final database
 (``make ir_final``), at 1.25 times each load and against 2% per rail, so the block uses the share
 of the 2% below and leaves the rest to the chip's grid up to the taps. The figures are those of
-run 21:
+run 22:
 
 .. list-table::
    :header-rows: 1
@@ -184,24 +184,24 @@ run 21:
      - VSS
      - share of the 2%, worse rail
    * - functional, bench run workload
-     - 141.5 mW
-     - 0.96%
-     - 0.90%
-     - 48%
+     - 141.6 mW
+     - 0.97%
+     - 0.97%
+     - 49%
    * - concurrent BIST
-     - 97.4 mW
-     - 0.47%
-     - 0.49%
-     - 25%
+     - 96.3 mW
+     - 0.46%
+     - 0.46%
+     - 23%
    * - shift at 50% flop toggle
      - 35.4 mW
-     - 0.21%
-     - 0.18%
-     - 11%
+     - 0.28%
+     - 0.19%
+     - 14%
 
 The script takes the functional activity from the RTL workload run (16,018 core cycles) and the
-macro energy per access from their Liberty. The functional load is 90.8 mW in the cells and
-22.3 mW in macro accesses before the factor, and BIST 31.5 mW and 46.4 mW. The shift load counts
+macro energy per access from their Liberty. The functional load is 91.0 mW in the cells and
+22.3 mW in macro accesses before the factor, and BIST 30.7 mW and 46.4 mW. The shift load counts
 no macro access, although the macros stay clocked and are accessed at random during shift (test
 engineering notes, Memories in scan), so its figure is low by the macros' share. At the BIST's
 macro power, 46.4 mW for twelve accesses every 8.33 ns, one access of every macro on every 40 ns
@@ -225,21 +225,21 @@ workload run (test ``workload``, case ``workload``), over different windows:
      - cells
      - macros
      - total
-   * - sign-off power check, run 21
+   * - sign-off power check, run 22
      - the whole run, 237.9 us, with the pipeline filling and draining
-     - 47.2 mW
+     - 46.6 mW
      - 7.3 mW
-     - 54.5 mW
-   * - ``scripts/ir_drop.py``, run 21
+     - 53.9 mW
+   * - ``scripts/ir_drop.py``, run 22
      - the sustained window, 16,018 core cycles with every unit busy
-     - 90.8 mW
+     - 91.0 mW
      - 22.3 mW
-     - 113.2 mW
+     - 113.3 mW
 
-The sign-off figure is 38.5 mW internal, 15.9 mW switching and 0.08 mW leakage, with 16.9 mW in
+The sign-off figure is 38.0 mW internal, 15.8 mW switching and 0.08 mW leakage, with 16.4 mW in
 the clock network. Its activity comes from a simulation without cell delays, so glitch power is
 left out. The two figures also count the macros differently, and we did not reconcile them in
-detail. The chip's supply budget should take the sustained figure, 113.2 mW, which the IR check
+detail. The chip's supply budget should take the sustained figure, 113.3 mW, which the IR check
 scales by 1.25.
 
 Hand-off views
@@ -319,8 +319,8 @@ which integration does not have. ``make views`` therefore reads each mode in a s
 slow and fast corners loaded, where the helper picks the register nearest the mean clock arrival at
 both corners, and writes the constraints back with OpenSTA's ``write_sdc``. Every port budget then
 stands as a number against that register's clock pin (``-reference_pin``), and the file sources
-nothing. In run 21 these registers are a bit of ``u_ring.pipeline_tag`` for ``core_clk``, a bit of
-``u_registers.config_weight_shift`` for ``bus_clk`` and a bit of ``u_tap.tap_state`` for ``tck``. The written file keeps no comments, so the reason for each exception is in the
+nothing. In run 22 these registers are a bit of ``u_resampler.buffer_entry[1].word`` for ``core_clk``, a
+bit of ``u_registers.s_axil_rdata`` for ``bus_clk`` and a bit of ``u_tap.status_copy`` for ``tck``. The written file keeps no comments, so the reason for each exception is in the
 constraints note, Exceptions.
 
 ``scripts/check_views.sh`` reads each SDC into OpenSTA with the final netlist and the slow
@@ -350,10 +350,12 @@ uncertainty. OCV is covered in the comparison below.
 
 The shift mode needs a model of its own at the chip. The func model has no arc on ``scan_en``,
 which the func constraints hold low, while the shift model has its setup and hold to both clocks
-(3.47 ns setup to ``core_clk`` at the slow corner in run 21). In test mode ``core_rst_n`` and
+(4.29 ns setup to ``core_clk`` at the slow corner in run 22). In test mode ``core_rst_n`` and
 ``bus_rst_n`` reach the flops directly instead of their synchronizers, so their release must come
-earlier: the recovery value of ``core_rst_n`` is -2.54 ns in the func model and +2.18 ns in the
-shift model, and that of ``bus_rst_n`` moves by 1.89 ns (run 21). We also wrote capture, bist and jtag models once at the slow
+earlier: the recovery value of ``core_rst_n`` is -2.54 ns in the func model and +2.58 ns in the
+shift model, and that of ``bus_rst_n`` against ``bus_clk`` moves by 1.88 ns. In the shift model
+``bus_rst_n`` also has a setup of +0.31 ns to ``core_clk``, through the reference record's clear
+(run 22). We also wrote capture, bist and jtag models once at the slow
 corner on the final database, and compared them arc by arc (not kept):
 
 - bist equals func within 10 ps on every arc.
@@ -375,13 +377,13 @@ each output with 10 fF. An input's figure is its worst setup requirement against
 edge at the clock port, and an output's is its worst delay from the launching edge. Scan is
 compared in the shift mode with the shift model and the rest in func. The flat side is timed
 through the flops' reset arcs with the resolved SDC's exceptions, as sign-off times it. The table
-below comes from the views and final database of run 21:
+below comes from the views and final database of run 22:
 
 .. include:: model_compare.rst
 
 The model agrees with the flat block without derates within 7 ps at every interface. With the
-sign-off's 5% derates on cells and nets, the flat block is up to 0.46 ns slower at the slow corner
-and 0.18 ns at the fast corner than the model. A derate on the model's single arc cannot rebuild
+sign-off's 5% derates on cells and nets, the flat block is up to 0.40 ns slower at the slow corner
+and 0.15 ns at the fast corner than the model. A derate on the model's single arc cannot rebuild
 that, because the flat figure derates the data path and the clock tree in opposite directions. The
 chip should therefore time the block flat from the netlist, SPEF and SDC at sign-off, or add the
 last column to the model's figures at each port. Hold arcs were not compared.
@@ -428,8 +430,8 @@ Test engineering receives:
   global placement, the same file that the scan shift simulation reads, and traces every link
   again on the final database, from ``scan_in[i]`` through buffers, hold delay cells and the
   lockup latch to each flop's SCD pin and on to ``scan_out[i]``. A link that does not trace stops
-  the build. In run 21 the 16 chains hold 480 to 481 flops (7,695 in all) with one lockup latch,
-  where chain 0 passes from ``core_clk`` to ``bus_clk`` after position 419. Repair left 88 of
+  the build. In run 22 the 16 chains hold 480 to 481 flops (7,695 in all) with one lockup latch,
+  where chain 0 passes from ``core_clk`` to ``bus_clk`` after position 419. Repair left 80 of
   the block's 7,783 flops as ``sg13g2_sdfrbpq_2``.
 - The TAP instruction table, data registers and IDCODE, in the interface specification, JTAG TAP.
 - The BIST procedure, in the same section. One run tests all twelve macros at once, and the fail

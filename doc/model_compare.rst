@@ -17,107 +17,107 @@
    * - pixel in ``s_pix_*``
      - setup at inputs
      - func
-     - 0.679
-     - 0.679
-     - 0.001
-     - 0.243
-     - 0.050
-     - 0.050
+     - 0.887
+     - 0.887
      - 0.000
-     - 0.132
+     - 0.258
+     - 0.104
+     - 0.104
+     - -0.000
+     - 0.103
    * - pixel in ``s_pix_*``
      - clock to output
      - func
-     - 7.367
-     - 7.368
-     - -0.001
-     - 0.369
-     - 3.045
-     - 3.047
+     - 7.345
+     - 7.347
      - -0.002
-     - 0.154
+     - 0.370
+     - 3.016
+     - 3.019
+     - -0.003
+     - 0.153
    * - reference in ``s_ref_*``
      - setup at inputs
      - func
-     - 0.197
-     - 0.197
-     - 0.000
-     - 0.295
-     - -0.095
-     - -0.095
-     - 0.000
-     - 0.125
+     - 0.106
+     - 0.106
+     - -0.000
+     - 0.286
+     - -0.138
+     - -0.138
+     - -0.001
+     - 0.120
    * - reference in ``s_ref_*``
      - clock to output
      - func
-     - 6.718
-     - 6.720
+     - 6.190
+     - 6.192
      - -0.002
-     - 0.338
-     - 2.604
-     - 2.606
+     - 0.312
+     - 2.550
+     - 2.552
      - -0.002
-     - 0.133
+     - 0.130
    * - corrected out ``m_cor_*``
      - setup at inputs
      - func
-     - -1.197
-     - -1.196
-     - -0.001
-     - 0.225
-     - -0.691
-     - -0.691
+     - -0.429
+     - -0.429
      - 0.000
-     - 0.095
+     - 0.264
+     - -0.415
+     - -0.415
+     - -0.000
+     - 0.111
    * - corrected out ``m_cor_*``
      - clock to output
      - func
-     - 7.425
-     - 7.425
-     - 0.000
-     - 0.372
-     - 3.059
-     - 3.060
+     - 7.330
+     - 7.331
      - -0.001
-     - 0.154
+     - 0.368
+     - 3.046
+     - 3.046
+     - 0.000
+     - 0.153
    * - AXI4-Lite ``s_axil_*``
      - setup at inputs
      - func
-     - 1.274
-     - 1.274
+     - 1.177
+     - 1.178
+     - -0.001
+     - 0.340
+     - 0.202
+     - 0.202
      - -0.000
-     - 0.346
-     - 0.274
-     - 0.275
-     - -0.000
-     - 0.136
+     - 0.132
    * - AXI4-Lite ``s_axil_*``
      - clock to output
      - func
-     - 5.438
-     - 5.438
+     - 5.653
+     - 5.653
      - 0.000
-     - 0.272
-     - 2.244
-     - 2.244
-     - 0.000
-     - 0.112
+     - 0.283
+     - 2.335
+     - 2.336
+     - -0.001
+     - 0.118
    * - JTAG ``jtag_*``
      - setup at inputs
      - func
-     - 0.775
-     - 0.775
+     - 0.754
+     - 0.754
      - 0.000
      - 0.055
-     - 0.278
-     - 0.278
-     - -0.000
+     - 0.281
+     - 0.281
+     - 0.000
      - 0.023
    * - JTAG ``jtag_*``
      - clock to output
      - func
-     - 0.930
-     - 0.930
+     - 0.950
+     - 0.950
      - 0.000
      - 0.050
      - 0.390
@@ -127,25 +127,25 @@
    * - scan ``scan_*``
      - setup at inputs
      - shift
-     - 3.475
-     - 3.475
+     - 4.291
+     - 4.291
      - -0.000
-     - 0.385
-     - 1.008
-     - 1.009
-     - -0.001
-     - 0.159
+     - 0.395
+     - 1.248
+     - 1.248
+     - -0.000
+     - 0.147
    * - scan ``scan_*``
      - clock to output
      - shift
-     - 5.642
-     - 5.648
+     - 5.460
+     - 5.466
      - -0.006
-     - 0.288
-     - 2.327
-     - 2.334
+     - 0.279
+     - 2.256
+     - 2.263
      - -0.007
-     - 0.124
+     - 0.120
 
 .. list-table::
    :header-rows: 1
@@ -157,16 +157,16 @@
      - fast latest (ns)
    * - ``bus_clk``
      - 2.965
-     - 3.257
-     - 1.275
-     - 1.382
+     - 3.249
+     - 1.276
+     - 1.380
    * - ``core_clk``
-     - 2.078
-     - 3.503
-     - 0.918
-     - 1.538
+     - 2.058
+     - 3.339
+     - 0.900
+     - 1.474
    * - ``jtag_tck``
-     - 0.340
-     - 0.411
-     - 0.154
-     - 0.184
+     - 0.337
+     - 0.410
+     - 0.153
+     - 0.183

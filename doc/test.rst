@@ -6,7 +6,7 @@ chains, a March C- BIST tests the twelve 512x32 SRAMs at once, and a block-level
 selects scan, starts the BIST and reads its result. These notes describe the three as built, for
 the team that writes the tester program.
 
-The chain figures come from the stitching of the placed database of run 21, the layout of
+The chain figures come from the stitching of the placed database of run 22, the layout of
 main's RTL. Every other figure names its run. The ports are specified in the interface specification, Ports, and the modes
 and their clocks in the specification, Clocks and modes.
 
@@ -86,7 +86,7 @@ Chains
 ~~~~~~
 
 The stitching cuts the flops into 16 regions of equal count along the long axis, chain 0 at the
-west end. Its summary in the placement log of run 21 reads::
+west end. Its summary in the placement log of run 22 reads::
 
    Scan chains: 16, flops on chains: 7695, lengths 480 to 481
    Scan chain lengths: 481 481 481 481 481 481 481 481 481 481 481 481 481 481 481 480
@@ -108,37 +108,37 @@ The x range below is that of the flops' origins in the placed database.
      - lockup latches
    * - 0
      - 481
-     - 10 to 450
+     - 10 to 440
      - 420 ``core_clk``, then 61 ``bus_clk``
      - 1
    * - 1
      - 481
-     - 430 to 600
+     - 410 to 590
      - ``core_clk``
      - 0
    * - 2
      - 481
-     - 570 to 790
+     - 570 to 780
      - ``core_clk``
      - 0
    * - 3
      - 481
-     - 760 to 960
+     - 730 to 950
      - ``core_clk``
      - 0
    * - 4
      - 481
-     - 940 to 1,140
+     - 930 to 1,120
      - ``core_clk``
      - 0
    * - 5
      - 481
-     - 1,100 to 1,350
+     - 1,100 to 1,380
      - ``core_clk``
      - 0
    * - 6
      - 481
-     - 1,330 to 1,530
+     - 1,340 to 1,530
      - ``core_clk``
      - 0
    * - 7
@@ -153,37 +153,37 @@ The x range below is that of the flops' origins in the placed database.
      - 0
    * - 9
      - 481
-     - 1,920 to 2,200
+     - 1,910 to 2,200
      - ``core_clk``
      - 0
    * - 10
      - 481
-     - 2,170 to 2,420
+     - 2,160 to 2,420
      - ``core_clk``
      - 0
    * - 11
      - 481
-     - 2,390 to 2,650
+     - 2,410 to 2,660
      - ``core_clk``
      - 0
    * - 12
      - 481
-     - 2,630 to 2,840
+     - 2,640 to 2,860
      - ``core_clk``
      - 0
    * - 13
      - 481
-     - 2,820 to 3,030
+     - 2,830 to 3,070
      - ``core_clk``
      - 0
    * - 14
      - 481
-     - 3,010 to 3,230
+     - 3,030 to 3,250
      - ``core_clk``
      - 0
    * - 15
      - 480
-     - 3,200 to 3,410
+     - 3,230 to 3,450
      - ``core_clk``
      - 0
 
@@ -194,13 +194,14 @@ Lockup latch
 ~~~~~~~~~~~~
 
 The only lockup latch is ``scan_lockup_0_0`` (``sg13g2_dllrq_1``), placed at the flop before it
-in chain 0. It sits between position 419, ``u_solver.u_window.newest[303]``, the last
-``core_clk`` flop, and position 420, ``u_registers.config_weight_shift[3]``, the first ``bus_clk`` flop.
+in chain 0. It sits between position 419, ``u_solver.u_window.newest[291]``, the last
+``core_clk`` flop, and position 420, ``u_registers.status_clear_request[3]``, the first ``bus_clk`` flop.
 Its active-low gate is on the clock net of the flop before it, so it is open while that clock is
 low and holds the bit through the high phase. It adds no shift cycle. Its reset is tied inactive.
 
 The stitching also places a latch wherever the next flop is more than 400 um away. No chain needed
-one, because the longest step between neighbouring flops of one clock is 283 um, in chain 5.
+one, because the longest step between neighbouring flops of one clock is 310 um, in chain 5,
+counted along x and y between the flops' origins.
 
 Flops off the chains
 ~~~~~~~~~~~~~~~~~~~~
@@ -243,7 +244,7 @@ Memories in scan
 
 The macros are not scanned. Each bank's input registers (``request_q``, ``write_q``, address and
 data) and its output register ``read_data`` are on the chains, and one flop,
-``ref1.bist_mode_q`` at position 72 of chain 3 in run 21, drives ``A_BIST_EN`` of all twelve macros. The
+``ref0.bist_mode_q`` at position 130 of chain 3 in run 22, drives ``A_BIST_EN`` of all twelve macros. The
 macros stay clocked in shift, so shifted data makes them read, write and enter or leave BIST mode
 at random. This has two effects:
 
@@ -262,7 +263,7 @@ Chain map
 The stitching writes the chain map to ``build/lugworm/chain_map.tsv``, or to the file named by
 ``SCAN_CHAIN_MAP``. ``make views`` writes the chain map for hand-off under ``views/``, with the
 other views. The map is tab-separated, with one header line and one row for each flop on a chain,
-7,695 rows in all in run 21:
+7,695 rows in all in run 22:
 
 .. list-table::
    :header-rows: 1
