@@ -169,8 +169,8 @@ vectors of ``make model``. The figures are:
      - 5120 to 5999
 
 ``signoff run signoff/lugworm.toml --only bench`` passes with 17 of 17 items, and the figures
-above come out unchanged. Coverage on the same runs is 98.6% of lines (1,772 of 1,798) and 96.6% of
-branches (689 of 713) against 90% each (run 08).
+above come out unchanged. Coverage on the same runs is 98.6% of lines (1,908 of 1,936) and 97.2% of
+branches (766 of 788) against 90% each (CI on a clean clone of 282091d).
 
 We also ran the workload on a scratch build with ``WINDOW`` = 20 and vectors made by
 ``model/generate_cases.py --window 20``, before the pipeline changes for the clock tree's timing.
