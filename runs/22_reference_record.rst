@@ -39,7 +39,8 @@ frames):
 
 After the nine resets with one-line frames the old RTL also put out nine lines measured against another
 frame's reference line, each with 512 wrong beats, and the run ended at the watchdog. On 9b98de7 both resets
-runs pass, with seed 1 in 7.7 s and seed 2 in 8.5 s, and every other run passes unchanged. The nine resets
+runs pass, with seed 1 in 7.7 s and seed 2 in 8.5 s, and every other run passes unchanged. The same local
+copy, built on 527cc0f's RTL, ran each of the five alone, and each ended with ``BENCH PASS``. The nine resets
 with one-line frames now cut nine pixel frames, one a reset, and two frames run without reference lines.
 
 Flow
@@ -181,5 +182,3 @@ Not checked
 - ``make exceptions`` and ``make exception_faults`` were not run on this layout. The constraints changed
   in comments only since run 21, whose exception figures the constraints notes keep.
 - The kit's extra DRC rules were not run on this GDS.
-- The five new tests were each seen to fail on 0e25c1d's RTL, but their pass on 9b98de7 was read only in
-  the resets runs, not in the local copy that ran each alone.
