@@ -245,8 +245,8 @@ Streams
 
 A transfer takes place at a rising edge of ``core_clk`` at which ``tvalid`` and ``tready`` are
 both high. The block counts beats on each input stream from its core reset, and 512 beats make a
-line. The reference count also restarts at a marked beat taken while the reference input is
-unaligned (Reference input, below). ``tlast`` does not frame lines. Every accepted beat whose
+line. After a core reset the reference count also restarts at a marked beat or after a last beat
+(Reference input, below). Otherwise ``tlast`` does not frame lines. Every accepted beat whose
 ``tlast`` differs from "this is beat 511" by the block's count sets ``STATUS.PIXEL_LENGTH`` or
 ``STATUS.REFERENCE_LENGTH``, discarded beats included.
 
@@ -359,6 +359,9 @@ held, the line that it has begun last. It takes d, that line's number less the f
    * - 8 to 15, unmarked
      - an extra line of an earlier frame
      - the line is dropped once complete, and the block looks again
+
+Rows 8 to 15 are for a line that the block holds. When the line begun last is of an earlier frame
+and no longer held, the frame waits until the next line begins.
 
 With no line held after a core reset or a BIST run, the line begun last is the one recorded before
 it, unmarked. A frame whose marked reference line was taken before the event therefore finds d = 0

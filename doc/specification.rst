@@ -501,14 +501,14 @@ line of a frame pairs with the oldest stored line, and if that is marked the blo
 A frame that finds another line runs without reference lines. Its lines carry curve 0 as invalid,
 so the solve rests on the pairs with the previous lines and on LAMBDA, and the frame sets
 ``STATUS.REFERENCE_ALIGN``. A line of the frame's own number without the mark, or a line of a later
-frame, means that the frame's marked line was lost. A marked line behind the frame's number means
-that the pixel source skipped frames, and the pixel input drops stored lines up to and including
-those of the frame's number. An unmarked line of an earlier frame is dropped before the frame
-starts. The pixel input decides from the oldest stored line or, with none stored, from the line
-that the reference input has begun, so a frame never waits for a line that was lost. The record of
-that line keeps its frame number through a core reset alone and through a BIST run, with its mark
-cleared, so the rule holds after either with nothing stored. The interface specification, Frame
-numbers, gives the rule.
+frame, means that the frame's marked line was lost. A stored marked line behind the frame's number
+means that the pixel source skipped frames, and the pixel input drops stored lines up to and
+including those of the frame's number. A stored unmarked line of an earlier frame is dropped before
+the frame starts. The pixel input decides from the oldest stored line or, with none stored, from the
+line that the reference input has begun, so a frame never waits for a line that was lost. The
+record of that line keeps its frame number through a core reset alone and through a BIST run, with
+its mark cleared, so the rule holds after either with nothing stored. The interface specification,
+Frame numbers, gives the rule.
 
 A core reset puts the reference input out of step. It discards beats until one with
 ``s_ref_tuser[0]`` set, which it takes as beat 0 of a marked line, or one with ``s_ref_tlast`` set,
