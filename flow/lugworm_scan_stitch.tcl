@@ -109,7 +109,7 @@ foreach flop $flops {
     dict set excluded $flop "clock not traced"
   } elseif {[lsearch -exact $chain_clocks [dict get $clock $flop]] < 0} {
     dict set excluded $flop "clock [dict get $clock $flop]"
-  } elseif {[regexp {^(u_tap|u_core_reset|u_bus_reset)\.} $name]} {
+  } elseif {[regexp {^(u_tap|u_core_reset|u_bus_reset|u_tap_reset)\.} $name]} {
     dict set excluded $flop "test access and reset"
   }
 }

@@ -275,10 +275,20 @@ module lugworm
     .event_reference_align (event_reference_align)
   );
 
-  // Both internal resets together clear the reference record, as at power-up.
+  // The reference record clears only while all three resets are asserted, which is the power-up
+  // reset. Both port resets in mission keep it, so that a frame whose marked reference line they
+  // lost still starts without reference lines when the reference source has nothing left to send.
+  logic tap_reset_n;
   logic reference_record_clear;
 
-  assign reference_record_clear = !core_reset_n && !bus_reset_n;
+  reset_sync u_tap_reset (
+    .clk          (core_clk),
+    .reset_in_n   (jtag_trst_n),
+    .reset_out_n  (tap_reset_n),
+    .ports_closed ()
+  );
+
+  assign reference_record_clear = !core_reset_n && !bus_reset_n && !tap_reset_n;
 
   reference_input u_reference (
     .clk                    (core_clk),

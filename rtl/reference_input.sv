@@ -167,7 +167,7 @@ module reference_input
 
   // The frame number of the line begun last has no core reset, so that after a core reset the
   // pace still holds the source and a frame whose marked line the reset lost still starts. It
-  // clears only while both internal resets are asserted, as at power-up.
+  // clears only under the power-up reset, with the TAP reset asserted too.
   always_ff @(posedge clk) begin
     if (record_clear) begin
       incoming_known <= 1'b0;
