@@ -89,7 +89,8 @@ exception                       modes with paths   reason
 ``tck`` to ``bus_clk``          jtag               ``test_mode`` into the bus flops' reset pins
 ``core_rst_n``, ``bus_rst_n``   all                asynchronous port resets into their reset synchronizers,
                                                    and in test mode into the flops' reset pins
-``jtag_trst_n``                 all                asynchronous TAP reset
+``jtag_trst_n``                 all                asynchronous TAP reset, and into its ``core_clk`` reset
+                                                   synchronizer for the reference record's clear
 =============================== ================== ===========================================================
 
 Each bound is a ``set_max_delay`` with a ``set_false_path -hold`` beside it. The three resets also get an

@@ -126,15 +126,16 @@ runs, the records and the notes.
        number modulo 16, the reference on every line. A frame's first pixel line pairs only with a
        marked line of its own number, and a frame whose marked line was lost in a reset or a run
        runs without reference lines, decided from the oldest line held or begun, and sets
-       REFERENCE_ALIGN. The number of the line begun last survives a BIST run and a core reset
-       alone. The reference input takes no beat during a BIST run, none after a core reset until
+       REFERENCE_ALIGN. The number of the line begun last survives a BIST run and the port
+       resets, alone or together, and only the power-up reset of all three clears it. The
+       reference input takes no beat during a BIST run, none after a core reset until
        a start of frame waits, and none past beat 0 of a line three frames ahead of the next pixel
        frame, so repeated runs or core resets cannot carry the numbers into aliasing.
      - bench runs resets, bist_traffic, pace and lost_mark, with the reference stream stopped in
        mid-line across a core reset, frame 1's marked line lost in a core reset, lost in a BIST
        run, or kept through a run, eight runs or resets in a row, a lost mark with no later
-       frame or no later line begun in step, and nine or ten core resets each cutting the first
-       line begun after the previous one
+       frame or no later line begun in step, after a core reset or both port resets, and nine or
+       ten core resets each cutting the first line begun after the previous one
    * - C
      - A frame's last lines, solved and resampled during the next frame, used the registers already
        written for that next frame.

@@ -100,9 +100,10 @@ mission clocks that comes to:
      - 40 ns at 25 MHz
      - no clock needed
 
-At power-up we expect all three held low together with the clocks running, ``core_rst_n`` and
-``bus_rst_n`` for at least 4 ``bus_clk`` cycles together, and released in any order. Only both
-resets together clear the block's record of the reference line begun last (specification, Resets). Each reset may also be used alone in mission, and the interface specification, Resets
+At power-up we expect all three held low together with the clocks running, for at least 4
+``bus_clk`` cycles together, and released in any order. This power-up reset alone clears the
+block's record of the reference line begun last (specification, Resets). Each reset may also be
+used alone in mission, and so may both port resets together. The interface specification, Resets
 at the ports, says when the ports take their first transfer.
 
 Both stream sources number their frames modulo 16, the pixel source on ``s_pix_tuser[5:2]`` with
@@ -110,10 +111,11 @@ the start of frame and the reference source on ``s_ref_tuser[4:1]`` on beat 0 of
 one number for all of a frame's pixel and reference lines. The block pairs by these numbers, so it
 finds the right reference lines again after a core reset or a BIST run (interface specification,
 Frame numbers). Sources that drive one constant on both fields still pair in steady traffic, but
-after a lost marked line every frame runs without reference lines until both port resets are
-applied together, since a core reset alone keeps the number of the line begun last.
+after a lost marked line every frame runs without reference lines until the power-up reset,
+since the port resets keep the number of the line begun last.
 
-The neighbours should share ``core_rst_n``, or at least follow these rules after a core reset:
+The neighbours should share ``core_rst_n``, or at least follow these rules after a core reset,
+alone or with the bus reset:
 
 - The pixel source starts again at beat 0 of the line that it was sending or of a later one. The
   block counts pixel beats from its reset. It may skip up to eight frames that the reference
@@ -123,9 +125,7 @@ The neighbours should share ``core_rst_n``, or at least follow these rules after
   source presents a start of frame. It then takes the next beat marked with ``s_ref_tuser[0]``, or
   the beat after the next ``s_ref_tlast``, as beat 0 of a line, wherever the source's line was
   cut. A frame whose marked reference line was taken before the reset runs without reference
-  lines and sets ``STATUS.REFERENCE_ALIGN``, and the streams pair again from the next frame. A
-  bus reset together with the core reset clears what the block knows of the reference source, as
-  at power-up, and the next frame then waits until the block has begun a reference line.
+  lines and sets ``STATUS.REFERENCE_ALIGN``, and the streams pair again from the next frame.
 - The compare engine discards a line cut short without ``m_cor_tlast``, since a core reset ends the
   output at once.
 

@@ -319,9 +319,10 @@ A BIST run takes no reference beat, so the source keeps its place and the beat c
 with it. The run clears the banks and the FIFO, and the lines that they held are lost without a
 STATUS bit. After the run the reference input discards the rest of the line that it had begun.
 
-After a core reset alone or a BIST run, the block keeps the frame number of the line that it began
-last and counts that line as unmarked, because its marked beat or the whole line was lost. Only
-both port resets together clear that record, as at power-up (specification, Resets).
+After a core reset, alone or with the bus reset, or after a BIST run, the block keeps the frame
+number of the line that it began last and counts that line as unmarked, because its marked beat or
+the whole line was lost. Only the power-up reset, all three resets together, clears that record
+(specification, Resets).
 
 Until it stores a line again after a reset or a run, the reference input discards whole every
 unmarked line whose number is behind the next pixel frame, without a STATUS bit. These are the
@@ -381,9 +382,9 @@ reference source still sends, counted from the last frame that the block started
 first line a reset cut counts as skipped. Beyond a lag of eight the numbers alias, and a frame can
 pair with another frame's reference lines.
 
-After both port resets together the block knows no reference line, as at power-up, so a waiting
-frame starts only once the reference input has begun a line in step, and the pace counts from that
-line.
+After the power-up reset the block knows no reference line, so the first frame starts only once
+the reference input has begun a line in step, and the pace counts from that line. Both sources
+then start at the same frame's first line (integration notes, Reset sequencing).
 
 Corrected output
 ~~~~~~~~~~~~~~~~
@@ -728,7 +729,7 @@ that domain's clock. The minimum reset lengths are given in the specification, R
 .. list-table::
    :header-rows: 1
 
-   * - reset alone
+   * - reset
      - seen at the ports
    * - core
      - lines in flight are lost, including an output line cut without ``m_cor_tlast``. STATUS,
@@ -744,6 +745,11 @@ that domain's clock. The minimum reset lengths are given in the specification, R
      - the TAP goes to Test-Logic-Reset with IDCODE current and ``test_mode`` low. A BIST run in
        progress carries on. A TAP reset never starts a run, and it drops a start request that the
        core has not yet taken.
+   * - core and bus together
+     - as each alone
+   * - all three together
+     - the power-up reset. As each alone, and the block also clears its record of the reference
+       line begun last (Reference input).
 
 Where requests meet
 -------------------

@@ -506,9 +506,9 @@ means that the pixel source skipped frames, and the pixel input drops stored lin
 including those of the frame's number. A stored unmarked line of an earlier frame is dropped before
 the frame starts. The pixel input decides from the oldest stored line or, with none stored, from the
 line that the reference input has begun, so a frame never waits for a line that was lost. The
-record of that line keeps its frame number through a core reset alone and through a BIST run, with
-its mark cleared, so the rule holds after either with nothing stored. The interface specification,
-Frame numbers, gives the rule.
+record of that line keeps its frame number through a core reset, alone or with the bus reset, and
+through a BIST run, with its mark cleared, so the rule holds after each of them with nothing stored.
+The interface specification, Frame numbers, gives the rule.
 
 A core reset puts the reference input out of step. It discards beats until one with
 ``s_ref_tuser[0]`` set, which it takes as beat 0 of a marked line, or one with ``s_ref_tlast`` set,
@@ -735,9 +735,10 @@ edge, two edges after the port changes. Every other flop but the reference recor
 asynchronously on the internal reset.
 
 The reference record, the frame number of the reference line begun last and its known bit, has no
-reset pin. It clears at a ``core_clk`` edge at which both internal resets are asserted, so a power-up
-reset with both port resets held low together for at least 4 ``bus_clk`` cycles clears it, and a
-core reset alone keeps it.
+reset pin. It clears at a ``core_clk`` edge at which both internal resets and the TAP reset are
+asserted. ``jtag_trst_n`` reaches ``core_clk`` for this clear alone, through a third ``reset_sync``
+(``u_tap_reset``). The power-up reset, all three ports held low together for at least 4 ``bus_clk``
+cycles, therefore clears the record, and the port resets keep it, alone or together.
 
 .. list-table::
    :header-rows: 1
@@ -753,8 +754,9 @@ core reset alone keeps it.
      - the AXI4-Lite slave and the configuration, which return to their defaults
      - 4 ``bus_clk`` cycles with the clock running
    * - ``jtag_trst_n``
-     - the TAP, which goes to Test-Logic-Reset with IDCODE selected and ``test_mode`` low
-     - 1 ``tck`` period
+     - the TAP, which goes to Test-Logic-Reset with IDCODE selected and ``test_mode`` low, and
+       with both port resets the reference record
+     - 1 ``tck`` period, and 4 ``bus_clk`` cycles with both port resets to clear the record
 
 Four cycles cover the two synchronizer edges, one more edge for a port change that lands inside
 the first flop's setup and hold window, and one full cycle of internal reset, in which every flop

@@ -206,7 +206,7 @@ counted along x and y between the flops' origins.
 Flops off the chains
 ~~~~~~~~~~~~~~~~~~~~
 
-88 flops stay off the chains. Their scan enable and scan input are tied low, so they keep their
+90 flops stay off the chains. Their scan enable and scan input are tied low, so they keep their
 functional paths in shift.
 
 .. list-table::
@@ -234,10 +234,14 @@ functional paths in shift.
      - 4
      - ``core_clk``, ``bus_clk``
      - bypassed in test mode, and without a reset of their own
+   * - TAP reset synchronizer (``u_tap_reset``)
+     - 2
+     - ``core_clk``
+     - as the BIST start synchronizer, and without a reset of its own
 
-The stitching's summary counts the same 88 by the reason it matched last, 77 by clock, 10 as
-synchronizers and ``u_tap.test_mode`` on the ``test_mode`` path. Scan does not test these flops,
-which are 1.13% of all flops. The bench's tap run exercises the TAP through its pins.
+The stitching's summary counts the same 90 by the reason it matched last, 77 by clock, 12 as
+synchronizers and ``u_tap.test_mode`` on the ``test_mode`` path (run 23). Scan does not test these
+flops, which are 1.16% of all flops. The bench's tap run exercises the TAP through its pins.
 
 Memories in scan
 ~~~~~~~~~~~~~~~~

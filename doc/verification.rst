@@ -106,7 +106,8 @@ and the state of both streams if the expected traffic does not finish in time.
        REFERENCE_ALIGN, with REFERENCE_LENGTH from the cut line. Seed 1 then runs the lost mark
        and the pace cases below after core resets with the pixel source holding back after a
        frame, and the three kept record cases. Seed 2 runs the pace case with the pixel source
-       idle from a reset and presenting its first start of frame, and the pace at line ends.
+       idle from a reset and presenting its first start of frame, the pace at line ends, and the
+       three kept record cases with both port resets.
      - reset of one domain alone, B
    * - ``+test=bist``
      - BIST started and read through the TAP only. Prints ``FIGURE bist_cycles``, checks done, no
@@ -202,7 +203,9 @@ The resets, bist and bist_traffic runs share these cases:
   follows. With frames of two lines both sources stop after frame 1's pixel lines and frame 2's
   whole marked line, and the source sends line 1 from its beat 0 after the reset. Frame 2 must
   leave without reference lines within 40 line times, with STATUS reading REFERENCE_ALIGN, and
-  REFERENCE_LENGTH from a cut line.
+  REFERENCE_LENGTH from a cut line. Seed 2 runs the same three cases with both port resets in
+  place of the core reset, low together for 8 to 12 core cycles and released in either order up to
+  3 core cycles apart.
 * Pace at line ends. Sixteen frames of one line, or eight of two lines, queued twice in both
   sources, with the pixel source presenting its first start of frame throughout. The first of
   nine (one line) or ten (two lines) core resets of minimum length falls with frame 0's marked

@@ -50,6 +50,12 @@ modes = ["shift", "capture", "jtag"]
 reason = "in test mode the port resets bypass their synchronizers and reach the flops directly, and the tester holds them steady through shift and capture"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["jtag_trst_n"]
+to = ["u_tap_reset*"]
+reason = "TAP reset into core_clk through a two-flop reset synchronizer, whose output clears the reference record only together with both internal resets"
+
+[[crossing]]
 scheme = "other"
 from = ["jtag_trst_n"]
 reason = "IEEE 1149.1 TAP reset, asynchronous to the TAP flops by the standard and released with TMS high, so the TAP stays in Test-Logic-Reset whatever the first tck edge does"

@@ -1203,6 +1203,26 @@ module lugworm_tb;
     bus_rst_n = 1;
   endtask
 
+  // Both port resets fall together and stay low for length core cycles. The bus reset is released
+  // skew core cycles after the core reset, or before it when skew is negative.
+  task automatic port_resets_pulse(int length, int skew);
+    core_drive_step();
+    core_rst_n = 0;
+    bus_rst_n = 0;
+    expected.delete();
+    repeat (length) core_drive_step();
+    if (skew < 0) begin
+      bus_rst_n = 1;
+      repeat (-skew) core_drive_step();
+    end
+    core_rst_n = 1;
+    lines_done_cycle.delete();
+    lines_done_shift.delete();
+    frames_opened_cycle.delete();
+    repeat (skew) core_drive_step();
+    bus_rst_n = 1;
+  endtask
+
   task automatic tap_reset_pulse();
     #(real'(random_range(0, 39)) + 0.3);
     jtag_trst_n = 0;
@@ -1980,7 +2000,8 @@ module lugworm_tb;
   // reference source after frame 2's marked line, which the block takes whole, and after the
   // reset the reference source sends frame 2's later lines from their beat 0. Frame 2 must leave
   // as corrected without reference and set REFERENCE_ALIGN.
-  task automatic test_kept_reference(input int id, input int no_reference, input bit cut, input string what);
+  task automatic test_kept_reference(input int id, input int no_reference, input bit cut, input string what,
+                                     input bit port_resets = 0);
     int first_serial = frames_played;
     int lines_before = pixel_lines_sent;
     int limit;
@@ -2043,7 +2064,8 @@ module lugworm_tb;
       end
     end
     reference_cut = reference_busy && reference_job_beat != 0;
-    core_reset_pulse(6);
+    if (port_resets) port_resets_pulse(random_range(8, 12), random_range(-3, 3));
+    else core_reset_pulse(6);
     pixel_freeze = 0;
     reference_freeze = 0;
     foreach (held_pixels[index]) pixel_jobs.push_back(held_pixels[index]);
@@ -2486,6 +2508,12 @@ module lugworm_tb;
           test_pace(realign, no_reference, 0, "presented");
           test_pace(single_line, single_line_no_reference, 0, "presented", 1, 9);
           test_pace(two_line, two_line_no_reference, 0, "presented", 1, 10);
+          test_kept_reference(single_line, single_line_no_reference, 0,
+                              "frame 2 of one line after both port resets that lost its only reference line", 1);
+          test_kept_reference(two_line, two_line_no_reference, 0,
+                              "frame 2 of two lines after both port resets that lost its whole marked reference line", 1);
+          test_kept_reference(single_line, single_line_no_reference, 1,
+                              "frame 2 of one line after both port resets in its marked reference line", 1);
         end
       end
       "bist": begin
