@@ -30,12 +30,13 @@ run    stage reached                commit      WNS (ns)  TNS (ns)  hold (ns)  o
 20     GDS, sign-off, crossing      926d850     +0.089    0         +0.044     0           0       1.926
 21     GDS, sign-off, mutants open  60246e4     +0.138    0         +0.042     0           0       1.921
 22     GDS, area ECO, sign-off      f1dd3be     +0.129    0         +0.050     0           0       1.924
+23     GDS, sign-off, mutants open  02ff198     +0.102    0         +0.051     0           0       1.923
 =====  ===========================  ==========  ========  ========  =========  ==========  ======  ===========
 
 Run 02 was built from the working tree between commits 1d34912 and 4249a9d,
 in a flow variant of its own. The area column is standard cells and macros. ``runs/placed.png`` is drawn by
 ``scripts/layout_picture.py`` from the placed database of run 13 (``make picture``), ``runs/routed.png``
-from the final database of run 22 (``make picture_final``). Runs 06 and 07 give sign-off's figures on the routed
+from the final database of run 23 (``make picture_final``). Runs 06 and 07 give sign-off's figures on the routed
 database, at the slow corner with 1.12 times the extracted capacitance. Run 07's flow ran from the working
 tree of f7ab2ca with the clock tree of ec14068, whose macro branch nets were renamed before the finish
 stage (runs/07_first_signoff.rst). The DRC column of runs 08 to 13 and 15 is sign-off's routing check.
@@ -56,5 +57,7 @@ left only the mutant bar open (runs/21_readies_gate_on_reset_out.rst).
 Run 22 was built to the routed stage from 9b98de7 in a clean clone and through its ECO stage from f1dd3be,
 and its row gives sign-off's figures on 7af60ec, which left only the mutant bar open
 (runs/22_reference_record.rst).
+Run 23 was built from 02ff198 in a clean clone, and its row gives sign-off's figures on 34ea12f, which
+left only the mutant bar open (runs/23_power_up_record.rst).
 
 The time that CI takes is recorded apart from these runs, in the record "CI time".
