@@ -103,7 +103,9 @@ mission clocks that comes to:
 At power-up we expect all three held low together with the clocks running, for at least 4
 ``bus_clk`` cycles together, and released in any order. This power-up reset alone clears the
 block's record of the reference line begun last (specification, Resets). Each reset may also be
-used alone in mission, and so may both port resets together. The interface specification, Resets
+used alone in mission, and so may both port resets together. All three together in mission are a
+power-up reset to the block, which cannot tell them from one, so both sources must then start at
+one frame's first line as at power-up. The interface specification, Resets
 at the ports, says when the ports take their first transfer.
 
 Both stream sources number their frames modulo 16, the pixel source on ``s_pix_tuser[5:2]`` with
